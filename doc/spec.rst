@@ -1,0 +1,606 @@
+.. ============================================================================
+.. spec.rst   Yurt-DLS block specification
+.. ============================================================================
+
+=====================================
+Yurt-DLS Delay-Line Release Scheduler
+=====================================
+
+1 Overview
+==========
+
+Yurt-DLS is the per-packet release scheduler of the 10GbE WAN emulator. It
+takes packet descriptors from the buffer manager, gives each a release time
+drawn from the delay profile of its emulated link, holds it in that link's
+64-bucket timing wheel, and hands it back on the release port once the time
+has come. The chip carries two copies, one per direction, each beside the
+buffer manager.
+
+The block is one level, ``yurt_dls``, implemented flat in sky130hd and closed
+at 104.17 MHz at ss, 1.60 V, 100 C. It contains 13 SRAM macros and about
+85,000 standard cells. It is delivered as revision A0 and as revision B0,
+which is an ECO on the signed-off A0 database.
+
+The main figures are given in the following table.
+
+=============================  ===============================================
+Figure                         Value
+=============================  ===============================================
+Core clock                     104.17 MHz (9.600 ns), the 10.3125 Gbaud line
+                               rate divided by 99
+Sustained rate                 one enqueue and one release every four cycles,
+                               26.04 Mpps each way
+Emulated links                 ``NUM_LINKS`` = 48 (multiple of 8, 16 to 48 on
+                               this floorplan)
+Descriptor store               1,024 descriptors
+Timing wheel                   64 buckets per link, bucket width 2^s ns,
+                               s = 4 to 24
+Delay profiles                 16 profiles of 32 inverse-CDF points
+Flow table                     512 hashed flows
+Time base                      32-bit nanoseconds, compared modulo 2^32
+=============================  ===============================================
+
+2 Clocks, Resets and Modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other.
+
+==============  ===========  ===================================================
+Clock           Period       Domain
+==============  ===========  ===================================================
+``clk_core``    9.600 ns     datapath, wheel, memories, release port
+``clk_cfg``     20.000 ns    register port
+==============  ===========  ===================================================
+
+Every SRAM macro is clocked by ``clk_core`` on both ports. The register port
+crosses into ``clk_core`` through a four-phase handshake (section 6.4).
+
+2.2 Resets
+----------
+
+Each clock has an active-low reset, asserted asynchronously and released
+through a two-stage synchronizer (``dls_reset_sync``) in its own domain. In
+test mode the synchronizer is bypassed and the reset port drives the
+registers directly.
+
+The following table gives what each reset clears and its minimum length.
+
+================  ===================================================  ===============================
+Reset             Clears                                               Minimum assertion
+================  ===================================================  ===============================
+``rst_core_n``    every ``clk_core`` register: ingress and release     8 ``clk_core`` cycles (76.8 ns)
+                  pipelines, occupancy bits, cursors and lags, flow
+                  valid bits, free-descriptor state, link control
+                  flops, counters, the core side of the register
+                  handshake
+``rst_cfg_n``     every ``clk_cfg`` register: the request side of      4 ``clk_cfg`` cycles (80 ns)
+                  the handshake and ``cfg_ack``
+================  ===================================================  ===============================
+
+SRAM contents are not cleared by either reset. After ``rst_core_n`` the
+store is empty and every link is disabled with bucket width s = 4, so the
+SRAM contents that are reachable are the link settings and profiles that
+software writes again before enabling a link.
+
+A reset of one domain alone has the following effect.
+
+- ``rst_core_n`` alone: every descriptor held in the block is lost, without a
+  release. ``desc_in_ready`` and ``rel_out_valid`` are low from the assertion
+  until the second ``clk_core`` edge after the release of the reset. A
+  register access whose request had reached the core is abandoned. Because
+  ``cfg_req`` is still high, the core sees it as a new request after the
+  reset, makes the access again and then completes it, so ``cfg_ack`` rises
+  only after that second access. A repeated write has the same effect as a
+  single one, and no register is cleared by a read.
+- ``rst_cfg_n`` alone: ``cfg_ack`` falls at once and stays low until the
+  handshake is idle again. Traffic on the descriptor and release ports goes on
+  without disturbance. A core access that was in progress is completed, and
+  its completion is discarded: after the reset the request side accepts no
+  completion until it has seen the core's completion low, and the core starts
+  no access until it has seen ``cfg_req`` low after its last completion. A
+  completion of an old access therefore never acknowledges a new request.
+
+While ``rst_cfg_n`` is asserted the user holds ``cfg_req`` low. The minimum
+length of ``rst_cfg_n`` covers the round trip of that low level into the
+core and of the core's completion low back into ``clk_cfg``: two
+synchronizer stages in each domain, one ``clk_core`` cycle to drop the
+completion and the reset synchronizer's own two stages (2 x 20 + 3 x 9.6 ns
+= 68.8 ns, rounded up to 4 ``clk_cfg`` cycles). The minimum length of
+``rst_core_n`` lets the ``clk_cfg`` domain see the core in reset through
+its two-stage synchronizer (2 x 20 ns plus one ``clk_cfg`` cycle of
+sampling, 60 ns, rounded up to 8 ``clk_core`` cycles).
+
+2.3 Modes
+---------
+
+Sign-off uses two modes.
+
+========  ===============  =============  ========================================
+Mode      ``test_mode``    ``scan_en``    Clocks
+========  ===============  =============  ========================================
+func      0                0              ``clk_core`` 9.6 ns, ``clk_cfg`` 20 ns
+shift     1                1              both clock ports at 40 ns, asynchronous
+========  ===============  =============  ========================================
+
+The design has full scan with muxed-D scan flops, in nine chains: eight on
+``clk_core`` and one on ``clk_cfg``, stitched by placement. No chain crosses
+a clock domain, so no lockup latch is needed. In test mode the reset
+synchronizers are bypassed and every clock gate is enabled through its test
+pin. The scan ports exist in the RTL, where ``scan_out`` is tied low until the
+chains are stitched in the layout.
+
+3 Ports
+=======
+
+Every wide pin is on the west edge, in the buffer manager's order from north
+to south: descriptor port, release port, time-of-day bus. The register port,
+clocks, resets and scan are on the north edge.
+
+The ports are listed in the following table.
+
+=====================  =====  ======  ==========  ==============================
+Port                   Dir    Width   Clock       Function
+=====================  =====  ======  ==========  ==============================
+``clk_core``           in     1                   core clock
+``rst_core_n``         in     1       async       core reset, active low
+``clk_cfg``            in     1                   register port clock
+``rst_cfg_n``          in     1       async       register port reset
+``desc_in_valid``      in     1       clk_core    descriptor offered
+``desc_in_ready``      out    1       clk_core    descriptor accepted
+``desc_in_data``       in     80      clk_core    descriptor
+``rel_out_valid``      out    1       clk_core    release offered
+``rel_out_ready``      in     1       clk_core    release taken
+``rel_out_data``       out    40      clk_core    release
+``tod``                in     32      clk_core    time of day, ns
+``cfg_req``            in     1       clk_cfg     register request
+``cfg_write``          in     1       clk_cfg     1 for a write
+``cfg_addr``           in     12      clk_cfg     word address
+``cfg_wdata``          in     32      clk_cfg     write data
+``cfg_ack``            out    1       clk_cfg     register acknowledge
+``cfg_rdata``          out    32      clk_cfg     read data
+``test_mode``          in     1       static      test mode
+``scan_en``            in     1       shift       scan shift enable
+``scan_in``            in     9       shift       scan chain inputs
+``scan_out``           out    9       shift       scan chain outputs
+=====================  =====  ======  ==========  ==============================
+
+The descriptor and release fields are packed as follows.
+
+=======  ==================  =======  =======================================
+Bits     Descriptor in       Bits     Release out
+=======  ==================  =======  =======================================
+79:48    arrival time (ns)   39       horizon flag (release time was clamped)
+47:42    emulated link       38:33    emulated link
+41:33    flow hash           32:19    length in bytes
+32:19    length in bytes     18:0     buffer handle
+18:0     buffer handle
+=======  ==================  =======  =======================================
+
+Both data ports use valid/ready: a transfer takes place on a ``clk_core``
+edge where valid and ready are both high. ``desc_in_ready`` and
+``rel_out_valid`` come straight from registers. ``tod`` is registered once on
+entry, and every unit uses the registered value, called ``now`` below. It
+must advance by less than 16 ns per ``clk_core`` cycle, so that it crosses at
+most one bucket boundary of the narrowest bucket in a cycle.
+
+4 Memories
+==========
+
+The block contains 13 SRAM macros of the kit, each with one read-write port
+(port 0) and one read port (port 1), both on ``clk_core``. Their Liberty is
+typical only, with read data 0.4 to 0.5 ns after the falling clock edge, so
+read data has half a cycle and is captured by a register at the macro's pins
+with no logic in between. Each macro stands behind a wrapper (``dls_sram_*``)
+that holds those capture registers: a read issued in one cycle gives its data
+in the next. A read and a write of the same address in the same cycle are
+never issued.
+
+The memories are listed in the following table.
+
+=================  =================================  =================  =================================
+Instance           Macro                              Port 0             Port 1
+=================  =================================  =================  =================================
+``u_bucket_0..5``  sky130_sram_2kbyte_1rw1r_32x512_8  enqueue writes     enqueue and release entry reads
+``u_desc_0, 1``    sky130_sram_2kbyte_1rw1r_32x512_8  enqueue writes     release reads
+``u_next_0, 1``    sky130_sram_1kbyte_1rw1r_8x1024_8  append and free    release and free-list reads
+                                                      list writes
+``u_profile``      sky130_sram_2kbyte_1rw1r_32x512_8  register port      sampler reads
+``u_flow``         sky130_sram_2kbyte_1rw1r_32x512_8  order write-back   order and scrub reads
+``u_link``         sky130_sram_1kbyte_1rw1r_32x256_8  last-sample read,  settings reads (three a
+                                                      write; register    descriptor)
+                                                      port
+=================  =================================  =================  =================================
+
+The words are laid out as follows.
+
+- ``u_bucket_k`` holds the buckets of links 8k to 8k+7, at address
+  {link[2:0], bucket[5:0]}. An entry holds head index [9:0], tail index
+  [19:10], count less one [29:20], the head's length bit 13 [30] and the
+  head's horizon flag [31]. An entry is read only while its occupancy bit is
+  set, so the bucket macros need no initialization.
+- ``u_desc_0`` and ``u_desc_1`` hold descriptors with an even and an odd
+  index, at address index[9:1]: buffer handle [18:0] and length bits 12:0
+  [31:19].
+- ``u_next_0`` (low byte) and ``u_next_1`` (high byte) form one 16-bit word
+  per descriptor, at the descriptor's index: successor index [9:0], the
+  successor's length bit 13 [10], the successor's horizon flag [11], and
+  zero in [15:12]. The 1024x8 macro has one write-mask bit, so a word is always
+  written whole, and the successor's attribute bits are written with its
+  index when the successor is appended.
+- ``u_profile`` holds point i of profile p at address {p[3:0], i[4:0]}.
+- ``u_flow`` holds the last release time of flow hash h at address h. Each
+  entry has a valid flop beside the macro.
+- ``u_link`` holds four words of link n at address {n[5:0], word[1:0]}: base
+  delay, settings, byte time and last sample (section 6.3).
+
+Free descriptors are taken first from a counter of never-used indices and
+then from a free list linked through ``u_next``, so neither list needs an
+initialization sweep.
+
+5 Operation
+===========
+
+5.1 Pipeline
+------------
+
+A descriptor passes the units below in order. Each unit has four cycles for
+each descriptor, and the units are joined by valid/ready handshakes, so a
+stall anywhere holds the units ahead of it.
+
+================  ==========================================================
+Unit              Function
+================  ==========================================================
+``dls_ingress``   descriptor register and skid buffer, field split, link
+                  check, free-descriptor check, ``tod`` register
+``dls_sampler``   xorshift draw, link settings reads, two profile reads,
+                  interpolation
+``dls_delay``     correlation with the link's last sample, base delay,
+                  serialization time, saturation, release time
+``dls_order``     flow table read, raise, write-back, scrub
+``dls_enqueue``   bucket offset and horizon clamp, descriptor and successor
+                  writes, bucket update, occupancy set
+``dls_wheel``     ``NUM_LINKS`` ``dls_link_scan`` tiles: occupancy, cursor,
+                  lag, find-first-set and due test
+``dls_pick``      round-robin choice among due links
+``dls_release``   bucket detach, list walk, free list, release port
+``dls_regs``      register port, handshake crossing, link control flops,
+                  counters
+================  ==========================================================
+
+The ingress accepts at most one descriptor every four cycles, and only while
+a free descriptor is left for it (the free count less the descriptors
+accepted and not yet placed is above zero). With ``desc_in_valid`` held high
+and nothing stalled, ``desc_in_ready`` is high in exactly one cycle of every
+four.
+
+A descriptor whose link is ``NUM_LINKS`` or above, or whose link is
+disabled, is accepted, counted in ``DROP_COUNT`` and discarded. It takes no
+descriptor and no random draw.
+
+5.2 Delay
+---------
+
+The delay of each descriptor is computed as follows, with every quantity an
+unsigned integer of nanoseconds unless stated.
+
+1. The random draw: the 32-bit xorshift state x advances once for each
+   descriptor that is not discarded, by x ^= x << 13, x ^= x >> 17,
+   x ^= x << 5 (each on 32 bits), and the new x is the draw u.
+2. The sample, from profile p of the link's settings: i = u[31:27],
+   f = u[26:19], a = P[p][i], b = P[p][min(i + 1, 31)], and
+   sample = a + floor((b - a) x f / 256), with b - a signed. The sample
+   always lies between a and b.
+3. The correlation, with the link's 8-bit factor r and its last sample l:
+   c = sample + floor((l - sample) x r / 256), with l - sample signed. The
+   link's last sample then becomes c. Two descriptors of one link back to
+   back use the newest value.
+4. The serialization time, with the link's 16-bit byte time t in units of
+   1/256 ns: s_t = floor(length x t / 256).
+5. The delay D = min(base + c + s_t, 3 x 2^29), with the sum taken without
+   overflow. The release time is R = arrival + D, modulo 2^32.
+
+The saturation value 3 x 2^29 ns (1.61 s) lies beyond the widest horizon,
+63 x 2^24 ns (1.06 s), so a saturated descriptor is clamped at the horizon.
+It leaves 2^29 ns (0.54 s) of the modulo-2^32 compare range for flow entries
+that lie in the past (finding R5 and the second review's case 5).
+
+5.3 Flow order
+--------------
+
+A link whose ordered bit is set keeps the order of each flow: a descriptor
+never leaves before an earlier descriptor of the same flow hash on an
+ordered link. The flow table holds one 32-bit time and one valid flop for
+each of the 512 hashes. Times compare modulo 2^32: t1 is later than t2 when
+t1 - t2, read as a signed 32-bit number, is above zero.
+
+On an ordered link the order stage raises R as follows.
+
+- If the entry is valid and later than R, R becomes the entry's time.
+- If the entry is not valid and ``now`` is later than R, R becomes ``now``.
+  An entry is cleared only once its time has passed, so raising to ``now``
+  keeps the flow behind any of its descriptors that are still queued.
+
+After the enqueue has clamped R to the horizon (section 5.4), the order
+stage writes back the later of the valid old entry and the clamped R, and
+sets the valid flop. Only ordered links raise or write the table, so a hash
+shared with an unordered link or clamped on another link's shorter horizon
+never lowers an entry. Two descriptors of one flow back to back use the
+newest value.
+
+A scrub reads the table in the cycles that the order stage leaves free on
+port 1, and clears the valid flop of an entry whose time has passed. It
+visits all 512 entries within 20 us, so an old entry can never compare as
+ahead after the time base wraps. An entry written after the scrub read it is
+not cleared. ``rst_core_n`` clears every valid flop.
+
+5.4 Wheel and enqueue
+---------------------
+
+Link n has a bucket width of 2^s ns. The bucket number of a time t is
+B(t) = t >> s, and bucket B lies in wheel slot B mod 64. Each link keeps a
+cursor, the slot of its oldest undrained bucket, and a lag, the number of
+bucket times that ``now`` has passed since the cursor's bucket. The lag is
+kept exactly, in 28 bits, and the due test uses it saturated at 64. At
+reset and whenever the width is changed, the cursor is loaded with
+B(now) mod 64 and the lag with zero.
+
+Each cycle, for each link:
+
+- The lag rises by one when ``now`` crosses a bucket boundary of the link.
+- The cursor advances by one slot, and the lag falls by one, when the lag is
+  above zero, the cursor's slot is not occupied and no enqueue into that
+  slot is in flight.
+- The first occupied slot at offset k from the cursor (k = 0 to 63) is due
+  when k is at most the saturated lag.
+
+The enqueue places a descriptor with release time R in the cycle it leaves
+the offset stage, as follows.
+
+1. The distance d = B(R) - B(now), as a signed number of 32 - s bits.
+2. If d is above 63, the descriptor is past the horizon: d becomes 63, its
+   horizon flag is set, its link's horizon counter counts one, and R
+   becomes the start of bucket B(now) + 63 for the flow write-back.
+3. The offset from the cursor is o = d + lag. If o is below zero, the
+   descriptor is late and o becomes zero, so it joins the cursor's bucket.
+4. If o is above 63, the bucket it needs is still held by older, undrained
+   times, so the descriptor waits in the offset stage with the ingress
+   stalled and is evaluated again in the next cycle.
+5. Otherwise it is appended to the list of slot cursor + o.
+
+A late descriptor therefore joins the bucket of its own time while that
+bucket is undrained, which keeps it behind earlier descriptors of its flow,
+and otherwise joins the cursor's bucket.
+
+From the offset stage until the occupancy bit is set, the target slot counts
+as occupied for cursor advance, and the link counts as occupied for a
+bucket-width write (findings R6, and the second review's cases 1 and 4).
+
+An append to an empty slot writes the bucket entry with the new descriptor
+as head and tail and count zero. An append to an occupied slot writes the
+successor word of the old tail and the entry with the new tail and count.
+
+5.5 Pick and release
+--------------------
+
+Each link tile registers its due flag and due slot. The pick chooses among
+due links round-robin, registers the winning link and slot in the next
+cycle, and masks a link that it granted until the release engine has
+cleared that slot's occupancy bit (finding R2).
+
+The release engine takes a grant by reading the bucket entry and clearing
+the occupancy bit in the same cycle. It drops a grant whose occupancy bit
+is already clear, and waits while an enqueue into the same link and slot is
+in flight, so a detached list is never appended to and a bucket is never
+released twice. An enqueue into a slot whose list has been detached starts
+a new list.
+
+The engine walks a list at one descriptor every two cycles, because each
+successor index is captured half a cycle after its read and only then
+addresses the next read. The entry of the next granted bucket is read while
+the current walk runs, so a bucket that holds one descriptor costs two
+cycles (finding R7). Once a list is walked, it is returned to the free list
+whole by one write of its tail's successor word. A due bucket's first
+descriptor leaves within six cycles when nothing contends.
+
+Releases leave in the order of their buckets' grants, and within a bucket in
+the order of their enqueue.
+
+5.6 Store size
+--------------
+
+The store holds 1,024 descriptors. By Little's law the sustained rate of
+26.04 Mpps is reached only while the mean delay stays below
+1,024 / 26.04 Mpps = 39.3 us (68.8 us at 14.88 Mpps, the rate of
+minimum-size 10GbE frames). Above that, ``desc_in_ready`` falls whenever the
+store is full, and no descriptor is lost or duplicated (finding R8).
+
+6 Registers
+===========
+
+6.1 Register port
+-----------------
+
+The register port is a four-phase handshake on ``clk_cfg``. The user sets
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``; the
+block makes the access in ``clk_core`` and raises ``cfg_ack``, with
+``cfg_rdata`` valid while ``cfg_ack`` is high; the user drops ``cfg_req``;
+the block drops ``cfg_ack``. The user holds the address, write data and
+write flag stable while ``cfg_req`` is high. ``cfg_ack`` never rises while
+either domain is in reset.
+
+Addresses are word addresses. An address that is not listed reads zero and
+ignores writes. An access to a link at or above ``NUM_LINKS`` is the same.
+
+6.2 Register map
+----------------
+
+The registers are listed in the following table.
+
+==================  ======  =====================  ==============================================
+Address             Access  Name                   Contents
+==================  ======  =====================  ==============================================
+0x000               RO      ``ID``                 0x444C0000 + ``NUM_LINKS``
+0x001               RO      ``STATUS``             [0] the last ``LINK_CTRL`` write refused its
+                                                   width
+0x002               RW      ``SEED``               xorshift state; a written zero loads 1
+0x003               RO      ``ENQUEUE_COUNT``      descriptors placed in the wheel
+0x004               RO      ``RELEASE_COUNT``      descriptors released
+0x005               RO      ``DROP_COUNT``         descriptors discarded
+0x006               RO      ``FREE_COUNT``         free descriptors, 0 to 1,024
+0x100 + n           RW      ``LINK_CTRL[n]``       [0] enable, [12:8] bucket width s
+0x200 + n           RW      ``HORIZON_COUNT[n]``   descriptors clamped at the horizon; a write
+                                                   clears it
+0x400 + 4n          RW      ``BASE_DELAY[n]``      base delay, ns
+0x401 + 4n          RW      ``SETTINGS[n]``        [3:0] profile, [15:8] correlation factor r,
+                                                   [16] ordered
+0x402 + 4n          RW      ``BYTE_TIME[n]``       [15:0] serialization time per byte, 1/256 ns
+0x403 + 4n          RW      ``LAST_SAMPLE[n]``     last correlated sample, ns
+0x800 + 32p + i     RW      ``PROFILE[p][i]``      point i of profile p, ns
+==================  ======  =====================  ==============================================
+
+The counters are 32 bits and wrap. A clear of ``HORIZON_COUNT`` in the same
+cycle as an increment leaves it at zero. ``LINK_CTRL`` resets to 0x00000400 (disabled,
+s = 4), and a read returns the applied width.
+
+6.3 Link control
+----------------
+
+Link enable and bucket width are held in flops, because the wheel reads them
+every cycle. The other settings are in ``u_link`` and are read once for
+each descriptor. A write of ``LINK_CTRL[n]`` always takes its enable bit.
+It takes its width only while link n's occupancy word is zero and no
+enqueue into link n is in flight, and only for s from 4 to 24; otherwise the
+old width stays and ``STATUS[0]`` is set. A write that takes its width, or
+leaves it unchanged, clears ``STATUS[0]``.
+
+6.4 Crossing and access latency
+-------------------------------
+
+The request is synchronized into ``clk_core`` by two flops. The address,
+write data and write flag are sampled in ``clk_core`` only after the
+synchronized request is seen, and are stable by then. The core makes the
+access and holds the read data in a register that is stable while its
+completion is high; the completion is synchronized back into ``clk_cfg``
+by two flops.
+
+``u_link`` port 0 also carries each descriptor's last-sample read and
+write, which have priority, so a register access to ``u_link`` waits at
+most four cycles during sustained traffic (finding R11). An access to
+``u_profile`` uses port 0, which nothing else uses. A register write to a
+word that the datapath reads on port 1 in the same cycle is held one cycle.
+
+7 Floorplan
+===========
+
+7.1 Outline and macros
+----------------------
+
+The data flow sets the floorplan. Descriptors enter in the north-west, pass
+the ingress units beside the ingress memories, enter the wheel in the middle
+of the west band, and leave from the release engine near the calendar
+memories. The first outline is 2,110 um wide by 2,955 um tall (6.24 mm2,
+aspect 1.40), with a 10 um core margin.
+
+The macros stand in two columns east of a logic band at least 520 um wide,
+in six rows from north to south, placed R0 or MX with a 10 um keep-out. The
+rows are listed in the following table.
+
+=====  =============  ========================  ===========
+Row    West column    East column               Height (um)
+=====  =============  ========================  ===========
+1      ``u_profile``  ``u_flow``                416.54
+2      ``u_link``     ``u_next_0``, ``u_next_1``  446.46
+3      ``u_desc_0``   ``u_desc_1``              416.54
+4      ``u_bucket_0`` ``u_bucket_1``            416.54
+5      ``u_bucket_2`` ``u_bucket_3``            416.54
+6      ``u_bucket_4`` ``u_bucket_5``            416.54
+=====  =============  ========================  ===========
+
+7.2 Derivation of the outline
+-----------------------------
+
+The height follows from the macro stack. Six rows of macros come to
+5 x 416.54 + 446.46 = 2,529.2 um. A channel between rows carries up to 170
+nets from the macros' north and south pins west to the logic band on met1
+and met3, which needs 60 um (finding R9), so five channels take 300 um, and
+strips of 45 um above row 1 and below row 6 take 90 um. With the 10 um core
+margin on both sides, the stack needs 2,939.2 um, and the outline is
+2,955 um tall. The width follows from the aspect ratio of 1.40:
+2,955 / 1.40 = 2,110 um.
+
+Across, the widest row is row 2, with 479.78 + 2 x 455.30 = 1,390.4 um of
+macros and three keep-outs of 20 um between and beside them, about 1,450 um.
+The core is 2,090 um wide, so the logic band is at least 640 um wide there
+and about 680 um beside the other rows, above the plan's 520 um. At 48 links
+this floorplan holds the design; a seventh bucket macro, for 56 links, does
+not fit within 7 mm2 at 1.40:1 (finding R13).
+
+7.3 Utilization
+---------------
+
+Utilization is the standard-cell area (taps, clock tree and repair buffers
+included, fill and decap excluded) over the area of the standard-cell
+region, which is the logic band and the rows that the channels leave open
+for capture registers and buffers. The target is 55% in the final layout.
+The sign-off figure ``utilisation_pct`` counts the macros and is not this
+figure (finding R12). The final outline is set at RTL freeze from the
+measured cell area.
+
+7.4 Logic band, pins and power
+------------------------------
+
+The logic band holds, from north to south, the register block and clock and
+reset entry, the ingress units, ``dls_enqueue`` and ``dls_release``, and the
+link tiles in a six-by-eight array with ``dls_pick`` at its centre. West
+pins stand beside the unit that uses them. Signals use met1 to met4, and
+met5 is left to the chip's power straps. The power grid has met1 rails,
+met4 straps over the logic and met5 straps across the whole block, which
+carry the chip's straps and reach the macros' rings. IR drop is judged with
+the supply fed only at the west and east ends of each met5 strap.
+
+8 Timing Budgets
+================
+
+Timing is closed at ss, 1.60 V, 100 C, and hold also at ff, with 5% OCV on
+cells and nets, 10% on the SRAMs' typical-only arcs, setup uncertainty
+0.30 ns and hold uncertainty 40 ps (60 ps in B0).
+
+The register-to-register budget at the slow corner is derived as follows.
+
+===========================================  ============
+Item                                         ns
+===========================================  ============
+Period                                       9.60
+Setup uncertainty                            -0.30
+Clock-to-output of a flop (ss)               -0.71
+Setup of a flop (ss)                         -0.47
+Late derate, 5% of about 8.4 ns of cells     -0.42
+and wire on the path
+Clock variation, 5% early and late on about  -0.20
+2 ns of insertion delay
+Budget for logic and wire                    7.50
+===========================================  ============
+
+The budgets below are checked at the first placement, and the RTL is
+changed where a path misses by more than 5% of the period (0.48 ns).
+
+============================================  ===================================
+Path                                          Budget at ss
+============================================  ===================================
+find-first-set from the cursor and due test   one cycle, 7.5 ns
+SRAM read data to capture register            half a cycle less the derated read
+                                              delay, about 3.2 ns, no logic
+``desc_in_*`` pin to first register           9.6 - 3.9 = 5.7 ns
+``rel_out_*`` last register to pin            9.6 - 4.3 = 5.3 ns
+``tod`` pin to its register                   9.6 - 4.8 = 4.8 ns
+enqueue broadcast to 3,072 occupancy flops    one cycle, through a buffered tree
+============================================  ===================================
+
+Other targets are slew 1.5 ns on data nets (1.0 ns in B0) and 0.75 ns on
+clocks, static IR drop 3% per rail with 5 mW in each macro, and hold
+buffers under 2% of cell area in B0. The clock tree reaches every
+``clk_core`` sink, macro clock pins included, within 0.25 ns of skew at the
+slow corner.
