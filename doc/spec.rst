@@ -71,11 +71,11 @@ The following table gives what each reset clears and its minimum length.
 ================  ===================================================  ===============================
 Reset             Clears                                               Minimum assertion
 ================  ===================================================  ===============================
-``rst_core_n``    every ``clk_core`` register: ingress and release     8 ``clk_core`` cycles (76.8 ns)
-                  pipelines, occupancy bits, cursors and lags, flow
-                  valid bits, free-descriptor state, link control
-                  flops, counters, the core side of the register
-                  handshake
+``rst_core_n``    every ``clk_core`` control register: ingress and     8 ``clk_core`` cycles (76.8 ns)
+                  release pipelines, occupancy bits, cursors and
+                  lags, flow valid bits, free-descriptor state, link
+                  control flops, counters, the core side of the
+                  register handshake
 ``rst_cfg_n``     every ``clk_cfg`` register: the request side of      4 ``clk_cfg`` cycles (80 ns)
                   the handshake and ``cfg_ack``
 ================  ===================================================  ===============================
@@ -194,9 +194,12 @@ The block contains 13 SRAM macros of the kit, each with one read-write port
 typical only, with read data 0.4 to 0.5 ns after the falling clock edge, so
 read data has half a cycle and is captured by a register at the macro's pins
 with no logic in between. Each macro stands behind a wrapper (``dls_sram_*``)
-that holds those capture registers: a read issued in one cycle gives its data
-in the next. A read and a write of the same address in the same cycle are
-never issued.
+that holds those capture registers. The macro registers a request at the
+rising edge that ends the cycle in which it is driven, and the capture
+register takes the read data at the next rising edge, so read data is
+available two cycles after its request is driven. A write is seen by a read
+driven in any later cycle. A read and a write of the same address in the
+same cycle are never issued.
 
 The memories are listed in the following table.
 
@@ -508,16 +511,16 @@ The macros stand in two columns east of a logic band at least 520 um wide,
 in six rows from north to south, placed R0 or MX with a 10 um keep-out. The
 rows are listed in the following table.
 
-=====  =============  ========================  ===========
-Row    West column    East column               Height (um)
-=====  =============  ========================  ===========
-1      ``u_profile``  ``u_flow``                416.54
-2      ``u_link``     ``u_next_0``, ``u_next_1``  446.46
-3      ``u_desc_0``   ``u_desc_1``              416.54
-4      ``u_bucket_0`` ``u_bucket_1``            416.54
-5      ``u_bucket_2`` ``u_bucket_3``            416.54
-6      ``u_bucket_4`` ``u_bucket_5``            416.54
-=====  =============  ========================  ===========
+=====  ==============  ============================  ===========
+Row    West column     East column                   Height (um)
+=====  ==============  ============================  ===========
+1      ``u_profile``   ``u_flow``                    416.54
+2      ``u_link``      ``u_next_0``, ``u_next_1``    446.46
+3      ``u_desc_0``    ``u_desc_1``                  416.54
+4      ``u_bucket_0``  ``u_bucket_1``                416.54
+5      ``u_bucket_2``  ``u_bucket_3``                416.54
+6      ``u_bucket_4``  ``u_bucket_5``                416.54
+=====  ==============  ============================  ===========
 
 7.2 Derivation of the outline
 -----------------------------
