@@ -1,0 +1,755 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py   Testbench scripts from the reference model
+# =============================================================================
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from dls_model import DlsModel, MASK32, NUM_LINKS  # noqa: E402
+
+ROOT     = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+
+# Script operation codes
+OP_DESC       = 0x01
+OP_WAIT       = 0x02
+OP_WAIT_TOD   = 0x03
+OP_READY      = 0x04
+OP_WRITE      = 0x05
+OP_READ       = 0x06
+OP_COUNTERS   = 0x07
+OP_DRAIN      = 0x08
+OP_RESET_CORE = 0x09
+OP_RESET_CFG  = 0x0A
+OP_UPPER      = 0x0B
+OP_BACKGROUND = 0x0C
+OP_FIGURES    = 0x0D
+OP_WAIT_QUEUE = 0x0E
+OP_SYNC       = 0x0F
+OP_TOD_OFFSET = 0x10
+OP_SWEEP_CFG  = 0x11
+OP_SWEEP_CORE = 0x12
+OP_SWEEP_BOTH = 0x13
+OP_WRITE_AT   = 0x14
+OP_CALIBRATE  = 0x15
+OP_END        = 0x16
+OP_STALL      = 0x17
+OP_WRAP       = 0x18
+OP_INIT_RESET = 0x19
+
+# Register addresses
+ID            = 0x000
+STATUS        = 0x001
+SEED          = 0x002
+ENQUEUE_COUNT = 0x003
+RELEASE_COUNT = 0x004
+DROP_COUNT    = 0x005
+FREE_COUNT    = 0x006
+
+
+def link_ctrl(n):
+    return 0x100 + n
+
+
+def horizon_count(n):
+    return 0x200 + n
+
+
+def base_delay(n):
+    return 0x400 + 4 * n
+
+
+def settings(n):
+    return 0x401 + 4 * n
+
+
+def byte_time(n):
+    return 0x402 + 4 * n
+
+
+def last_sample(n):
+    return 0x403 + 4 * n
+
+
+def profile_point(p, i):
+    return 0x800 + 32 * p + i
+
+
+def ctrl_word(enable, width):
+    return (width << 8) | int(enable)
+
+
+def settings_word(profile, factor, ordered):
+    return profile | (factor << 8) | (int(ordered) << 16)
+
+
+# Profiles
+def profile_ramp(step, offset=0):
+    return [offset + step * i for i in range(32)]
+
+
+PROFILE_JITTER = profile_ramp(1)
+PROFILE_WIDE   = profile_ramp(200)
+PROFILE_FALL   = [5000 - 150 * i for i in range(32)]
+PROFILE_ZERO   = [0] * 32
+PROFILE_4K     = [4096] * 32
+
+
+class Script:
+
+    def __init__(self, name, title):
+        self.name    = name
+        self.title   = title
+        self.words   = []
+        self.model   = DlsModel()
+        self.handle  = 1
+        self.synced  = False
+        self.random  = random.Random(name)
+
+    # Encoding
+    def op(self, code, small=0, a=0, b=0, c=0, d=0, e=0, data=0):
+        word = (code << 248) | ((small & 0xFF) << 240)
+        word |= (a & MASK32) << 208
+        word |= (b & MASK32) << 176
+        word |= (c & MASK32) << 144
+        word |= (d & MASK32) << 112
+        word |= (e & MASK32) << 80
+        word |= data & ((1 << 80) - 1)
+        self.words.append(word)
+
+    # Time and reset
+    def tod_offset(self, value):
+        self.op(OP_TOD_OFFSET, a=value)
+
+    def init_reset(self, core_ps, cfg_ps):
+        self.op(OP_INIT_RESET, a=core_ps, b=cfg_ps)
+
+    def sync(self, align=12, margin=200):
+        if self.synced:
+            raise SystemExit("%s: second sync without a core reset" % self.name)
+        self.synced = True
+        self.op(OP_SYNC, a=align, b=margin)
+
+    def wait_tod(self, time):
+        self.op(OP_WAIT_TOD, a=time)
+
+    def wait(self, cycles):
+        self.op(OP_WAIT, a=cycles)
+
+    def ready(self, mode, chance=256):
+        self.op(OP_READY, small=mode, a=chance)
+
+    def upper(self, enable, allowance=0):
+        self.op(OP_UPPER, small=int(enable), a=allowance)
+
+    # Register port
+    def write(self, addr, data):
+        self.model.write(addr, data)
+        self.op(OP_WRITE, a=addr, b=data)
+
+    def read(self, addr, expect, mask=MASK32):
+        self.op(OP_READ, a=addr, b=expect, c=mask)
+
+    def write_at(self, time, addr, data):
+        self.op(OP_WRITE_AT, a=addr, b=data, c=time)
+
+    # Configuration
+    def profiles(self, table):
+        for index, points in table.items():
+            for i, value in enumerate(points):
+                self.write(profile_point(index, i), value)
+
+    def link(self, n, width, base, profile, factor=0, ordered=False, per_byte=0,
+             last=0, enable=True):
+        self.write(base_delay(n), base)
+        self.write(settings(n), settings_word(profile, factor, ordered))
+        self.write(byte_time(n), per_byte)
+        self.write(last_sample(n), last)
+        self.write(link_ctrl(n), ctrl_word(enable, width))
+
+    # Descriptors
+    def desc(self, offer, link, flow, length, arrival=None, slack=200, wait=True, strict=False):
+        if arrival is None:
+            arrival = offer
+        handle = self.handle
+        self.handle += 1
+        result = self.model.descriptor(offer, arrival, link, flow, length, slack)
+        if strict and result.clamp == 2:
+            raise SystemExit("%s: clamp of handle %d depends on timing" % (self.name, handle))
+        flags = int(wait) | (int(result.ordered) << 1) | (int(result.discard) << 2)
+        flags |= result.clamp << 3
+        low, high = (0, 0) if result.discard else result.window
+        data = ((arrival & MASK32) << 48) | (link << 42) | (flow << 33)
+        data |= (length << 19) | handle
+        self.op(OP_DESC, small=flags, a=slack, b=offer, c=low, d=high, data=data)
+        return result
+
+    # Checks
+    def state(self, links):
+        self.read(SEED, self.model.seed)
+        for n in links:
+            self.read(last_sample(n), self.model.links[n].last_sample)
+
+    def drain(self, timeout_us=200):
+        self.op(OP_DRAIN, a=timeout_us)
+
+    def counters(self, final=True):
+        low, high = self.model.horizon_range()
+        self.op(OP_COUNTERS, small=int(final), a=self.model.enqueue, b=self.model.drop,
+                c=low, d=high)
+
+    def reset_core(self, cycles, offset_ps=3100):
+        self.op(OP_RESET_CORE, a=cycles, b=offset_ps)
+        self.model.reset_core()
+        self.synced = False
+
+    def end(self):
+        self.op(OP_END)
+
+    def save(self):
+        os.makedirs(CASE_DIR, exist_ok=True)
+        path = os.path.join(CASE_DIR, self.name + ".hex")
+        with open(path, "w") as out:
+            out.write("// %s.hex   generated by model/gen_cases.py, do not edit\n" % self.name)
+            out.write("// %s\n" % self.title)
+            for word in self.words:
+                out.write("%064x\n" % word)
+        return path
+
+
+# =============================================================================
+# Sustained workload
+# =============================================================================
+
+def run_workload():
+    script = Script("workload", "sustained workload, one descriptor offered every cycle")
+    rng    = script.random
+    script.tod_offset(0x10000000)
+    script.init_reset(200000, 200000)
+    script.profiles({0: PROFILE_JITTER, 1: profile_ramp(2)})
+    script.write(SEED, 0x2545F491)
+    active = list(range(NUM_LINKS - 1))
+    spare  = NUM_LINKS - 1
+    for n in active:
+        script.link(n, width=4, base=600 + 8 * (n % 4), profile=n % 2,
+                    factor=(n * 37) % 256, ordered=(n % 3 == 0), per_byte=8,
+                    last=16 + n)
+    script.op(OP_CALIBRATE, a=base_delay(5), b=600 + 8 * (5 % 4))
+    script.op(OP_BACKGROUND, small=1, a=base_delay(5), b=600 + 8 * (5 % 4),
+              c=base_delay(spare))
+    script.upper(True, 400)
+    script.sync()
+    count = 3000
+    order = []
+    for index in range(count):
+        if not order:
+            order = active[:]
+            rng.shuffle(order)
+        link   = order.pop()
+        flow   = rng.randrange(64)
+        length = rng.randrange(64, 1519)
+        offer  = (index * 384) // 10
+        script.desc(offer, link, flow, length, slack=100, wait=(index == 0))
+    script.drain()
+    script.op(OP_BACKGROUND, small=0)
+    script.op(OP_FIGURES, small=1)
+    script.counters()
+    script.state(active)
+    script.end()
+    return script
+
+
+# =============================================================================
+# Core reset alone in mid-traffic
+# =============================================================================
+
+def configure_reset_links(script):
+    script.write(SEED, 0x1234567)
+    for n in range(8):
+        script.link(n, width=(6, 8, 10)[n % 3], base=1000 + 250 * n,
+                    profile=n % 2, factor=64, ordered=(n % 2 == 1), per_byte=20,
+                    last=500)
+
+
+def traffic(script, start, stop, spacing, links, flows=32, slack=200, lengths=(64, 1518)):
+    rng  = script.random
+    time = start
+    while time < stop:
+        link   = rng.choice(links)
+        flow   = rng.randrange(flows)
+        length = rng.randrange(lengths[0], lengths[1] + 1)
+        script.desc(time, link, flow, length, slack=slack)
+        time += spacing
+
+
+def run_reset_core():
+    script = Script("reset_core", "rst_core_n alone in mid-traffic")
+    script.tod_offset(0x20000000)
+    script.init_reset(200000, 200000)
+    script.profiles({0: PROFILE_WIDE, 1: PROFILE_FALL})
+    configure_reset_links(script)
+    script.link(8, width=12, base=200000, profile=0, ordered=True)
+    script.upper(True, 400)
+    script.sync()
+
+    # Far flow entries that the reset must forget
+    for index in range(4):
+        script.desc(100 + 50 * index, 8, 0x155, 64)
+    traffic(script, 400, 10000, 150, list(range(8)))
+    script.wait_tod(10000)
+    script.reset_core(20)
+
+    # First cycle after the reset: a descriptor and a register access
+    script.desc(10000, 0, 3, 100, slack=2000, wait=False)
+    script.write(SEED, 0x0BADF00D)
+    script.read(SEED, 0x0BADF00D)
+    script.read(DROP_COUNT, 1)
+
+    configure_reset_links(script)
+    script.link(9, width=4, base=300, profile=1, ordered=True, last=100)
+    script.read(link_ctrl(9), ctrl_word(True, 4), 0x1F01)
+    script.sync()
+    for index in range(8):
+        script.desc(200 + 300 * index, 9, 0x155, 64, slack=200)
+    traffic(script, 2600, 9000, 150, list(range(10)))
+    script.drain()
+    script.counters()
+    script.end()
+    return script
+
+
+# =============================================================================
+# Register port reset alone in mid-traffic
+# =============================================================================
+
+def run_reset_cfg():
+    script = Script("reset_cfg", "rst_cfg_n alone in mid-traffic")
+    script.tod_offset(0x30000000)
+    script.init_reset(200000, 200000)
+    script.profiles({0: PROFILE_WIDE, 1: PROFILE_FALL})
+    configure_reset_links(script)
+    script.op(OP_BACKGROUND, small=1, a=base_delay(2), b=1000 + 250 * 2,
+              c=base_delay(NUM_LINKS - 1))
+    script.upper(True, 400)
+    script.sync()
+    traffic(script, 200, 16000, 120, list(range(8)))
+    script.wait_tod(7000)
+    script.op(OP_RESET_CFG, small=1, a=10)
+
+    # First cycle after the reset
+    script.read(SEED, 0, 0)
+    script.read(ID, 0x444C0000 + NUM_LINKS)
+    script.read(base_delay(3), 1000 + 250 * 3)
+    script.drain()
+    script.counters()
+    script.end()
+    return script
+
+
+# =============================================================================
+# Minimum resets from a random start state
+# =============================================================================
+
+def run_reset_min():
+    script = Script("reset_min", "minimum reset lengths, random start, handshake sweeps")
+    script.tod_offset(0x40000000)
+    script.init_reset(76800, 80000)
+    script.read(ID, 0x444C0000 + NUM_LINKS)
+    script.read(FREE_COUNT, 1024)
+    script.read(ENQUEUE_COUNT, 0)
+    script.profiles({0: PROFILE_WIDE})
+    script.write(SEED, 99)
+    script.link(0, width=8, base=500, profile=0, factor=32, ordered=True)
+    script.link(1, width=6, base=300, profile=0, ordered=True)
+    script.upper(True, 400)
+    script.sync()
+    rng = script.random
+    for index in range(96):
+        script.desc(100 + 70 * index, index % 2, rng.randrange(512), 64)
+    script.drain()
+    script.counters()
+
+    # Sweeps over one handshake
+    script.write(SEED, 0x600DCAFE)
+    script.op(OP_SWEEP_CFG, a=base_delay(0), b=500, c=link_ctrl(9))
+    script.op(OP_SWEEP_CORE, a=link_ctrl(3))
+    script.op(OP_SWEEP_BOTH, a=link_ctrl(4))
+    script.model.reset_core()
+    script.synced = False
+
+    # Traffic after the last reset
+    script.read(FREE_COUNT, 1024)
+    script.write(SEED, 7)
+    script.link(0, width=8, base=500, profile=0, factor=32, ordered=True)
+    script.link(1, width=6, base=300, profile=0, ordered=True)
+    script.sync()
+    for index in range(64):
+        script.desc(100 + 70 * index, index % 2, rng.randrange(512), 64)
+    script.drain()
+    script.counters()
+    script.end()
+    return script
+
+
+# =============================================================================
+# Register map, width refusal and the width race
+# =============================================================================
+
+def run_regs():
+    script = Script("regs", "register map, width refusal, width write racing an enqueue")
+    script.tod_offset(0x50000000)
+    script.init_reset(200000, 200000)
+    full = MASK32
+
+    script.read(ID, 0x444C0000 + NUM_LINKS)
+    script.read(STATUS, 0, 1)
+    for addr in (ENQUEUE_COUNT, RELEASE_COUNT, DROP_COUNT):
+        script.read(addr, 0)
+    script.read(FREE_COUNT, 1024)
+    for n in range(NUM_LINKS):
+        script.read(link_ctrl(n), 0x400, 0x1F01)
+        script.read(horizon_count(n), 0)
+
+    # Seed
+    script.write(SEED, 0)
+    script.read(SEED, 1)
+    script.write(SEED, 0xDEADBEEF)
+    script.read(SEED, 0xDEADBEEF)
+
+    # Read-only registers ignore writes
+    for addr, value in ((ID, 0x444C0000 + NUM_LINKS), (ENQUEUE_COUNT, 0),
+                        (RELEASE_COUNT, 0), (DROP_COUNT, 0), (FREE_COUNT, 1024)):
+        script.op(OP_WRITE, a=addr, b=0x5A5A5A5A)
+        script.read(addr, value)
+    script.op(OP_WRITE, a=STATUS, b=1)
+    script.read(STATUS, 0, 1)
+
+    # Unlisted addresses and links past NUM_LINKS
+    for addr in (0x007, 0x0FF, 0x100 + NUM_LINKS, 0x1FF, 0x200 + NUM_LINKS, 0x3FF,
+                 base_delay(NUM_LINKS), last_sample(63), 0x7FF, 0xA00, 0xFFF):
+        script.op(OP_WRITE, a=addr, b=full)
+        script.read(addr, 0)
+
+    # Link settings words
+    patterns = (0xA5A5A5A5, 0x5A5A5A5A, 0xFFFFFFFF, 0x00000000, 0x80000001)
+    for n in (0, 17, NUM_LINKS - 1):
+        for pattern in patterns:
+            value = pattern ^ (n * 0x01010101)
+            script.write(base_delay(n), value)
+            script.write(settings(n), value)
+            script.write(byte_time(n), value)
+            script.write(last_sample(n), value)
+            script.read(base_delay(n), value)
+            script.read(settings(n), value, 0x1FF0F)
+            script.read(byte_time(n), value, 0xFFFF)
+            script.read(last_sample(n), value)
+
+    # Profiles
+    def point_value(p, i):
+        return (p << 24) | (i << 16) | (0x1234 ^ (p * 0x1111))
+
+    for p in range(16):
+        for i in (0, 31):
+            script.write(profile_point(p, i), point_value(p, i))
+    for i in range(1, 31):
+        script.write(profile_point(3, i), point_value(3, i))
+    for p in range(16):
+        script.read(profile_point(p, 0), point_value(p, 0))
+        script.read(profile_point(p, 31), point_value(p, 31))
+    for i in range(1, 31):
+        script.read(profile_point(3, i), point_value(3, i))
+
+    # Widths out of range are refused and keep the enable
+    script.write(link_ctrl(7), ctrl_word(True, 9))
+    script.read(STATUS, 0, 1)
+    script.write(link_ctrl(7), ctrl_word(False, 3))
+    script.read(STATUS, 1, 1)
+    script.read(link_ctrl(7), ctrl_word(False, 9), 0x1F01)
+    script.write(link_ctrl(7), ctrl_word(True, 25))
+    script.read(STATUS, 1, 1)
+    script.read(link_ctrl(7), ctrl_word(True, 9), 0x1F01)
+    script.write(link_ctrl(7), ctrl_word(True, 9))
+    script.read(STATUS, 0, 1)
+    script.write(link_ctrl(7), ctrl_word(False, 24))
+    script.read(STATUS, 0, 1)
+    script.read(link_ctrl(7), ctrl_word(False, 24), 0x1F01)
+    script.write(link_ctrl(7), ctrl_word(False, 4))
+
+    # Traffic links
+    script.profiles({0: PROFILE_ZERO})
+    script.write(SEED, 5)
+    script.link(2, width=4, base=5000, profile=0)
+    script.link(5, width=10, base=30000, profile=0)
+    script.link(6, width=4, base=600, profile=0)
+    script.link(8, width=6, base=700, profile=0, ordered=True)
+    script.upper(True, 400)
+    script.sync()
+
+    # Horizon counter and its clear
+    for index in range(3):
+        script.desc(100 + 100 * index, 2, 9, 64)
+    script.drain()
+    script.read(horizon_count(2), 3)
+    script.write(horizon_count(2), 0)
+    script.read(horizon_count(2), 0)
+
+    # Width refused while occupied, taken once empty
+    script.wait_tod(8000)
+    script.desc(8000, 5, 1, 64)
+    script.wait_tod(9000)
+    script.op(OP_WRITE, a=link_ctrl(5), b=ctrl_word(True, 6))
+    script.read(STATUS, 1, 1)
+    script.read(link_ctrl(5), ctrl_word(True, 10), 0x1F01)
+    script.drain()
+    script.write(link_ctrl(5), ctrl_word(True, 6))
+    script.read(STATUS, 0, 1)
+    script.read(link_ctrl(5), ctrl_word(True, 6), 0x1F01)
+
+    # Width write racing an enqueue on link 6
+    script.model.allow_widths(6, (4, 6))
+    start = 48000
+    script.wait_tod(start - 1000)
+    for trial in range(64):
+        offer = start + 1310 * trial
+        width = 6 if trial % 2 == 0 else 4
+        script.write_at(offer - 150 + 7 * trial, link_ctrl(6), ctrl_word(True, width))
+        script.desc(offer, 6, 3, 64 + trial)
+        script.desc(offer + 40, 8, 4, 64)
+        script.wait_tod(offer + 1000)
+    script.drain()
+    script.counters()
+    script.state((2, 5, 6, 8))
+    script.end()
+    return script
+
+
+# =============================================================================
+# Flow order, scrub and shared hashes
+# =============================================================================
+
+def run_order():
+    script = Script("order", "flow order, raise to now, shared hashes, late joins")
+    rng    = script.random
+    script.tod_offset(0x60000000)
+    script.init_reset(200000, 200000)
+    script.profiles({0: PROFILE_ZERO, 1: PROFILE_WIDE, 2: PROFILE_FALL})
+    script.write(SEED, 0xC0FFEE)
+    script.link(0, width=10, base=0, profile=0, ordered=True)
+    script.link(1, width=4, base=0, profile=0, ordered=True)
+    script.link(2, width=10, base=0, profile=0)
+    script.link(3, width=4, base=500, profile=0)
+    script.link(4, width=5, base=500, profile=0, ordered=True)
+    script.link(5, width=8, base=3000, profile=0)
+    script.link(6, width=10, base=0, profile=0, ordered=True)
+    script.link(7, width=10, base=2000, profile=1, factor=100, ordered=True, per_byte=50)
+    script.link(9, width=4, base=300, profile=2, factor=200, ordered=True, per_byte=10)
+    script.link(10, width=8, base=1000, profile=1, ordered=False, per_byte=30)
+    script.upper(True, 400)
+    script.sync()
+
+    # Three descriptors in one bucket, engine idle
+    start = 1000
+    offer = start + (8 - (start + 3000)) % 256
+    for index in range(3):
+        script.desc(offer + 40 * index, 5, 0x20 + index, 100 + index, strict=True)
+    script.wait_tod(offer + 5000)
+
+    # Hash shared by two ordered links of different horizons
+    t = 10000
+    script.desc(t, 0, 0x33, 500, arrival=t + 30000, strict=True)
+    script.desc(t + 200, 1, 0x33, 501, arrival=t + 400, strict=True)
+    script.desc(t + 400, 2, 0x33, 502, arrival=t + 500, strict=True)
+    script.desc(t + 600, 0, 0x33, 503, arrival=t + 2600, strict=True)
+    script.wait_tod(t + 33000)
+
+    # Raise to now after the scrub has cleared the flow entry
+    t = 46000
+    script.ready(0)
+    script.upper(False)
+    for index in range(4):
+        script.desc(t + 100 * index, 6, 0x101 + index, 600 + index,
+                    arrival=t + 1500 + 1024 * index)
+    script.desc(t + 500, 6, 0x44, 610, arrival=t + 11000, strict=True)
+    script.desc(t + 37000, 6, 0x44, 611, arrival=t + 2000, strict=True)
+    script.wait_tod(t + 38500)
+    script.ready(1)
+    script.drain()
+    script.upper(True, 400)
+
+    # Late descriptors racing the cursor
+    t = 90000
+    script.wait_tod(t)
+    for index in range(160):
+        offer = t + 110 * index
+        link  = 3 if index % 2 == 0 else 4
+        script.desc(offer, link, rng.randrange(8), 64, arrival=offer - 3000, slack=60)
+    script.drain()
+
+    # Ordered traffic with shared flows
+    t = 112000
+    script.wait_tod(t)
+    time = t
+    for index in range(300):
+        link = rng.choice((0, 6, 7, 9, 9, 1, 2, 10, 11, 50))
+        flow = rng.randrange(12)
+        arrival = time - rng.choice((0, 0, 0, 200, 2000))
+        script.desc(time, link, flow, rng.randrange(64, 1519), arrival=arrival)
+        time += rng.choice((60, 90, 150))
+    script.drain()
+    script.counters()
+    script.state((0, 1, 2, 3, 4, 5, 6, 7, 9, 10))
+    script.end()
+    return script
+
+
+# =============================================================================
+# Horizon, lagging cursor and delay saturation
+# =============================================================================
+
+def run_horizon():
+    script = Script("horizon", "jumbo and clamped appends, lagging cursor, saturation")
+    script.tod_offset(0x70000000)
+    script.init_reset(200000, 200000)
+    script.profiles({0: PROFILE_ZERO, 1: PROFILE_4K})
+    script.write(SEED, 0xFACE)
+    script.link(0, width=10, base=0, profile=0)
+    script.link(1, width=6, base=0, profile=0)
+    script.link(2, width=4, base=0, profile=0)
+    script.link(3, width=8, base=MASK32, profile=1)
+    script.link(4, width=8, base=MASK32, profile=1, ordered=True)
+    script.link(5, width=8, base=2000, profile=0, ordered=True)
+    script.link(6, width=8, base=MASK32, profile=1, per_byte=0xFFFF)
+    script.upper(True, 400)
+    script.sync()
+
+    # Jumbo and clamped descriptors appended into one bucket
+    t = 4096 + 10
+    horizon_bucket = ((t >> 10) + 63) << 10
+    lengths = (9000, 64, 9000, 1500, 9000, 9000, 60, 9000, 9000, 128)
+    for index, length in enumerate(lengths):
+        if index % 3 == 1:
+            arrival = horizon_bucket + 100 + index
+        else:
+            arrival = t + 200000
+        script.desc(t + 40 * index, 0, 0x10 + index, length, arrival=arrival, slack=100,
+                    strict=True)
+
+    # Saturated delays
+    t = 8192
+    script.desc(t, 3, 1, 64, strict=True)
+    script.desc(t + 100, 6, 2, 9000, strict=True)
+    script.desc(t + 200, 5, 0x77, 64, arrival=t + 200, strict=True)
+    script.desc(t + 500, 4, 0x77, 64, arrival=t + 3200, strict=True)
+
+    # Lagging cursor on link 1
+    t = 16384
+    script.wait_tod(t - 200)
+    script.ready(0)
+    script.upper(False)
+    for index in range(5):
+        script.desc(t + 20 * index, 1, 0x50 + index, 64, arrival=t + 300 + 100 * index)
+    script.desc(t + 3000, 1, 0x60, 64, arrival=t + 6000, strict=True)
+    script.wait_tod(t + 4000)
+    script.ready(1)
+    script.wait_tod(t + 12000)
+
+    # Long back-pressure with small buckets on link 2
+    t = 40960
+    script.wait_tod(t - 200)
+    script.ready(0)
+    for index in range(5):
+        script.desc(t + 20 * index, 2, 0x70 + index, 64, arrival=t + 100 + 30 * index)
+    script.desc(t + 6000, 2, 0x7F, 64, arrival=t + 6500, strict=True)
+    script.wait_tod(t + 6100)
+    script.ready(1)
+    script.drain()
+    script.counters()
+    script.state(range(7))
+    script.end()
+    return script
+
+
+# =============================================================================
+# Time base wrap with back-pressure
+# =============================================================================
+
+def run_wrap():
+    script = Script("wrap", "time base wrap, ordered flows, random back-pressure")
+    rng    = script.random
+    script.tod_offset((1 << 32) - 40000)
+    script.init_reset(200000, 200000)
+    script.profiles({0: PROFILE_WIDE, 1: PROFILE_FALL})
+    script.write(SEED, 0xA11CE)
+    script.link(0, width=4, base=200, profile=1, factor=50, ordered=True, per_byte=12)
+    script.link(1, width=6, base=800, profile=0, factor=150, ordered=True, per_byte=3)
+    script.link(2, width=8, base=2000, profile=0, ordered=False)
+    script.link(3, width=12, base=9000, profile=1, ordered=True)
+    script.link(4, width=4, base=1200, profile=0, ordered=False)
+    script.upper(False)
+    script.op(OP_WRAP, small=0)
+    script.sync()
+    script.ready(2, 200)
+    time = 0
+    for index in range(420):
+        link = rng.choice((0, 0, 1, 1, 2, 3, 4))
+        flow = rng.randrange(24)
+        arrival = time - rng.choice((0, 0, 0, 300))
+        script.desc(time, link, flow, rng.randrange(64, 1519), arrival=arrival, slack=400)
+        time += rng.choice((50, 70, 100))
+    script.drain()
+    script.ready(1)
+    script.op(OP_WRAP, small=1)
+    script.counters()
+    script.state(range(5))
+    script.end()
+    return script
+
+
+# =============================================================================
+# Store full at a long delay
+# =============================================================================
+
+def run_store():
+    script = Script("store", "store full at a long delay, back-pressure on ingress")
+    rng    = script.random
+    script.tod_offset(0x08000000)
+    script.init_reset(200000, 200000)
+    script.profiles({0: PROFILE_JITTER})
+    script.write(SEED, 0x5EED)
+    for n in range(4):
+        script.link(n, width=10, base=42000 + 16 * n, profile=0, per_byte=4)
+    script.upper(False)
+    script.sync()
+    script.op(OP_STALL, small=0)
+    count = 1150
+    for index in range(count):
+        offer = (index * 384) // 10
+        script.desc(offer, index % 4, rng.randrange(512), rng.randrange(64, 1519),
+                    slack=100000, wait=(index == 0))
+    script.wait_tod(40300)
+    script.read(FREE_COUNT, 0)
+    script.drain()
+    script.op(OP_STALL, small=1, a=100)
+    script.counters()
+    script.state(range(4))
+    script.end()
+    return script
+
+
+RUNS = (run_workload, run_reset_core, run_reset_cfg, run_reset_min, run_regs,
+        run_order, run_horizon, run_wrap, run_store)
+
+
+def main():
+    for build in RUNS:
+        script = build()
+        path = script.save()
+        print("%-12s %6d words  %s" % (script.name, len(script.words), os.path.relpath(path, ROOT)))
+
+
+if __name__ == "__main__":
+    main()
