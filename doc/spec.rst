@@ -404,8 +404,9 @@ The engine walks a list at one descriptor every two cycles, because each
 successor index is captured half a cycle after its read and only then
 addresses the next read. The entry of the next granted bucket is read while
 the current walk runs, so a bucket that holds one descriptor costs two
-cycles (finding R7). Once a list is walked, it is returned to the free list
-whole by one write of its tail's successor word. A due bucket's first
+cycles (finding R7). Once a list is walked, it is appended whole to the free
+list by one write: the successor word of the free list's last index is set
+to the list's head. A due bucket's first
 descriptor leaves within six cycles when nothing contends.
 
 Releases leave in the order of their buckets' grants, and within a bucket in

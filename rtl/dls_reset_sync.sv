@@ -1,0 +1,28 @@
+// ============================================================================
+// dls_reset_sync.sv   Reset synchronizer with test bypass
+// ============================================================================
+
+module dls_reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // scan controls the reset from the port
+  assign rst_sync_n = test_mode ? rst_async_n : stage2;
+
+endmodule
