@@ -16,6 +16,7 @@ module dls_regs #(
 
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   core_reset_n,
   input  logic                   test_mode,
 
   output logic [NUM_LINKS-1:0]   link_enable,
@@ -98,11 +99,13 @@ module dls_regs #(
     .sync_out (idle_seen)
   );
 
-  dls_sync u_alive_sync (
-    .clk      (clk_cfg),
-    .rst_n    (rst_cfg_n),
-    .async_in (core_alive),
-    .sync_out (alive_seen)
+  // The core's reset port clears this at once, so cfg_ack cannot rise in the
+  // two clk_cfg cycles that a synchronized copy of the core's state would take.
+  dls_reset_sync u_alive_sync (
+    .clk         (clk_cfg),
+    .rst_async_n (core_reset_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (alive_seen)
   );
 
   // After its own reset this side forwards no request and takes no completion

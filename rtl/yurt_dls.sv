@@ -511,6 +511,7 @@ module yurt_dls #(
     .cfg_rdata            (cfg_rdata),
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .core_reset_n         (rst_core_n),
     .test_mode            (test_mode),
     .link_enable          (link_enable),
     .link_width           (link_width),
