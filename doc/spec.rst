@@ -17,8 +17,8 @@ has come. The chip carries two copies, one per direction, each beside the
 buffer manager.
 
 The block is one level, ``yurt_dls``, implemented flat in sky130hd and closed
-at 104.17 MHz at ss, 1.60 V, 100 C. It contains 13 SRAM macros and about
-85,000 standard cells. It is delivered as revision A0 and as revision B0,
+at 104.17 MHz at ss, 1.60 V, 100 C. At 40 emulated links it contains 12 SRAM
+macros and about 85,000 standard cells. It is delivered as revision A0 and as revision B0,
 which is an ECO on the signed-off A0 database.
 
 The main figures are given in the following table.
@@ -30,8 +30,8 @@ Core clock                     104.17 MHz (9.600 ns), the 10.3125 Gbaud line
                                rate divided by 99
 Sustained rate                 one enqueue and one release every four cycles,
                                26.04 Mpps each way
-Emulated links                 ``NUM_LINKS`` = 48 (multiple of 8, 16 to 48 on
-                               this floorplan)
+Emulated links                 ``NUM_LINKS`` = 40 (multiple of 8, 16 to 48 on
+                               this floorplan), set from the trial synthesis
 Descriptor store               1,024 descriptors
 Timing wheel                   64 buckets per link, bucket width 2^s ns,
                                s = 4 to 24
@@ -189,7 +189,8 @@ most one bucket boundary of the narrowest bucket in a cycle.
 4 Memories
 ==========
 
-The block contains 13 SRAM macros of the kit, each with one read-write port
+The block contains SRAM macros of the kit, 12 at ``NUM_LINKS`` = 40 and one
+bucket macro more for each further eight links, each with one read-write port
 (port 0) and one read port (port 1), both on ``clk_core``. Their Liberty is
 typical only, with read data 0.4 to 0.5 ns after the falling clock edge, so
 read data has half a cycle and is captured by a register at the macro's pins
@@ -206,7 +207,7 @@ The memories are listed in the following table.
 =================  =================================  =================  =================================
 Instance           Macro                              Port 0             Port 1
 =================  =================================  =================  =================================
-``u_bucket_0..5``  sky130_sram_2kbyte_1rw1r_32x512_8  enqueue writes     enqueue and release entry reads
+``u_bucket_0..4``  sky130_sram_2kbyte_1rw1r_32x512_8  enqueue writes     enqueue and release entry reads
 ``u_desc_0, 1``    sky130_sram_2kbyte_1rw1r_32x512_8  enqueue writes     release reads
 ``u_next_0, 1``    sky130_sram_1kbyte_1rw1r_8x1024_8  append and free    release and free-list reads
                                                       list writes
@@ -520,7 +521,7 @@ Row    West column     East column                   Height (um)
 3      ``u_desc_0``    ``u_desc_1``                  416.54
 4      ``u_bucket_0``  ``u_bucket_1``                416.54
 5      ``u_bucket_2``  ``u_bucket_3``                416.54
-6      ``u_bucket_4``  ``u_bucket_5``                416.54
+6      ``u_bucket_4``  (``u_bucket_5`` at 48 links)  416.54
 =====  ==============  ============================  ===========
 
 7.2 Derivation of the outline
@@ -538,9 +539,12 @@ margin on both sides, the stack needs 2,939.2 um, and the outline is
 Across, the widest row is row 2, with 479.78 + 2 x 455.30 = 1,390.4 um of
 macros and three keep-outs of 20 um between and beside them, about 1,450 um.
 The core is 2,090 um wide, so the logic band is at least 640 um wide there
-and about 680 um beside the other rows, above the plan's 520 um. At 48 links
-this floorplan holds the design; a seventh bucket macro, for 56 links, does
-not fit within 7 mm2 at 1.40:1 (finding R13).
+and about 680 um beside the other rows, above the plan's 520 um. This
+floorplan holds up to 48 links; a seventh bucket macro, for 56 links, does
+not fit within 7 mm2 at 1.40:1 (finding R13). The trial synthesis gave
+98,488 cells at 48 links and 85,490 at 40, so ``NUM_LINKS`` is 40, the count
+nearest the planned 85,000 cells, and the east position of row 6 stays
+empty.
 
 7.3 Utilization
 ---------------
@@ -558,7 +562,7 @@ measured cell area.
 
 The logic band holds, from north to south, the register block and clock and
 reset entry, the ingress units, ``dls_enqueue`` and ``dls_release``, and the
-link tiles in a six-by-eight array with ``dls_pick`` at its centre. West
+link tiles in a five-by-eight array with ``dls_pick`` at its centre. West
 pins stand beside the unit that uses them. Signals use met1 to met4, and
 met5 is left to the chip's power straps. The power grid has met1 rails,
 met4 straps over the logic and met5 straps across the whole block, which

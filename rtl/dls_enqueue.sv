@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dls_enqueue #(
-  parameter int NUM_LINKS = 48
+  parameter int NUM_LINKS = 40
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

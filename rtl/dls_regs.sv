@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dls_regs #(
-  parameter int NUM_LINKS = 48
+  parameter int NUM_LINKS = 40
 ) (
   input  logic                   clk_cfg,
   input  logic                   rst_cfg_n,

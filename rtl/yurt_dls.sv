@@ -3,7 +3,7 @@
 // ============================================================================
 
 module yurt_dls #(
-  parameter int NUM_LINKS = 48
+  parameter int NUM_LINKS = 40
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
