@@ -53,12 +53,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=regs",
       "+test=order",
       "+test=horizon",

@@ -16,7 +16,6 @@ CASE_DIR = os.path.join(ROOT, "tests", "cases")
 
 # Script operation codes
 OP_DESC       = 0x01
-OP_WAIT       = 0x02
 OP_WAIT_TOD   = 0x03
 OP_READY      = 0x04
 OP_WRITE      = 0x05
@@ -28,7 +27,6 @@ OP_RESET_CFG  = 0x0A
 OP_UPPER      = 0x0B
 OP_BACKGROUND = 0x0C
 OP_FIGURES    = 0x0D
-OP_WAIT_QUEUE = 0x0E
 OP_SYNC       = 0x0F
 OP_TOD_OFFSET = 0x10
 OP_SWEEP_CFG  = 0x11
@@ -136,9 +134,6 @@ class Script:
 
     def wait_tod(self, time):
         self.op(OP_WAIT_TOD, a=time)
-
-    def wait(self, cycles):
-        self.op(OP_WAIT, a=cycles)
 
     def ready(self, mode, chance=256):
         self.op(OP_READY, small=mode, a=chance)
@@ -290,9 +285,9 @@ def run_reset_core():
     script = Script("reset_core", "rst_core_n alone in mid-traffic")
     script.tod_offset(0x20000000)
     script.init_reset(200000, 200000)
-    script.profiles({0: PROFILE_WIDE, 1: PROFILE_FALL})
+    script.profiles({0: PROFILE_WIDE, 1: PROFILE_FALL, 2: PROFILE_ZERO})
     configure_reset_links(script)
-    script.link(8, width=12, base=200000, profile=0, ordered=True)
+    script.link(8, width=12, base=200000, profile=2, ordered=True)
     script.upper(True, 400)
     script.sync()
 
@@ -310,11 +305,11 @@ def run_reset_core():
     script.read(DROP_COUNT, 1)
 
     configure_reset_links(script)
-    script.link(9, width=4, base=300, profile=1, ordered=True, last=100)
+    script.link(9, width=4, base=300, profile=2, ordered=True)
     script.read(link_ctrl(9), ctrl_word(True, 4), 0x1F01)
     script.sync()
     for index in range(8):
-        script.desc(200 + 300 * index, 9, 0x155, 64, slack=200)
+        script.desc(200 + 300 * index, 9, 0x155, 64, slack=200, strict=True)
     traffic(script, 2600, 9000, 150, list(range(10)))
     script.drain()
     script.counters()
@@ -566,22 +561,24 @@ def run_order():
     script.desc(t + 600, 0, 0x33, 503, arrival=t + 2600, strict=True)
     script.wait_tod(t + 33000)
 
-    # Raise to now after the scrub has cleared the flow entry
+    # Raise to now after the scrub has cleared the flow entry. Twelve other
+    # flows in consecutive buckets keep the cursor behind while releases are
+    # held, so an unraised descriptor would overtake its flow.
     t = 46000
     script.ready(0)
     script.upper(False)
-    for index in range(4):
+    for index in range(12):
         script.desc(t + 100 * index, 6, 0x101 + index, 600 + index,
                     arrival=t + 1500 + 1024 * index)
-    script.desc(t + 500, 6, 0x44, 610, arrival=t + 11000, strict=True)
-    script.desc(t + 37000, 6, 0x44, 611, arrival=t + 2000, strict=True)
-    script.wait_tod(t + 38500)
+    script.desc(t + 1300, 6, 0x44, 620, arrival=t + 21000, strict=True)
+    script.desc(t + 45000, 6, 0x44, 621, arrival=t + 16000, strict=True)
+    script.wait_tod(t + 46500)
     script.ready(1)
     script.drain()
     script.upper(True, 400)
 
     # Late descriptors racing the cursor
-    t = 90000
+    t = 98000
     script.wait_tod(t)
     for index in range(160):
         offer = t + 110 * index
@@ -590,7 +587,7 @@ def run_order():
     script.drain()
 
     # Ordered traffic with shared flows
-    t = 112000
+    t = 120000
     script.wait_tod(t)
     time = t
     for index in range(300):

@@ -1,0 +1,101 @@
+# =============================================================================
+# bench.mk   Testbench build and runs in Verilator
+# =============================================================================
+
+BENCH_TOP      := yurt_dls_tb
+BENCH_FILES    := tb/yurt_dls_tb.sv
+BENCH_DATA     := tests/cases
+BENCH_DIR      ?= build/verif/bench
+BENCH_THREADS  ?= 3
+BENCH_PERIOD   := +period_ns=9.6
+
+BENCH_RUNS     := workload reset_core reset_cfg reset_min regs order horizon wrap store
+
+# Plusargs of each run, as the design description lists them
+BENCH_ARGS_workload   := +test=workload
+BENCH_ARGS_reset_core := +test=reset_core
+BENCH_ARGS_reset_cfg  := +test=reset_cfg
+BENCH_ARGS_reset_min  := +test=reset_min +verilator+rand+reset+2 +verilator+seed+11
+BENCH_ARGS_regs       := +test=regs
+BENCH_ARGS_order      := +test=order
+BENCH_ARGS_horizon    := +test=horizon
+BENCH_ARGS_wrap       := +test=wrap
+BENCH_ARGS_store      := +test=store
+
+# Design sources, from the design description where it exists
+DESIGN_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+ifeq ($(strip $(DESIGN_FILES)),)
+DESIGN_FILES   := $(sort $(wildcard rtl/*.sv))
+endif
+
+# Run-time copies of the kit's SRAM models, which otherwise print every access
+SRAM_KIT_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+SRAM_MODEL_DIR ?= build/models
+SRAM_MODELS    ?= $(SRAM_MODEL_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+                  $(SRAM_MODEL_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+                  $(SRAM_MODEL_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+$(SRAM_MODEL_DIR)/%.v: $(SRAM_KIT_DIR)/%.v
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 *;/parameter VERBOSE = 0 ;/' $< > $@
+
+# Kit cells that the design instantiates (clock gates)
+CELL_MODEL_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS    ?= +define+FUNCTIONAL +define+UNIT_DELAY= \
+                  -v $(CELL_MODEL_DIR)/primitives.v -v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
+
+BENCH_BIN      := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+.PHONY: bench bench-build bench-cases $(addprefix bench-,$(BENCH_RUNS))
+
+# -----------------------------------------------------------------------------
+# Stimulus from the reference model
+# -----------------------------------------------------------------------------
+
+bench-cases:
+	python3 model/gen_cases.py
+
+# -----------------------------------------------------------------------------
+# Build
+# -----------------------------------------------------------------------------
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_FILES) $(DESIGN_FILES) $(SRAM_MODELS)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+# A run passes only when its last line is BENCH PASS and nothing failed
+define bench_run
+bench-$(1): $(BENCH_BIN)
+	@start=$$$$(date +%s.%N); \
+	$(BENCH_BIN) $(BENCH_ARGS_$(1)) $(BENCH_PERIOD) > $(BENCH_DIR)/$(1).log 2>&1; \
+	status=$$$$?; \
+	stop=$$$$(date +%s.%N); \
+	last=$$$$(grep -v '^- ' $(BENCH_DIR)/$(1).log | grep -v '^\s*$$$$' | tail -1); \
+	seconds=$$$$(echo "$$$$stop - $$$$start" | bc); \
+	if [ $$$$status -eq 0 ] && [ "$$$$last" = "BENCH PASS" ] && \
+	   ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(BENCH_DIR)/$(1).log; then \
+	  printf '%-12s PASS  %6.2f s\n' $(1) $$$$seconds; \
+	else \
+	  printf '%-12s FAIL  %6.2f s  (%s)\n' $(1) $$$$seconds "$$$$(grep -m1 -E 'BENCH FAIL|%Error' $(BENCH_DIR)/$(1).log)"; \
+	  exit 1; \
+	fi
+endef
+
+$(foreach run,$(BENCH_RUNS),$(eval $(call bench_run,$(run))))
+
+bench: $(BENCH_BIN)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run || failed=1; \
+	done; \
+	grep -h '^FIGURE' $(BENCH_DIR)/workload.log 2>/dev/null; \
+	exit $$failed
