@@ -1,0 +1,217 @@
+# =============================================================================
+# Makefile   Synthesis, layout and checks of yurt_dls
+# =============================================================================
+
+SHELL   := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+PYTHON  ?= python3
+THREADS ?= 6
+TOP     := yurt_dls
+
+BUILD      := build
+FLOW_BUILD := $(BUILD)/flow
+KIT_DIR    := $(FLOW_BUILD)/kit
+SYNTH_DIR  := $(FLOW_BUILD)/synth
+STAMP_DIR  := $(FLOW_BUILD)/stamps
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+
+KIT          := $(PDK_ROOT)/sky130A/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB     := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAMS        := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LEFS   := $(SRAMS:%=$(KIT_DIR)/%.lef)
+MACRO_LIBS   := $(SRAMS:%=$(KIT_DIR)/%_TT_1p8V_25C.lib)
+
+SYNTH_LIBERTY := $(SLOW_LIB) $(MACRO_LIBS)
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+FUNC_SDC  := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+
+NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+
+FLOOR_DIR  := $(FLOW_BUILD)/floorplan
+SCAN_DIR   := $(FLOW_BUILD)/scan
+PLACE_DIR  := $(FLOW_BUILD)/place
+STITCH_DIR := $(FLOW_BUILD)/stitch
+ROUTE_DIR  := $(FLOW_BUILD)/route
+EQUIV_DIR  := $(FLOW_BUILD)/equivalence
+EARLY_LOG  := $(FLOW_BUILD)/early.log
+
+export THREADS TOP PLATFORM_DIR TECH_LEF CELL_LEF FUNC_SDC SHIFT_SDC
+export LIBERTY     = $(SLOW_LIB) $(MACRO_LIBS)
+export MACRO_LEF   = $(MACRO_LEFS)
+
+.PHONY: all synth floorplan scan place stitch route pictures early equivalence check \
+        check-floorplan check-floorplan-fails power-sources ci-flow clean-flow FORCE
+
+all: route pictures check
+
+-include tb/bench.mk
+-include tools/sim.mk
+include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# $(STAMP_DIR)/NAME.sha changes only when the content of its files changes, so
+# a stage reruns on an edit and not on a touched date.
+define content_stamp
+$(STAMP_DIR)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@cat $(2) | sha256sum >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Run-time copies of the kit's SRAM views
+# -----------------------------------------------------------------------------
+
+# The abstracts get antenna gate area on their inputs, and the Liberty loses
+# its 0.04 ns input slew limit, which no cell meets and which stops repair.
+$(KIT_DIR)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' \
+	    -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< >$@
+
+$(KIT_DIR)/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' $< >$@
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synthesis.tcl $(FUNC_SDC) $(MACRO_LIBS)))
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" $(call run_synthesis,$(SYNTH_DIR)/synthesis.log)
+	$(PYTHON) flow/cell_counts.py $@ --liberty $(SLOW_LIB) >$(SYNTH_DIR)/cell_counts.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# -----------------------------------------------------------------------------
+# Floorplan, scan swap, placement, stitch and global route
+# -----------------------------------------------------------------------------
+
+$(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/floorplan.tcl flow/setup.tcl flow/pdn.tcl $(FUNC_SDC) $(MACRO_LEFS) $(MACRO_LIBS)))
+
+$(FLOOR_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	@mkdir -p $(FLOOR_DIR)
+	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --lef $(MACRO_LEFS) --output $(FLOOR_DIR)/places.tcl
+	NETLIST=$(NETLIST) STAGE_DIR=$(FLOOR_DIR) $(call run_layout,flow/floorplan.tcl,$(FLOOR_DIR)/floorplan.log)
+
+$(eval $(call content_stamp,scan,$(FLOOR_DIR)/floorplan.odb flow/scan_swap.tcl flow/setup.tcl $(FUNC_SDC)))
+
+$(SCAN_DIR)/scan.odb: $(STAMP_DIR)/scan.sha
+	@mkdir -p $(SCAN_DIR)
+	INPUT_DB=$(FLOOR_DIR)/floorplan.odb STAGE_DIR=$(SCAN_DIR) $(call run_layout,flow/scan_swap.tcl,$(SCAN_DIR)/scan.log)
+
+$(eval $(call content_stamp,place,$(SCAN_DIR)/scan.odb $(FLOOR_DIR)/places.tcl flow/place.tcl flow/setup.tcl $(FUNC_SDC)))
+
+$(PLACE_DIR)/place.odb: $(STAMP_DIR)/place.sha
+	@mkdir -p $(PLACE_DIR)
+	INPUT_DB=$(SCAN_DIR)/scan.odb FLOOR_DIR=$(FLOOR_DIR) STAGE_DIR=$(PLACE_DIR) $(call run_layout,flow/place.tcl,$(PLACE_DIR)/place.log)
+
+$(eval $(call content_stamp,stitch,$(PLACE_DIR)/place.odb flow/stitch.tcl flow/setup.tcl $(FUNC_SDC)))
+
+$(STITCH_DIR)/placed.odb: $(STAMP_DIR)/stitch.sha
+	@mkdir -p $(STITCH_DIR)
+	INPUT_DB=$(PLACE_DIR)/place.odb STAGE_DIR=$(STITCH_DIR) $(call run_layout,flow/stitch.tcl,$(STITCH_DIR)/stitch.log)
+
+$(eval $(call content_stamp,route,$(STITCH_DIR)/placed.odb flow/global_route.tcl flow/setup.tcl $(FUNC_SDC)))
+
+$(ROUTE_DIR)/routed.odb: $(STAMP_DIR)/route.sha
+	@mkdir -p $(ROUTE_DIR)
+	INPUT_DB=$(STITCH_DIR)/placed.odb STAGE_DIR=$(ROUTE_DIR) $(call run_layout,flow/global_route.tcl,$(ROUTE_DIR)/global_route.log)
+
+# Feed points of the supply, regenerated when the grid changes
+power-sources: $(FLOOR_DIR)/floorplan.odb
+	$(PYTHON) flow/power_sources.py --def $(FLOOR_DIR)/floorplan.def --output signoff/$(TOP).sources.toml
+
+floorplan: $(FLOOR_DIR)/floorplan.odb
+scan:      $(SCAN_DIR)/scan.odb
+place:     $(PLACE_DIR)/place.odb
+stitch:    $(STITCH_DIR)/placed.odb
+route:     $(ROUTE_DIR)/routed.odb
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+PICTURE_DIR := $(FLOW_BUILD)/pictures
+
+pictures: $(STITCH_DIR)/placed.odb $(ROUTE_DIR)/routed.odb
+	@mkdir -p $(PICTURE_DIR)
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(STITCH_DIR)/placed.def >$(PICTURE_DIR)/placed_cells.def
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DIR)/placed_cells.def IMAGE=$(PICTURE_DIR)/placed_full.png RESOLUTION=1.5 \
+	    openroad -exit flow/picture.tcl >$(PICTURE_DIR)/picture.log 2>&1
+	magick $(PICTURE_DIR)/placed_full.png -resize 640x -colors 32 $(PICTURE_DIR)/placed.png
+	$(PYTHON) flow/congestion_map.py --report $(ROUTE_DIR)/congestion.rpt --def $(STITCH_DIR)/placed.def \
+	    --lef $(MACRO_LEFS) --output $(PICTURE_DIR)/congestion.png --summary $(ROUTE_DIR)/congestion_map.txt
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+check-floorplan: $(STITCH_DIR)/placed.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(STITCH_DIR)/placed.def --lef $(MACRO_LEFS) $(CELL_LEF) \
+	    --flow flow
+
+# The planted faults must each be reported, and the check must fail
+check-floorplan-fails:
+	@mkdir -p $(FLOW_BUILD)
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_faults.def \
+	        --lef $(MACRO_LEFS) $(CELL_LEF) --flow flow >$(FLOW_BUILD)/check_faults.log; then \
+	    echo "check_floorplan passed a floorplan with planted faults"; exit 1; fi
+	@grep -q "FAIL  u_flow.u_macro is FIXED in orientation E" $(FLOW_BUILD)/check_faults.log
+	@grep -q "FAIL  .*tod\[0\] on side other" $(FLOW_BUILD)/check_faults.log
+	@grep -q "FAIL  scan chain 0: 0 flops" $(FLOW_BUILD)/check_faults.log
+	@echo "check_floorplan failed the planted faults, as it must"
+
+early: $(STITCH_DIR)/placed.odb
+	signoff run signoff/$(TOP).toml --early $(STITCH_DIR)/placed.def 2>&1 | tee $(EARLY_LOG)
+
+# The proof runs in the build folder's real path, with its inputs one folder below
+equivalence: $(STITCH_DIR)/placed.odb $(SYNTH_DIR)/$(TOP).v
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	$(call write_reference,$(EQUIV_DIR)/inputs/reference.v,$(EQUIV_DIR)/reference.log)
+	$(PYTHON) tools/equivalence.py --netlist $(STITCH_DIR)/placed.v --stages $(SYNTH_DIR)/stages \
+	    --liberty $(SYNTH_LIBERTY) --folder $(EQUIV_DIR)
+	cd $$(realpath $(EQUIV_DIR)) && $(call run_equivalence,job.yaml,equivalence.log)
+
+check: check-floorplan check-floorplan-fails
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci-flow:
+	@mkdir -p $(FLOW_BUILD)
+	@: >$(FLOW_BUILD)/ci_times.txt
+	@for step in synth floorplan scan place stitch route check-floorplan early equivalence; do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || { echo "$$step failed" >>$(FLOW_BUILD)/ci_times.txt; exit 1; }; \
+	    echo "$$step $$(( $$(date +%s) - start )) s" >>$(FLOW_BUILD)/ci_times.txt; \
+	done
+	@cat $(FLOW_BUILD)/ci_times.txt
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,28 @@
+# =============================================================================
+# setup.tcl   Threads, timing views and design of a layout stage
+# =============================================================================
+
+set_thread_count $::env(THREADS)
+
+foreach liberty $::env(LIBERTY) {
+    read_liberty $liberty
+}
+
+# Kit cells that no step may use, and flops without a scan twin
+set_dont_use {
+    *__probe_p_* *__probec_p_* *__lpflow_*
+    *__df* *__edf* *__sdfbb* *__sdfrbp_* *__sdfsbp_* *__sdfxbp_* *__sdfrtn_* *__sedf*
+    *__dlx* *__dlr* *__dlclkp_*
+}
+
+# Each stage starts from the database of the one before it
+proc open_stage {} {
+    read_db $::env(INPUT_DB)
+    read_sdc $::env(FUNC_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc save_stage {name} {
+    write_db  $::env(STAGE_DIR)/$name.odb
+    write_def $::env(STAGE_DIR)/$name.def
+}

@@ -1,0 +1,17 @@
+run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,routed_wns_ns,routed_tns_ns,overflow_tracks,overflow_note,drc,std_cell_area_um2,utilization_pct,record,change
+00,130609,synthesis,,,,,,,,not run,1098940,,run00_first_synthesis.rst,first synthesis of the full RTL
+01,134253,global route,0.000,0.000,0.241,-2.413,-830.939,1929032,router widened upper tracks as a last resort,not run,1374073,57.4,run01_scan_order.rst,scan chains ordered along the die
+02,118271,global route,0.000,0.000,0.229,-2.197,-46.734,36404,router widened upper tracks as a last resort,not run,1142155,47.7,run02_channel_fill.rst,scan chains ordered by band
+03,121953,global route,0.000,0.000,0.161,-2.421,-56.865,18106,router widened upper tracks as a last resort,not run,,,run02_channel_fill.rst,channels and strips at 20% density in global placement
+04,98488,global route,0.000,0.000,0.180,-3.383,-227.389,10520,router widened upper tracks as a last resort,not run,1027479,42.9,run04_column_gaps.rst,40 um gaps between macros and 20 um to the east edge
+05,98488,global route,0.000,0.000,0.281,-2.762,-112.869,7149,router widened upper tracks as a last resort,not run,1030570,43.1,run04_column_gaps.rst,no cells in the gaps and thinner channel mouths
+06,98488,global route,0.000,0.000,0.302,-1.465,-38.761,23891,against adjusted capacity; every gcell edge has free tracks,not run,1025306,45.0,run04_column_gaps.rst,rows stop 20 um beside macros; channels at 10%
+07,98488,global route,0.000,0.000,0.377,-3.714,-899.705,31984,against adjusted capacity; every gcell edge has free tracks,not run,,,run07_route_repair.rst,capacity held to the real tracks
+08,98488,global route,0.000,0.000,0.377,-0.956,-53.630,31984,against adjusted capacity; every gcell edge has free tracks,not run,,,run07_route_repair.rst,repair on global-route parasitics
+09,98488,global route,0.000,0.000,0.375,-0.795,-129.092,25979,against adjusted capacity; every gcell edge has free tracks,not run,,,run07_route_repair.rst,scan ports constrained for the early sign-off
+10,98488,global route,0.000,0.000,0.375,0.000,0.000,28685,against adjusted capacity; every gcell edge has free tracks,not run,1025505,45.0,run07_route_repair.rst,scan outputs gated by scan_en; clean rebuild by make ci-flow
+11,91404,synthesis,,,,,,,,not run,,,run11_forty_links.rst,NUM_LINKS 40 in the RTL; floorplan stopped on the missing u_bucket_5
+12,91404,global route,0.000,0.000,0.163,-1.685,-42.728,,26487 gcell edges short of real tracks,not run,929438,35.8,run11_forty_links.rst,empty bucket slot kept; capture registers moved beside the SRAM pins
+13,91404,global route,0.000,0.000,0.319,0.000,0.000,7422,against adjusted capacity; no edge short of real tracks,not run,932287,35.9,run11_forty_links.rst,no cells in the empty bucket slot
+14,91404,global route,0.000,0.000,,-1.864,-36.103,16607,against adjusted capacity; no edge short of real tracks,not run,,,run11_forty_links.rst,60 um gaps between the columns (reverted)
+15,91404,global route,0.000,0.000,0.319,0.000,0.000,7422,against adjusted capacity; no edge short of real tracks,not run,932287,35.9,run15_placed_timing.rst,run 13 rebuilt from an empty build folder by make ci-flow

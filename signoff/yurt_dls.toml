@@ -1,0 +1,80 @@
+# =============================================================================
+# yurt_dls.toml   Sign-off configuration of the Yurt-DLS block
+# =============================================================================
+
+include = ["signoff/yurt_dls.limits.toml", "signoff/yurt_dls.sources.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/yurt_dls.v"
+def   = "build/flow/final/yurt_dls.def"
+gds   = "build/flow/final/yurt_dls.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/yurt_dls_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/yurt_dls_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# Run-time copies of the kit's abstracts with antenna gate area on every input
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef  = "build/flow/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the kit's SRAM views limit these inputs to a 0.04 ns slew, which no cell of the library drives"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into nine chains after placement; each scan output is gated by scan_en"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_forward", "u_regs.completion", "u_regs.core_idle"]
+reason = "request, completion and idle levels of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cfg_write", "cfg_addr", "cfg_wdata", "u_regs.read_data"]
+reason = "write flag, address, write data and read data held stable while the synchronized request or completion qualifies them"
