@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+# =============================================================================
+# equivalence.py   Equivalence job of the stitched netlist against the RTL
+# =============================================================================
+
+import argparse
+import pathlib
+import re
+import shutil
+
+
+def remove_scan_outputs(source, target):
+    """Copies a netlist without the scan_out port, which the reference lacks."""
+    text = pathlib.Path(source).read_text()
+    header_end = text.index(";")
+    header = re.sub(r"\s*,\s*scan_out\b|\bscan_out\s*,\s*", "", text[:header_end])
+    body = text[header_end:]
+    body = re.sub(r"^\s*output\s+(\[\d+:\d+\]\s+)?scan_out\s*;\n", "", body, flags=re.M)
+    body = re.sub(r"^\s*assign\s+scan_out(\[\d+\])?\s*=.*;\n", "", body, flags=re.M)
+    body = re.sub(r"\bscan_out\[(\d+)\]", r"scan_out_\1_net", body)
+    pathlib.Path(target).write_text(header + body)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the equivalence job for the last netlist of the flow.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stages", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--wall", type=int, default=1500)
+    arguments = parser.parse_args()
+
+    folder = pathlib.Path(arguments.folder).resolve()
+    inputs = folder / "inputs"
+    remove_scan_outputs(arguments.netlist, inputs / "netlist.v")
+    shutil.copytree(pathlib.Path(arguments.stages).resolve(), inputs / "stages", dirs_exist_ok=True)
+
+    liberty = ", ".join(f"'{pathlib.Path(path).resolve()}'" for path in arguments.liberty)
+    job = f"""input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
+verilog_design1_top: 'yurt_dls'
+verilog_design2_top: 'yurt_dls'
+liberty_files: [{liberty}]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_cfg']
+control_rule: off
+constants: {{scan_en: 0}}
+hints: ['inputs/stages']
+report_json: 'report.json'
+budget_wall_s: {arguments.wall}
+"""
+    (folder / "job.yaml").write_text(job)
+
+
+if __name__ == "__main__":
+    main()

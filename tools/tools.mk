@@ -1,0 +1,34 @@
+# =============================================================================
+# tools.mk   Tool commands of the synthesis, layout and proof steps
+# =============================================================================
+
+SYNTHESIS_TOOL   := gatesyn
+LAYOUT_TOOL      := laypnr
+EQUIVALENCE_TOOL := eqcheck
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# $(call run_synthesis,LOG)
+run_synthesis = $(SYNTHESIS_TOOL) --run-record $(SYNTH_DIR)/run_record.json tools/synthesis.tcl >$(1) 2>&1
+
+# $(call write_reference,OUTPUT,LOG): the RTL as word-level cells, scan outputs removed
+write_reference = $(SYNTHESIS_TOOL) ref --top yurt_dls \
+    $(foreach lib,$(SYNTH_LIBERTY),--lib $(lib)) \
+    --remove-port scan_out --threads $(THREADS) \
+    --findings $(1).findings -o $(1) $(RTL_FILES) >$(2) 2>&1
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# $(call run_layout,SCRIPT,LOG)
+run_layout = $(LAYOUT_TOOL) -exit $(1) >$(2) 2>&1
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# $(call run_equivalence,JOB,LOG), run from the job's own folder
+run_equivalence = $(EQUIVALENCE_TOOL) --config $(1) >$(2) 2>&1
