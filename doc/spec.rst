@@ -510,8 +510,8 @@ memories. The first outline is 2,110 um wide by 2,955 um tall (6.24 mm2,
 aspect 1.40), with a 10 um core margin.
 
 The macros stand in two columns east of a logic band at least 520 um wide,
-in six rows from north to south, placed R0 or MX with a 10 um keep-out. The
-rows are listed in the following table.
+in six rows from north to south, placed R0 or MX with a keep-out of at
+least 10 um. The rows are listed in the following table.
 
 =====  ==============  ============================  ===========
 Row    West column     East column                   Height (um)
@@ -537,9 +537,12 @@ margin on both sides, the stack needs 2,939.2 um, and the outline is
 2,955 / 1.40 = 2,110 um.
 
 Across, the widest row is row 2, with 479.78 + 2 x 455.30 = 1,390.4 um of
-macros and three keep-outs of 20 um between and beside them, about 1,450 um.
-The core is 2,090 um wide, so the logic band is at least 640 um wide there
-and about 680 um beside the other rows, above the plan's 520 um. This
+macros. The macros of a row stand 40 um apart, and the east column 20 um
+from the core's east edge, because the gaps carry address nets that one
+driver shares between two macros of a row; rows of cells stop 20 um beside
+every macro, so no gate stands in a gap. Row 2 then takes 1,490.4 um of the
+2,090 um core, and the logic band is 589 um wide beside row 2 and 653 um
+beside the other rows, above the plan's 520 um. This
 floorplan holds up to 48 links; a seventh bucket macro, for 56 links, does
 not fit within 7 mm2 at 1.40:1 (finding R13). The trial synthesis gave
 98,488 cells at 48 links and 85,490 at 40, so ``NUM_LINKS`` is 40, the count
