@@ -63,7 +63,8 @@
       "+test=order",
       "+test=horizon",
       "+test=wrap",
-      "+test=store"
+      "+test=store",
+      "+test=links"
     ]
   },
   "spec": "doc/spec.rst",

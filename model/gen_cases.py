@@ -38,6 +38,7 @@ OP_END        = 0x16
 OP_STALL      = 0x17
 OP_WRAP       = 0x18
 OP_INIT_RESET = 0x19
+OP_RATE       = 0x1A
 
 # Register addresses
 ID            = 0x000
@@ -737,8 +738,171 @@ def run_store():
     return script
 
 
+# =============================================================================
+# Every link: reload after reset, late joins, back-to-back flows, wrapped
+# buckets behind a lagging cursor, release bursts and clamps
+# =============================================================================
+
+def wrap_plan(link):
+    # Cursor slot and two buckets of the next revolution behind it. Link 2
+    # puts them in 40..43 and 44..47, and link 25 holds its cursor at a slot
+    # with bit 4 set above an empty slot.
+    cursor = 20 + (link * 11) % 44
+    first  = (link * 7) % (cursor - 10)
+    second = first + 2 + link % (cursor - 6 - first)
+    if link == 2:
+        cursor, first, second = 50, 41, 45
+    if link == 25:
+        cursor, first, second = 53, 30, 33
+    return cursor, first, second
+
+
+def run_links():
+    script = Script("links", "every link: reset reload, late joins, flow bursts, wrapped buckets, clamps")
+    rng    = script.random
+    links  = list(range(NUM_LINKS))
+
+    # The reset ends with now in slot 31 of a 16 ns wheel, so a cursor left
+    # at slot 0 would release half a revolution late.
+    script.tod_offset(0x0A000000 + 0x130)
+    script.init_reset(200000, 200000)
+    script.profiles({0: PROFILE_ZERO, 1: PROFILE_WIDE})
+    script.write(SEED, 0x51DE5)
+
+    # Width 4 is the reset width, so these writes load no cursor
+    for n in links:
+        script.link(n, width=4, base=500 + 7 * n, profile=0, per_byte=0)
+    script.upper(True, 100)
+    script.sync()
+    time = 300
+    for index in range(2 * NUM_LINKS):
+        link = index % NUM_LINKS
+        script.desc(time, link, 0x100 + link, rng.randrange(16384), strict=True)
+        time += 230
+    script.drain()
+    script.counters(final=False)
+
+    # Late descriptors racing the cursor of every link
+    script.upper(True, 400)
+    start = time + 12000
+    script.wait_tod(start - 500)
+    for index in range(4 * NUM_LINKS):
+        offer = start + 110 * index
+        link  = (index * 7) % NUM_LINKS
+        script.desc(offer, link, 0x20 + index % 8, rng.randrange(16384),
+                    arrival=offer - 3000, slack=60)
+    script.drain()
+    time = start + 110 * 4 * NUM_LINKS
+
+    # Descriptors of one flow back to back on ordered links, with delays
+    # spread over 6 us, so most need the raise against the one before
+    for n in links:
+        script.link(n, width=7, base=300, profile=1, ordered=True, per_byte=0)
+    start = (time + 45000) & ~1023
+    script.wait_tod(start - 500)
+    offer = start
+    for _ in range(60):
+        link = rng.randrange(NUM_LINKS)
+        flow = rng.randrange(512)
+        for index in range(4):
+            script.desc(offer, link, flow, rng.randrange(16384), slack=300,
+                        wait=(index == 0))
+            offer += 40
+        offer += 60
+    script.drain()
+    script.counters(final=False)
+
+    # Wrapped buckets behind a lagging cursor, one link at a time. Three
+    # buckets before bucket A fill the release engine while releases are
+    # held, the cursor stops at A and two buckets of the next revolution go
+    # in behind it. All are one flow, so they must leave in
+    # bucket order once releases resume.
+    for n in links:
+        script.link(n, width=4, base=0, profile=0, ordered=True, per_byte=0)
+    script.upper(False)
+    start = (offer + 55000) & ~1023
+    for n in links:
+        base = start + 4096 * n
+        cursor, first, second = wrap_plan(n)
+        flow = 0x180 + n
+        script.wait_tod(base - 900)
+        script.ready(0)
+        times = [base + 16 * (cursor - 3) + 2] * 3 + [base + 16 * (cursor - 2) + 2,
+                 base + 16 * (cursor - 1) + 2, base + 16 * cursor + 2]
+        for index, release in enumerate(times):
+            offer = max(release - 700, base - 800) + 20 * index
+            script.desc(offer, n, flow, 64 + index, arrival=release, slack=100, wait=True)
+        for index, slot in enumerate((first, second)):
+            release = base + 1024 + 16 * slot + 2
+            offer   = base + 16 * cursor + 200 + 40 * index
+            script.desc(offer, n, flow, 100 + index, arrival=release, slack=100, wait=True)
+        script.wait_tod(base + 1024 + 16 * second + 40)
+        script.ready(1)
+    script.drain()
+    script.counters(final=False)
+
+    # Release burst: one descriptor in each of three buckets of every link,
+    # all due while releases are held, must leave at one every two cycles
+    for n in links:
+        script.link(n, width=7, base=0, profile=0, per_byte=0)
+    start = (start + 4096 * NUM_LINKS + 55000) & ~1023
+    script.wait_tod(start - 5400)
+    script.ready(0)
+    offer = start - 5200
+    for round_index in range(3):
+        for n in links:
+            release = start + 128 * (4 * round_index + n % 4) + 2
+            script.desc(offer, n, 0x40 + n, 64, arrival=release, slack=200, wait=True)
+            offer += 40
+    script.wait_tod(start + 1700)
+    script.op(OP_RATE, small=0)
+    script.ready(1)
+    script.drain()
+    script.op(OP_RATE, small=1, a=210, b=8)
+    script.counters()
+
+    # Clamps on every link at widths 4 to 24, read back from every horizon
+    # counter. Link 11 (s = 15) shares its flow with the clamp of link 12
+    # (s = 16), so its raise to that clamped time lies past its own horizon.
+    for n in links:
+        script.write(horizon_count(n), 0)
+    for n in links:
+        width = 4 + n % 21
+        script.link(n, width=width, base=(300 if n == 11 else MASK32), profile=0,
+                    ordered=True)
+    start = (start + 75000) & ~4095
+    script.wait_tod(start)
+    offer = start + 100
+    for n in links:
+        if n == 11:
+            continue
+        script.desc(offer, n, 0x1C0 + n, rng.randrange(16384), strict=True)
+        offer += 60
+    script.desc(offer + 200, 11, 0x1C0 + 12, 64, strict=True)
+    offer += 400
+    for n in (4, 9, 12):
+        script.desc(offer, n, 0x1C0 + n, 64, strict=True)
+        offer += 60
+    script.wait_tod(offer + 1000)
+    for n in links:
+        low, high = script.model.horizon[n]
+        if low != high:
+            raise SystemExit("links: clamp count of link %d depends on timing" % n)
+        script.read(horizon_count(n), low)
+    script.read(ENQUEUE_COUNT, script.model.enqueue)
+
+    # The clamped descriptors lie up to 1 s ahead, so a core reset drops them
+    script.reset_core(8, 3100)
+    script.read(FREE_COUNT, 1024)
+    script.read(ENQUEUE_COUNT, 0)
+    for n in (0, 15, 39):
+        script.read(horizon_count(n), 0)
+    script.end()
+    return script
+
+
 RUNS = (run_workload, run_reset_core, run_reset_cfg, run_reset_min, run_regs,
-        run_order, run_horizon, run_wrap, run_store)
+        run_order, run_horizon, run_wrap, run_store, run_links)
 
 
 def main():

@@ -47,6 +47,7 @@ module yurt_dls_tb;
   localparam logic [7:0] OP_STALL      = 8'h17;
   localparam logic [7:0] OP_WRAP       = 8'h18;
   localparam logic [7:0] OP_INIT_RESET = 8'h19;
+  localparam logic [7:0] OP_RATE       = 8'h1A;
 
   // Descriptor flags
   localparam int F_WAIT    = 0;
@@ -179,6 +180,9 @@ module yurt_dls_tb;
   int          out_count    = 0;
   real         out_first    = 0.0;
   real         out_last     = 0.0;
+
+  bit          burst_on     = 1'b0;
+  real         burst_times  [$];
 
   int          stall_run    = 0;
   int          stall_worst  = 0;
@@ -336,6 +340,8 @@ module yurt_dls_tb;
                        entry.data[47:42], entry.data[41:33]));
       flow_out[key] = flow_seq[handle] + 1;
     end
+    if (burst_on)
+      burst_times.push_back($realtime);
     if (out_count == 0)
       out_first = $realtime;
     out_last = $realtime;
@@ -840,6 +846,23 @@ module yurt_dls_tb;
       fail($sformatf("throughput below %0.1f Mpps", RATE_LIMIT));
   endtask
 
+  // Cycles per release over a burst, leaving out its first releases
+  task automatic burst_check(input int limit_percent, input int skip);
+    int  count;
+    real cycles;
+    burst_on = 1'b0;
+    count    = burst_times.size() - skip;
+    if (count < 2) begin
+      fail($sformatf("release burst of %0d descriptors too short to measure", burst_times.size()));
+      return;
+    end
+    cycles = (burst_times[burst_times.size() - 1] - burst_times[skip]) / core_period / (count - 1);
+    $display("INFO release burst of %0d descriptors, %0.2f cycles each", burst_times.size(), cycles);
+    if (cycles * 100.0 > limit_percent)
+      fail($sformatf("release burst took %0.2f cycles per descriptor, limit %0.2f",
+                     cycles, limit_percent / 100.0));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Script interpreter
   // ---------------------------------------------------------------------------
@@ -987,6 +1010,14 @@ module yurt_dls_tb;
               rst_cfg_n = 1'b1;
             end
           join
+        end
+        OP_RATE: begin
+          if (option[0]) begin
+            burst_check(int'(a), int'(b));
+          end else begin
+            burst_times.delete();
+            burst_on = 1'b1;
+          end
         end
         OP_END: return;
         default: begin
