@@ -64,7 +64,8 @@
       "+test=horizon",
       "+test=wrap",
       "+test=store",
-      "+test=links"
+      "+test=links",
+      "+test=latency"
     ]
   },
   "spec": "doc/spec.rst",

@@ -39,6 +39,7 @@ OP_STALL      = 0x17
 OP_WRAP       = 0x18
 OP_INIT_RESET = 0x19
 OP_RATE       = 0x1A
+OP_PROMPT     = 0x1B
 
 # Register addresses
 ID            = 0x000
@@ -901,8 +902,130 @@ def run_links():
     return script
 
 
+# =============================================================================
+# First release of a due bucket without contention
+# =============================================================================
+
+# Descriptors are offered this long before the first bucket of a trial
+# starts, which keeps a second bucket of the trial inside the 16 ns horizon
+# and leaves both enqueues done well ahead.
+PROMPT_LEAD    = 700
+PROMPT_SLACK   = 100
+PROMPT_GAP     = 300
+PROMPT_QUIET   = 500
+PROMPT_CYCLES  = 6
+
+
+def prompt_width(link):
+    return 4 + link % 5
+
+
+def prompt_start(earliest, width, slot):
+    # First bucket start at or after earliest that lies in the given slot.
+    # The phase base is aligned to 2^14 ns, so slots are known up to s = 8.
+    size  = 1 << width
+    start = (earliest + size - 1) & ~(size - 1)
+    start += (((slot - (start >> width)) % 64) << width)
+    return start
+
+
+def prompt_clear(starts, offers, reserved, accepted):
+    # Bucket starts stay apart, and no offer of one bucket can still be in
+    # the pipeline when another bucket becomes due
+    for start in starts:
+        for other in reserved:
+            if abs(start - other) < PROMPT_GAP:
+                return False
+        for offer in accepted:
+            if offer + PROMPT_SLACK > start - PROMPT_QUIET and offer < start + 100:
+                return False
+    for index, offer in enumerate(offers):
+        others = reserved + starts[:index] + starts[index + 1:]
+        for other in others:
+            if offer + PROMPT_SLACK > other - PROMPT_QUIET and offer < other + 100:
+                return False
+        for other in accepted + offers[:index]:
+            if abs(offer - other) < 60:
+                return False
+    return True
+
+
+def prompt_plan():
+    # Two trials on every link, putting the due slot at 56..63 and 0..31, and
+    # at 32..63 and 0..7, so the wrap is met twice on every width. Each trial
+    # also fills a later slot of the link, which is checked in its turn, and
+    # at s = 8 a slot six behind the due slot, of the next revolution.
+    trials = []
+    for round_index in range(2):
+        for n in range(NUM_LINKS):
+            slot  = (56 + n) % 64 if round_index == 0 else (32 + n) % 64
+            width = prompt_width(n)
+            ahead = -(-PROMPT_GAP >> width) + (3 * n + round_index) % (4 if width == 4 else 10)
+            trials.append((n, width, slot, ahead, width == 8))
+    reserved = []
+    accepted = []
+    plan     = []
+    for n, width, slot, ahead, behind in trials:
+        candidate = 2000
+        while True:
+            start  = prompt_start(candidate, width, slot)
+            later  = start + (ahead << width)
+            starts = [start, later]
+            offers = [start - PROMPT_LEAD, start - PROMPT_LEAD + 60]
+            if behind:
+                starts.append(start + (58 << width))
+                offers.append(start - 1100)
+            if prompt_clear(starts, offers, reserved, accepted):
+                break
+            candidate = start + 1
+            if candidate > 1 << 20:
+                raise SystemExit("latency: no room for the trial of link %d" % n)
+        reserved += starts
+        accepted += offers
+        plan.append((n, starts, offers, behind))
+    return plan
+
+
+def run_latency():
+    script = Script("latency", "first release of a due bucket within six cycles, every link")
+    script.tod_offset(0x0C000000 + 0x2A40)
+    script.init_reset(200000, 200000)
+    script.profiles({0: PROFILE_ZERO})
+    script.write(SEED, 0x1A7E)
+    for n in range(NUM_LINKS):
+        script.link(n, width=prompt_width(n), base=0, profile=0, per_byte=0)
+    script.upper(True, 100)
+    script.ready(1)
+    script.sync(align=14)
+
+    # Descriptors in the order of their offers. Every one is released at its
+    # arrival time, so each bucket start is exact and its first descriptor
+    # is checked against it.
+    entries = []
+    for n, starts, offers, behind in prompt_plan():
+        for index, (start, offer) in enumerate(zip(starts, offers)):
+            entries.append((offer, start, n, index))
+    entries.sort()
+    rng = script.random
+    for offer, start, n, index in entries:
+        handle = script.handle
+        result = script.desc(offer, n, 0x100 + n, rng.randrange(64, 16384),
+                             arrival=start + 2, slack=PROMPT_SLACK, strict=True)
+        if result.clamp != 0 or result.window[0] != start:
+            raise SystemExit("latency: handle %d does not land at its bucket start" % handle)
+        script.op(OP_PROMPT, small=0, a=start, b=handle, c=PROMPT_CYCLES)
+    last = max(entry[1] for entry in entries)
+    script.wait_tod(last + 1000)
+    script.drain()
+    script.op(OP_PROMPT, small=1, a=len(entries))
+    script.counters()
+    script.state(range(NUM_LINKS))
+    script.end()
+    return script
+
+
 RUNS = (run_workload, run_reset_core, run_reset_cfg, run_reset_min, run_regs,
-        run_order, run_horizon, run_wrap, run_store, run_links)
+        run_order, run_horizon, run_wrap, run_store, run_links, run_latency)
 
 
 def main():

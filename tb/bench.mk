@@ -9,7 +9,7 @@ BENCH_DIR      ?= build/verif/bench
 BENCH_THREADS  ?= 3
 BENCH_PERIOD   := +period_ns=9.6
 
-BENCH_RUNS     := workload reset_core reset_cfg reset_min regs order horizon wrap store links
+BENCH_RUNS     := workload reset_core reset_cfg reset_min regs order horizon wrap store links latency
 
 # Plusargs of each run, as the design description lists them
 BENCH_ARGS_workload   := +test=workload
@@ -22,6 +22,7 @@ BENCH_ARGS_horizon    := +test=horizon
 BENCH_ARGS_wrap       := +test=wrap
 BENCH_ARGS_store      := +test=store
 BENCH_ARGS_links      := +test=links
+BENCH_ARGS_latency    := +test=latency
 
 # Design sources, from the design description where it exists
 DESIGN_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)

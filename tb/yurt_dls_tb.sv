@@ -48,11 +48,17 @@ module yurt_dls_tb;
   localparam logic [7:0] OP_WRAP       = 8'h18;
   localparam logic [7:0] OP_INIT_RESET = 8'h19;
   localparam logic [7:0] OP_RATE       = 8'h1A;
+  localparam logic [7:0] OP_PROMPT     = 8'h1B;
 
   // Descriptor flags
   localparam int F_WAIT    = 0;
   localparam int F_ORDERED = 1;
   localparam int F_DISCARD = 2;
+
+  // Prompt-release watch stages
+  localparam int P_ARMED    = 0;
+  localparam int P_COUNTING = 1;
+  localparam int P_DONE     = 2;
 
   // Handle states
   localparam int S_PENDING   = 0;
@@ -138,6 +144,14 @@ module yurt_dls_tb;
   logic [31:0] tod_offset     = '0;
   logic [31:0] base           = '0;
 
+  typedef struct {
+    logic [31:0] start;
+    int          handle;
+    int          limit;
+    int          stage;
+    int          cycles;
+  } prompt_t;
+
   expect_t     expect_table [int];
   int          state_table  [int];
   logic [31:0] accept_tod   [int];
@@ -183,6 +197,13 @@ module yurt_dls_tb;
 
   bit          burst_on     = 1'b0;
   real         burst_times  [$];
+
+  prompt_t     prompt_list  [$];
+  int          prompt_passed = 0;
+  int          prompt_histogram [16];
+  logic [31:0] last_accept_tod  = '0;
+  bit          accept_seen      = 1'b0;
+  int          release_age      = 1000;
 
   int          stall_run    = 0;
   int          stall_worst  = 0;
@@ -258,6 +279,8 @@ module yurt_dls_tb;
       fail($sformatf("handle %0d accepted twice", handle));
     state_table[handle] = S_ACCEPTED;
     accept_tod[handle]  = tod;
+    last_accept_tod     = tod;
+    accept_seen         = 1'b1;
     late = signed_diff(tod, entry.offer);
     if (late > int'(entry.slack) || late < -60)
       fail($sformatf("handle %0d accepted %0d ns from its planned time, stimulus timing lost",
@@ -348,6 +371,90 @@ module yurt_dls_tb;
     out_count++;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Prompt release of a due bucket
+  // ---------------------------------------------------------------------------
+
+  // Cycle 0 of a watched bucket begins at the first edge whose sampled tod
+  // is at or past its start, because that edge loads now. Its first
+  // descriptor must be valid on rel_out in one of cycles 1 to limit, which
+  // the monitor sees one edge later. A watch whose isolation is not met
+  // fails rather than passes.
+  function automatic void prompt_isolation(input int index);
+    prompt_t watch;
+    expect_t entry;
+    expect_t other;
+    watch = prompt_list[index];
+    entry = expect_table[watch.handle];
+    if (state_table[watch.handle] != S_ACCEPTED) begin
+      fail($sformatf("prompt check: handle %0d not held when its bucket became due", watch.handle));
+      return;
+    end
+    if (signed_diff(watch.start, accept_tod[watch.handle]) < PIPE_NS ||
+        (accept_seen && signed_diff(tod, last_accept_tod) < PIPE_NS))
+      fail($sformatf("prompt check: an enqueue may be in flight when the bucket of handle %0d became due",
+                     watch.handle));
+    if (release_age < 20 || rel_out_ready !== 1'b1 || cfg_req !== 1'b0 || !rst_core_n)
+      fail($sformatf("prompt check: release engine, release port or register port busy for handle %0d",
+                     watch.handle));
+    foreach (state_table[handle]) begin
+      if (state_table[handle] != S_ACCEPTED || handle == watch.handle)
+        continue;
+      other = expect_table[handle];
+      if (other.data[47:42] == entry.data[47:42] && other.low == entry.low)
+        continue;
+      if (signed_diff(tod, other.low) >= 0)
+        fail($sformatf("prompt check: handle %0d may be due beside handle %0d", handle, watch.handle));
+    end
+  endfunction
+
+  function automatic void prompt_step();
+    for (int index = 0; index < prompt_list.size(); index++) begin
+      case (prompt_list[index].stage)
+        P_ARMED: begin
+          if (signed_diff(tod, prompt_list[index].start) >= 0) begin
+            prompt_list[index].stage  = P_COUNTING;
+            prompt_list[index].cycles = 0;
+            prompt_isolation(index);
+          end
+        end
+        P_COUNTING: begin
+          if (rel_out_valid === 1'b1 && int'(rel_out_data[18:0]) == prompt_list[index].handle) begin
+            prompt_list[index].stage = P_DONE;
+            prompt_histogram[prompt_list[index].cycles]++;
+            prompt_passed++;
+            if (trace)
+              $display("TRACE %0.1f ns handle %0d valid %0d cycles after its bucket became due",
+                       $realtime, prompt_list[index].handle, prompt_list[index].cycles);
+          end else if (rel_out_valid === 1'b1) begin
+            fail($sformatf("prompt check: handle %0d left while handle %0d was due alone",
+                           int'(rel_out_data[18:0]), prompt_list[index].handle));
+          end else if (prompt_list[index].cycles >= prompt_list[index].limit) begin
+            prompt_list[index].stage = P_DONE;
+            fail($sformatf("handle %0d not valid on rel_out within %0d cycles of its bucket becoming due",
+                           prompt_list[index].handle, prompt_list[index].limit));
+          end
+          prompt_list[index].cycles++;
+        end
+        default: ;
+      endcase
+    end
+    while (prompt_list.size() > 0 && prompt_list[0].stage == P_DONE)
+      void'(prompt_list.pop_front());
+  endfunction
+
+  task automatic prompt_report(input int expected);
+    string text;
+    text = "";
+    for (int k = 0; k < 16; k++)
+      if (prompt_histogram[k] > 0)
+        text = {text, $sformatf(" %0d at %0d", prompt_histogram[k], k)};
+    $display("INFO prompt check: %0d buckets, first release valid after cycles:%s", prompt_passed, text);
+    if (prompt_passed != expected || prompt_list.size() != 0)
+      fail($sformatf("prompt check: %0d of %0d watched buckets released in time, %0d still watched",
+                     prompt_passed, expected, prompt_list.size()));
+  endtask
+
   function automatic logic [31:0] next_tod();
     return 32'($rtoi($realtime + core_period)) + tod_offset;
   endfunction
@@ -378,6 +485,11 @@ module yurt_dls_tb;
         fail("unknown bits on rel_out_data while rel_out_valid is high");
       if (rel_out_valid && rel_out_ready)
         on_release(rel_out_data);
+      prompt_step();
+      if (rel_out_valid === 1'b1)
+        release_age = 0;
+      else if (release_age < 1000)
+        release_age++;
       if (desc_in_valid && !desc_in_ready) begin
         stall_run++;
         if (stall_run > stall_worst)
@@ -1019,6 +1131,19 @@ module yurt_dls_tb;
             burst_on = 1'b1;
           end
         end
+        OP_PROMPT: begin
+          if (option[0]) begin
+            prompt_report(int'(a));
+          end else begin
+            prompt_t watch;
+            watch.start  = base + a;
+            watch.handle = int'(b);
+            watch.limit  = int'(c);
+            watch.stage  = P_ARMED;
+            watch.cycles = 0;
+            prompt_list.push_back(watch);
+          end
+        end
         OP_END: return;
         default: begin
           fail($sformatf("unknown script operation %02h at line %0d", op, pc));
@@ -1035,6 +1160,8 @@ module yurt_dls_tb;
       script[i] = '0;
     foreach (sb_flags[n])
       sb_flags[n] = 0;
+    foreach (prompt_histogram[k])
+      prompt_histogram[k] = 0;
     #0;
     path = {"tests/cases/", test_name, ".hex"};
     $readmemh(path, script);
