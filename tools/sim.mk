@@ -2,7 +2,7 @@
 # sim.mk   Testbench runs in poppy, four-state
 # =============================================================================
 
-include tb/bench.mk
+include $(filter-out $(MAKEFILE_LIST),tb/bench.mk)
 
 POPPY          ?= poppy
 SIM_DIR        ?= build/verif/sim

@@ -5,6 +5,11 @@
 SYNTHESIS_TOOL   := gatesyn
 LAYOUT_TOOL      := laypnr
 EQUIVALENCE_TOOL := eqcheck
+SIMULATION_TOOL  := poppy
+TEAM_TOOLS       := $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL) $(SIMULATION_TOOL)
+
+# $(call tool_version,TOOL): the command that prints a team tool's version
+tool_version = $(1) --version
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -25,6 +30,14 @@ write_reference = $(SYNTHESIS_TOOL) ref --top yurt_dls \
 
 # $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYOUT_TOOL) -exit $(1) >$(2) 2>&1
+
+# Options of the layout tool's own, which the layout scripts take from the
+# environment: repair buffers the nets of ports under case analysis
+# (scan_en), the global route keeps to the real tracks, and the tree builder
+# holds the clock skew target
+export REPAIR_OPTIONS := -case_ports
+export ROUTE_OPTIONS  := -keep_to_tracks
+export TREE_OPTIONS   := -max_skew 0.25
 
 # -----------------------------------------------------------------------------
 # Equivalence
