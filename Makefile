@@ -23,6 +23,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIB     := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB     := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAMS        := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 MACRO_LEFS   := $(SRAMS:%=$(KIT_DIR)/%.lef)
 MACRO_LIBS   := $(SRAMS:%=$(KIT_DIR)/%_TT_1p8V_25C.lib)
@@ -47,6 +48,7 @@ SCAN_DIR   := $(FLOW_BUILD)/scan
 PLACE_DIR  := $(FLOW_BUILD)/place
 STITCH_DIR := $(FLOW_BUILD)/stitch
 ROUTE_DIR  := $(FLOW_BUILD)/route
+TREE_DIR   := $(FLOW_BUILD)/clock_tree
 EQUIV_DIR  := $(FLOW_BUILD)/equivalence
 EARLY_LOG  := $(FLOW_BUILD)/early.log
 
@@ -54,14 +56,14 @@ export THREADS TOP PLATFORM_DIR TECH_LEF CELL_LEF FUNC_SDC SHIFT_SDC
 export LIBERTY     = $(SLOW_LIB) $(MACRO_LIBS)
 export MACRO_LEF   = $(MACRO_LEFS)
 
-.PHONY: all synth floorplan scan place stitch route pictures early equivalence check \
-        check-floorplan check-floorplan-fails power-sources ci-flow clean-flow FORCE
+.PHONY: all synth floorplan scan place stitch route clock-tree pictures early equivalence check \
+        check-floorplan check-floorplan-fails power-sources tool-check ci ci-flow clean-flow FORCE
 
 all: route pictures check
 
--include tb/bench.mk
--include tools/sim.mk
 include tools/tools.mk
+include tb/bench.mk
+include tools/sim.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -130,17 +132,26 @@ $(PLACE_DIR)/place.odb: $(STAMP_DIR)/place.sha
 	@mkdir -p $(PLACE_DIR)
 	INPUT_DB=$(SCAN_DIR)/scan.odb FLOOR_DIR=$(FLOOR_DIR) STAGE_DIR=$(PLACE_DIR) $(call run_layout,flow/place.tcl,$(PLACE_DIR)/place.log)
 
-$(eval $(call content_stamp,stitch,$(PLACE_DIR)/place.odb flow/stitch.tcl flow/setup.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,stitch,$(PLACE_DIR)/place.odb flow/stitch.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)))
 
 $(STITCH_DIR)/placed.odb: $(STAMP_DIR)/stitch.sha
 	@mkdir -p $(STITCH_DIR)
 	INPUT_DB=$(PLACE_DIR)/place.odb STAGE_DIR=$(STITCH_DIR) $(call run_layout,flow/stitch.tcl,$(STITCH_DIR)/stitch.log)
 
-$(eval $(call content_stamp,route,$(STITCH_DIR)/placed.odb flow/global_route.tcl flow/setup.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,route,$(STITCH_DIR)/placed.odb flow/global_route.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)))
 
 $(ROUTE_DIR)/routed.odb: $(STAMP_DIR)/route.sha
 	@mkdir -p $(ROUTE_DIR)
 	INPUT_DB=$(STITCH_DIR)/placed.odb STAGE_DIR=$(ROUTE_DIR) $(call run_layout,flow/global_route.tcl,$(ROUTE_DIR)/global_route.log)
+
+# The clock trees start from the stitched placement and are not yet part of
+# ci-flow; the SRAMs have a typical view only, which both corners read
+$(eval $(call content_stamp,clock_tree,$(STITCH_DIR)/placed.odb flow/clock_tree.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)))
+
+$(TREE_DIR)/clock_tree.odb: $(STAMP_DIR)/clock_tree.sha
+	@mkdir -p $(TREE_DIR)
+	FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$(STITCH_DIR)/placed.odb STAGE_DIR=$(TREE_DIR) \
+	    $(call run_layout,flow/clock_tree.tcl,$(TREE_DIR)/clock_tree.log)
 
 # Feed points of the supply, regenerated when the grid changes
 power-sources: $(FLOOR_DIR)/floorplan.odb
@@ -151,6 +162,7 @@ scan:      $(SCAN_DIR)/scan.odb
 place:     $(PLACE_DIR)/place.odb
 stitch:    $(STITCH_DIR)/placed.odb
 route:     $(ROUTE_DIR)/routed.odb
+clock-tree: $(TREE_DIR)/clock_tree.odb
 
 # -----------------------------------------------------------------------------
 # Pictures
@@ -164,8 +176,10 @@ pictures: $(STITCH_DIR)/placed.odb $(ROUTE_DIR)/routed.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DIR)/placed_cells.def IMAGE=$(PICTURE_DIR)/placed_full.png RESOLUTION=1.5 \
 	    openroad -exit flow/picture.tcl >$(PICTURE_DIR)/picture.log 2>&1
 	magick $(PICTURE_DIR)/placed_full.png -resize 640x -colors 32 $(PICTURE_DIR)/placed.png
-	$(PYTHON) flow/congestion_map.py --report $(ROUTE_DIR)/congestion.rpt --def $(STITCH_DIR)/placed.def \
+	$(PYTHON) flow/congestion_map.py --report $(ROUTE_DIR)/congestion_placed.rpt --def $(STITCH_DIR)/placed.def \
 	    --lef $(MACRO_LEFS) --output $(PICTURE_DIR)/congestion.png --summary $(ROUTE_DIR)/congestion_map.txt
+	$(PYTHON) flow/congestion_map.py --report $(ROUTE_DIR)/congestion.rpt --def $(STITCH_DIR)/placed.def \
+	    --lef $(MACRO_LEFS) --output $(PICTURE_DIR)/congestion_repaired.png --summary $(ROUTE_DIR)/congestion_map_repaired.txt
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -176,7 +190,7 @@ check-floorplan: $(STITCH_DIR)/placed.odb
 	    --flow flow
 
 # The planted faults must each be reported, and the check must fail
-check-floorplan-fails:
+check-floorplan-fails: $(MACRO_LEFS)
 	@mkdir -p $(FLOW_BUILD)
 	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_faults.def \
 	        --lef $(MACRO_LEFS) $(CELL_LEF) --flow flow >$(FLOW_BUILD)/check_faults.log; then \
@@ -200,8 +214,54 @@ equivalence: $(STITCH_DIR)/placed.odb $(SYNTH_DIR)/$(TOP).v
 check: check-floorplan check-floorplan-fails
 
 # -----------------------------------------------------------------------------
+# Machine tools
+# -----------------------------------------------------------------------------
+
+OPEN_TOOLS := signoff verilator openroad
+open_version = $(1) $(if $(filter openroad,$(1)),-version,--version)
+
+tool-check:
+	@status=0; \
+	$(foreach tool,$(OPEN_TOOLS) $(TEAM_TOOLS),command -v $(tool) >/dev/null || { echo "missing tool: $(tool)"; status=1; };) \
+	for folder in "$(PDK_ROOT)/sky130A/libs.ref" "$(PLATFORM_DIR)"; do \
+	    [ -d "$$folder" ] || { echo "missing kit folder: $$folder"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	$(foreach tool,$(OPEN_TOOLS),version=$$($(call open_version,$(tool)) 2>&1 </dev/null) \
+	    || { echo "$(tool) gives no version"; exit 1; }; \
+	    printf '%-10s %s\n' $(tool) "$$(printf '%s\n' "$$version" | sed -n 1p)";) \
+	$(foreach tool,$(TEAM_TOOLS),version=$$($(call tool_version,$(tool)) 2>&1 </dev/null) \
+	    || { echo "$(tool) gives no version"; exit 1; }; \
+	    printf '%-10s %s\n' $(tool) "$$(printf '%s\n' "$$version" | sed -n 1p)";)
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
+
+CI_THREADS  ?= 14
+CI_FUNCTION := $(BUILD)/signoff/ci-function
+
+# Every step runs, so that one failure does not hide another; the target
+# fails at the end when any step failed
+ci:
+	@mkdir -p $(BUILD)
+	@: >$(BUILD)/ci_steps.txt
+	@failed=0; \
+	for step in function flow floorplan-faults; do \
+	    start=$$(date +%s); \
+	    case $$step in \
+	    function)         signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_FUNCTION) ;; \
+	    flow)             $(MAKE) --no-print-directory ci-flow THREADS=$(CI_THREADS) ;; \
+	    floorplan-faults) $(MAKE) --no-print-directory check-floorplan-fails ;; \
+	    esac; \
+	    status=$$?; \
+	    result=$$([ $$status -eq 0 ] && echo pass || echo FAIL); \
+	    [ $$status -eq 0 ] || failed=1; \
+	    printf '%-17s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >>$(BUILD)/ci_steps.txt; \
+	done; \
+	cat $(BUILD)/ci_steps.txt; \
+	echo "$$(grep -c ' pass ' $(BUILD)/ci_steps.txt) passed, $$(grep -c ' FAIL ' $(BUILD)/ci_steps.txt) failed"; \
+	exit $$failed
 
 ci-flow:
 	@mkdir -p $(FLOW_BUILD)

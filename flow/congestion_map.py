@@ -10,7 +10,8 @@ import re
 import struct
 import zlib
 
-SCALE = 0.5                 # pixels per um
+SCALE         = 0.5         # pixels per um
+CHANNEL_REACH = 70.0        # um beyond a macro row that still counts as its channel
 
 
 def read_overflow(path):
@@ -18,8 +19,8 @@ def read_overflow(path):
     pattern = (r"violation type: (\w+) congestion.*?capacity:(\d+) usage:(\d+) congestion:(\d+)\s*"
                r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
     for match in re.finditer(pattern, pathlib.Path(path).read_text(), re.S):
-        direction, capacity, usage, _, x1, y1, x2, y2 = match.groups()
-        cells.append((direction, int(capacity), int(usage), float(x1), float(y1), float(x2), float(y2)))
+        direction, capacity, usage, excess, x1, y1, x2, y2 = match.groups()
+        cells.append((direction, int(capacity), int(usage), int(excess), float(x1), float(y1), float(x2), float(y2)))
     return cells
 
 
@@ -63,6 +64,16 @@ def colour(ratio):
     return (255, 0, 0)
 
 
+def region(macros, x, y):
+    """Over macros, in the channels and gaps east of the macro columns' west edge, or in the logic band."""
+    if any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in macros):
+        return "over macros"
+    beside = [box[0] for box in macros if box[1] - CHANNEL_REACH <= y <= box[3] + CHANNEL_REACH]
+    if beside and x >= min(beside):
+        return "channels"
+    return "logic band"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draws the gcells that the global route leaves over capacity.")
     parser.add_argument("--report", required=True)
@@ -79,19 +90,19 @@ def main():
     for box in macros:
         fill(pixels, box, (80, 80, 120), height)
 
-    band_east = min(box[0] for box in macros) if macros else die[2]
     places = collections.Counter()
-    for direction, capacity, usage, x1, y1, x2, y2 in overflow:
+    tracks = collections.Counter()
+    for direction, capacity, usage, excess, x1, y1, x2, y2 in overflow:
         ratio = usage / capacity if capacity else 9.9
         fill(pixels, (x1, y1, x2, y2), colour(ratio), height)
-        centre_x, centre_y = (x1 + x2) / 2, (y1 + y2) / 2
-        over_macro = any(box[0] <= centre_x <= box[2] and box[1] <= centre_y <= box[3] for box in macros)
-        place = "over macros" if over_macro else "logic band" if centre_x < band_east else "channels"
+        place = region(macros, (x1 + x2) / 2, (y1 + y2) / 2)
         places[(place, direction)] += 1
+        tracks[place] += excess
     write_png(arguments.output, pixels, width, height)
 
     lines = [f"{len(overflow)} overflowing gcell edges from {arguments.report}"]
-    lines += [f"{place:<12} {direction:<11} {count:>7}" for (place, direction), count in sorted(places.items())]
+    lines += [f"{place:<12} {direction:<11} {count:>7} edges" for (place, direction), count in sorted(places.items())]
+    lines += [f"{place:<12} {'overflow':<11} {count:>7} tracks" for place, count in sorted(tracks.items())]
     pathlib.Path(arguments.summary).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 

@@ -43,9 +43,16 @@ ROWS = [
     (["u_bucket_4"], ["u_bucket_5"]),
 ]
 
-# Share of the channels and strips that cells may fill, which leaves their
-# tracks to the macro nets and keeps logic in the band
-CHANNEL_DENSITY = 10
+# Macros mirrored about the x axis. u_profile turns its write and register
+# read pins (din0, dout0) to the strip above row 1, towards the register
+# block, and its sampler read pins (dout1) to the channel below, which
+# otherwise carries more nets at its west end than it has tracks.
+MIRRORED = {"u_profile"}
+
+# The channels and strips take no cells in global placement beyond the
+# capture registers placed beside the pins, so that their tracks stay with
+# the macro nets and the logic that joins several macros stays in the band
+CHANNEL_DENSITY = 0
 
 # The band just west of each channel mouth keeps room for the nets that fan
 # out there
@@ -168,24 +175,28 @@ def channel_blockages(slots):
     rows = [[box[wrapper] for wrapper in west + east] for west, east in ROWS]
     core_east = DIE_WIDTH - CORE_MARGIN
     core_top = CORE_SOUTH + CORE_ROWS * ROW_HEIGHT
-    spans = [(rows[0][0][0], rows[0][0][0], max(b[3] for b in rows[0]), core_top)]
+    # A channel reaches from the westmost edge of its two rows, and from the
+    # lowest top of the row below to the highest bottom of the row above, so
+    # that it also covers the step where u_link stands out west of its
+    # neighbours; the parts over macros hold no rows and cost nothing
+    spans = [(rows[0][0][0], min(b[3] for b in rows[0]), core_top)]
     for upper, lower in zip(rows, rows[1:]):
-        spans.append((max(upper[0][0], lower[0][0]), min(upper[0][0], lower[0][0]),
-                      max(b[3] for b in lower), min(b[1] for b in upper)))
-    spans.append((rows[-1][0][0], rows[-1][0][0], CORE_SOUTH, min(b[1] for b in rows[-1])))
+        spans.append((min(upper[0][0], lower[0][0]), min(b[3] for b in lower), max(b[1] for b in upper)))
+    spans.append((rows[-1][0][0], CORE_SOUTH, max(b[1] for b in rows[-1])))
 
     regions = []
-    for west, mouth, bottom, top in spans:
-        regions.append(((west, bottom, core_east, top), CHANNEL_DENSITY))
+    for mouth, bottom, top in spans:
+        regions.append(((mouth, bottom, core_east, top), CHANNEL_DENSITY))
         mouth_bottom = max(CORE_SOUTH, bottom - MOUTH_MARGIN)
         mouth_top = min(core_top, top + MOUTH_MARGIN)
         regions.append(((mouth - KEEP_OUT - MOUTH_WIDTH, mouth_bottom, mouth - KEEP_OUT, mouth_top), MOUTH_DENSITY))
 
     # An empty bucket slot lies behind the macros, away from the band, so it
-    # takes no cells at all
+    # takes no cells at all, and neither does the gap beside it, whose rows
+    # stand only on the slot's side
     for _, name, x, y, width, height in slots:
         if name is None:
-            regions.append(((x - KEEP_OUT, y - KEEP_OUT, x + width + KEEP_OUT, y + height + KEEP_OUT), EMPTY_SLOT_DENSITY))
+            regions.append(((x - COLUMN_GAP, y - KEEP_OUT, x + width + KEEP_OUT, y + height + KEEP_OUT), EMPTY_SLOT_DENSITY))
     return [(tuple(round(value, 3) for value in region), density) for region, density in regions]
 
 
@@ -234,9 +245,10 @@ def write_tcl(path, slots, blockages, west, north):
         "",
         "proc place_macros {} {",
     ]
-    for _, name, x, y, _, _ in slots:
+    for wrapper, name, x, y, _, _ in slots:
         if name is not None:
-            lines.append(f"    place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation R0 -exact")
+            orientation = "MX" if wrapper in MIRRORED else "R0"
+            lines.append(f"    place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation} -exact")
     lines += ["}", "", "proc place_blockages {} {", "    set blockages {}"]
     for (x1, y1, x2, y2), density in blockages:
         lines.append(f"    lappend blockages [create_blockage -region {{{x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}}} -max_density {density}]")

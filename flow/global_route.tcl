@@ -15,8 +15,8 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
 # Capacity stays the real tracks, so that overflow compares from run to run
-global_route -keep_to_tracks -guide_file $::env(STAGE_DIR)/routed.guide \
-    -congestion_report_file $::env(STAGE_DIR)/congestion.rpt \
+global_route {*}$::env(ROUTE_OPTIONS) -guide_file $::env(STAGE_DIR)/routed.guide \
+    -congestion_report_file $::env(STAGE_DIR)/congestion_placed.rpt \
     -allow_congestion -verbose
 
 # Repair on the routes' own parasitics, then route what it changed

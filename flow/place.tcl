@@ -1,5 +1,5 @@
 # =============================================================================
-# place.tcl   Timing-driven global placement
+# place.tcl   Capture registers and global placement
 # =============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -10,37 +10,32 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Channels between macro rows take only a thin spread of cells, so that their
-# tracks stay free for the macros' nets. The blockages hold for global
-# placement alone, since the taps in the channels are fixed under them.
-source $::env(FLOOR_DIR)/places.tcl
-set blockages [place_blockages]
-global_placement -timing_driven -density 0.55
-foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-}
-
 # -----------------------------------------------------------------------------
 # Capture registers beside the SRAM pins
 # -----------------------------------------------------------------------------
 
 # Read data has half a cycle from the macro's pin to its capture register, so
-# each register, and the enable multiplexer in front of it, is moved into
-# the channel beside its pin; legalization follows in the stitch stage.
-set block    [ord::get_db_block]
-set keep_out [ord::microns_to_dbu 10]
-set step     [ord::microns_to_dbu 4]
+# each enable multiplexer stands in the first row outside the keep-out beside
+# its pin, and its register in the row beyond. Both are placed before global
+# placement and held there during it, so that the placer builds the rest of
+# the logic around them; legalization follows in the stitch stage.
+set block      [ord::get_db_block]
+set keep_out   [ord::microns_to_dbu 10]
+set first_row  [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set row_origin [lindex [$first_row getOrigin] 1]
 
-proc move_beside {inst x y} {
+proc place_beside {inst x y} {
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
         return 0
     }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {$x - $width / 2}] $y
+    $inst setPlacementStatus FIRM
     return 1
 }
 
-set moved 0
+set captured {}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
@@ -54,28 +49,59 @@ foreach macro [$block getInsts] {
         set pin [$iterm getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         if {[$pin yMax] >= [$outline yMax]} {
-            set y [expr {[$outline yMax] + $keep_out + $step}]
+            set rows_out [expr {([$outline yMax] + $keep_out - $row_origin + $row_height - 1) / $row_height}]
+            set near_row [expr {$row_origin + $rows_out * $row_height}]
+            set far_row  [expr {$near_row + $row_height}]
         } else {
-            set y [expr {[$outline yMin] - $keep_out - 2 * $step}]
+            set rows_out [expr {([$outline yMin] - $keep_out - $row_origin) / $row_height}]
+            set near_row [expr {$row_origin + ($rows_out - 1) * $row_height}]
+            set far_row  [expr {$near_row - $row_height}]
         }
         foreach load [$net getITerms] {
             if {![$load isInputSignal]} {
                 continue
             }
-            set cell [$load getInst]
-            incr moved [move_beside $cell $x $y]
-            set output [$cell getFirstOutput]
+            set multiplexer [$load getInst]
+            if {[place_beside $multiplexer $x $near_row]} {
+                lappend captured $multiplexer
+            }
+            set output [$multiplexer getFirstOutput]
             if {$output eq "NULL" || [$output getNet] eq "NULL"} {
                 continue
             }
             foreach next [[$output getNet] getITerms] {
-                if {[$next isInputSignal] && [[$next getMTerm] getName] eq "D"} {
-                    incr moved [move_beside [$next getInst] $x $y]
+                if {[$next isInputSignal] && [[$next getMTerm] getName] eq "D"
+                    && [place_beside [$next getInst] $x $far_row]} {
+                    lappend captured [$next getInst]
                 }
             }
         }
     }
 }
-puts "capture registers and their multiplexers moved beside the SRAM pins: $moved"
+puts "capture registers and their multiplexers placed beside the SRAM pins: [llength $captured]"
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
+# Channels between macro rows take no cells beyond the capture registers, so
+# that their tracks stay free for the macros' nets. The blockages hold for
+# global placement alone, since the taps in the channels are fixed under them.
+#
+# Placement weighs wire length alone, because weighting nets by slack crowded
+# the wheel's part of the band; the stitch stage repairs timing instead. The
+# target density lies just above the band's mean, and placement runs down to
+# 5% overflow, so that few cells are left over the macros' edges, from where
+# legalization would move them into the channel rows.
+source $::env(FLOOR_DIR)/places.tcl
+set blockages [place_blockages]
+global_placement -density 0.50 -overflow 0.05
+
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+foreach inst $captured {
+    $inst setPlacementStatus PLACED
+}
 
 save_stage place

@@ -4,8 +4,19 @@
 
 set_thread_count $::env(THREADS)
 
-foreach liberty $::env(LIBERTY) {
-    read_liberty $liberty
+# The slow corner, and the fast one for stages that repair hold
+if {[info exists ::env(FAST_LIBERTY)]} {
+    define_corners slow fast
+    foreach liberty $::env(LIBERTY) {
+        read_liberty -corner slow $liberty
+    }
+    foreach liberty $::env(FAST_LIBERTY) {
+        read_liberty -corner fast $liberty
+    }
+} else {
+    foreach liberty $::env(LIBERTY) {
+        read_liberty $liberty
+    }
 }
 
 # Kit cells that no step may use, and flops without a scan twin

@@ -191,7 +191,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # scan_en is held by case analysis, so its net is buffered only on request
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_OPTIONS)
 detailed_placement
 repair_timing -setup -skip_last_gasp
 detailed_placement

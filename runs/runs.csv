@@ -15,3 +15,16 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 13,91404,global route,0.000,0.000,0.319,0.000,0.000,7422,against adjusted capacity; no edge short of real tracks,not run,932287,35.9,run11_forty_links.rst,no cells in the empty bucket slot
 14,91404,global route,0.000,0.000,,-1.864,-36.103,16607,against adjusted capacity; no edge short of real tracks,not run,,,run11_forty_links.rst,60 um gaps between the columns (reverted)
 15,91404,global route,0.000,0.000,0.319,0.000,0.000,7422,against adjusted capacity; no edge short of real tracks,not run,932287,35.9,run15_placed_timing.rst,run 13 rebuilt from an empty build folder by make ci-flow
+16,91404,global route,0.000,0.000,0.301,0.000,0.000,13446,placed design against adjusted capacity; 4052 in channels after repair,not run,,,run16_channel_overflow.rst,capture registers placed beside their pins before global placement
+17,91404,global route,0.000,0.000,0.377,0.000,0.000,19950,placed design against adjusted capacity; 300 in channels after repair,not run,,,run16_channel_overflow.rst,no cells in channels and strips in global placement
+18,91404,global route,0.000,0.000,0.283,0.000,0.000,21143,placed design against adjusted capacity,not run,,,run16_channel_overflow.rst,placer given the route's layer adjustments (taken back)
+19,91404,global route,0.000,0.000,0.164,0.000,0.000,3243,placed design against adjusted capacity; 374 in channels after repair,not run,,,run16_channel_overflow.rst,placement density 0.50
+20,91404,global route,0.000,0.000,0.309,0.000,0.000,20253,placed design against adjusted capacity; 8 in channels after repair,not run,,,run16_channel_overflow.rst,u_profile mirrored (MX)
+21,91404,global route,0.000,0.000,0.163,0.000,0.000,5391,placed design against adjusted capacity; 6 in channels after repair,not run,,,run16_channel_overflow.rst,placement by wire length alone
+22,91404,global route,0.000,0.000,0.277,0.000,0.000,4050,placed design against adjusted capacity; 7 in channels after repair,not run,,,run16_channel_overflow.rst,channel blockages from the westmost macro over the full height
+23,91404,global route,0.000,0.000,0.277,0.000,0.000,9245,placed design against adjusted capacity; 2 in channels after repair,not run,,,run16_channel_overflow.rst,cells over macros and channels moved to the band (taken back)
+24,91404,global route,0.000,0.000,0.167,-0.513,-0.513,10949,placed design against adjusted capacity; 8 in channels after repair,not run,,,run16_channel_overflow.rst,buffers at the channel mouths behind capture registers (taken back)
+25,91404,global route,0.000,0.000,0.273,0.000,0.000,5108,placed design against adjusted capacity; 7 in channels; 6856 after repair,not run,930705,35.9,run16_channel_overflow.rst,global placement down to 5% overflow
+26,91404,clock tree,0.000,0.000,0.037,,,,clock tree on run 25's placement; setup +0.746 at ss and hold at ff; skew 0.372 ns over the 0.25 ns target,not run,,,run26_clock_tree.rst,clock trees and repair at both corners (make clock-tree)
+27,91404,global route,0.000,0.000,0.273,-0.425,-0.669,8982,placed design against adjusted capacity; 1371 in channels after repair,not run,,,run16_channel_overflow.rst,exclusive region over the channels after global placement (taken back)
+28,91404,global route,0.000,0.000,0.163,0.000,0.000,7087,placed design against adjusted capacity; 2 in channels; 7893 after repair,not run,930714,35.9,run16_channel_overflow.rst,gap beside the empty bucket slot blocked in global placement

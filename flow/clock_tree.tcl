@@ -1,0 +1,61 @@
+# =============================================================================
+# clock_tree.tcl   Clock trees and repair at both corners
+# =============================================================================
+
+source [file dirname [info script]]/setup.tcl
+open_stage
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+# Both clocks get a tree from their port. The SRAM clock pins are sinks of
+# the clk_core tree like the registers, so that a macro and its capture
+# registers see the same edge.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    {*}$::env(TREE_OPTIONS)
+detailed_placement
+
+# Port budgets count from the mean arrival at the registers, which exists
+# only once the tree stands, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+# -----------------------------------------------------------------------------
+# Repair at both corners
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.02
+detailed_placement
+check_placement
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports $::env(STAGE_DIR)
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 3 > $reports/setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+    -digits 3 > $reports/hold_fast.rpt
+report_clock_skew -setup -corner slow -digits 3 > $reports/skew.rpt
+report_clock_skew -hold -corner fast -digits 3 >> $reports/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/design_rules.rpt
+
+# The worst of both corners: setup binds at the slow one, hold at the fast one
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
+
+save_stage clock_tree
