@@ -83,13 +83,13 @@ runs are listed in the testbench's run table.
      - high
      - 60 um channels and 45 um strips above and below the stack; outline
        2,110 by 2,955 um.
-     - global route of the trial placement, congestion map in the run records
+     - global route of the placed design (runs 16 to 28, congestion map in the run records): 2 tracks of channel overflow remain at the mouth beside ``u_link`` and ``u_profile``, so the cover is not yet met
    * - R10
      - The register-to-register budget left out derate.
      - medium
      - A 7.5 ns budget, and the scan built as a registered cursor mask with
        two 64-bit priority encoders.
-     - placed timing at the slow corner with derates, worst paths in the run records
+     - placed timing at the slow corner with derates (run 15: worst register path +1.44 ns at 40 links, and +0.79 ns on the link tile's find-first-set at 48 links)
    * - R11
      - Four reads a descriptor booked port 1 of ``u_link`` in every cycle.
      - medium
@@ -100,7 +100,7 @@ runs are listed in the testbench's run table.
      - 55% utilization over the free core cannot be reached at 1.4:1.
      - medium
      - Utilization is standard-cell area over the standard-cell region.
-     - the floorplan check reports utilization as the specification defines it
+     - the floorplan check reports utilization as the specification defines it (35.9% before the clock tree, run 28)
    * - R13
      - 56 links do not fit the outline.
      - medium

@@ -511,7 +511,9 @@ aspect 1.40), with a 10 um core margin.
 
 The macros stand in two columns east of a logic band at least 520 um wide,
 in six rows from north to south, placed R0 or MX with a keep-out of at
-least 10 um. The rows are listed in the following table.
+least 10 um. ``u_profile`` is placed MX, so that its port 0 pins face the
+strip above row 1 and its read data faces the channel below; the others are
+placed R0. The rows are listed in the following table.
 
 =====  ==============  ============================  ===========
 Row    West column     East column                   Height (um)
@@ -594,6 +596,11 @@ Clock variation, 5% early and late on about  -0.20
 2 ns of insertion delay
 Budget for logic and wire                    7.50
 ===========================================  ============
+
+The clock variation assumes about 2 ns of insertion delay. The first clock
+tree, built on the placed design (run 28), has 3.6 to 4.1 ns on
+``clk_core``, which takes about 0.2 ns more of the budget; the placed
+design still has 0.8 ns of setup slack after it.
 
 The budgets below are checked at the first placement, and the RTL is
 changed where a path misses by more than 5% of the period (0.48 ns).
