@@ -39,6 +39,10 @@ export REPAIR_OPTIONS := -case_ports
 export ROUTE_OPTIONS  := -keep_to_tracks
 export TREE_OPTIONS   := -max_skew 0.25
 
+# The detailed router stops with its violations left, and the stage goes on
+# to fill and save, once the file stop_route appears in the stage folder
+export DETAIL_ROUTE_OPTIONS = -droute_stop_file $(DETAIL_DIR)/stop_route
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
