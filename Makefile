@@ -49,6 +49,7 @@ PLACE_DIR  := $(FLOW_BUILD)/place
 STITCH_DIR := $(FLOW_BUILD)/stitch
 ROUTE_DIR  := $(FLOW_BUILD)/route
 TREE_DIR   := $(FLOW_BUILD)/clock_tree
+DETAIL_DIR := $(FLOW_BUILD)/detail_route
 EQUIV_DIR  := $(FLOW_BUILD)/equivalence
 EARLY_LOG  := $(FLOW_BUILD)/early.log
 
@@ -56,7 +57,7 @@ export THREADS TOP PLATFORM_DIR TECH_LEF CELL_LEF FUNC_SDC SHIFT_SDC
 export LIBERTY     = $(SLOW_LIB) $(MACRO_LIBS)
 export MACRO_LEF   = $(MACRO_LEFS)
 
-.PHONY: all synth floorplan scan place stitch route clock-tree pictures early equivalence check \
+.PHONY: all synth floorplan scan place stitch route clock-tree detail-route pictures early equivalence check \
         check-floorplan check-floorplan-fails power-sources tool-check ci ci-flow clean-flow FORCE
 
 all: route pictures check
@@ -153,6 +154,17 @@ $(TREE_DIR)/clock_tree.odb: $(STAMP_DIR)/clock_tree.sha
 	FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$(STITCH_DIR)/placed.odb STAGE_DIR=$(TREE_DIR) \
 	    $(call run_layout,flow/clock_tree.tcl,$(TREE_DIR)/clock_tree.log)
 
+# Global route, repair at both corners, antennas, detailed route and fill on
+# the clock trees. Each step leaves its own database in the folder. The
+# checks run after final.odb is written, so it is removed when they fail.
+$(eval $(call content_stamp,detail_route,$(TREE_DIR)/clock_tree.odb flow/detail_route.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)))
+
+$(DETAIL_DIR)/final.odb: $(STAMP_DIR)/detail_route.sha
+	@mkdir -p $(DETAIL_DIR)
+	rm -f $(DETAIL_DIR)/stop_route
+	FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$(TREE_DIR)/clock_tree.odb STAGE_DIR=$(DETAIL_DIR) \
+	    $(call run_layout,flow/detail_route.tcl,$(DETAIL_DIR)/detail_route.log) || { rm -f $@; exit 1; }
+
 # Feed points of the supply, regenerated when the grid changes
 power-sources: $(FLOOR_DIR)/floorplan.odb
 	$(PYTHON) flow/power_sources.py --def $(FLOOR_DIR)/floorplan.def --output signoff/$(TOP).sources.toml
@@ -163,6 +175,7 @@ place:     $(PLACE_DIR)/place.odb
 stitch:    $(STITCH_DIR)/placed.odb
 route:     $(ROUTE_DIR)/routed.odb
 clock-tree: $(TREE_DIR)/clock_tree.odb
+detail-route: $(DETAIL_DIR)/final.odb
 
 # -----------------------------------------------------------------------------
 # Pictures

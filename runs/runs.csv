@@ -28,3 +28,4 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 26,91404,clock tree,0.000,0.000,0.037,,,,clock tree on run 25's placement; setup +0.746 at ss and hold at ff; skew 0.372 ns over the 0.25 ns target,not run,,,run26_clock_tree.rst,clock trees and repair at both corners (make clock-tree)
 27,91404,global route,0.000,0.000,0.273,-0.425,-0.669,8982,placed design against adjusted capacity; 1371 in channels after repair,not run,,,run16_channel_overflow.rst,exclusive region over the channels after global placement (taken back)
 28,91404,global route,0.000,0.000,0.163,0.000,0.000,7087,placed design against adjusted capacity; 2 in channels; 7893 after repair,not run,930714,35.9,run16_channel_overflow.rst,gap beside the empty bucket slot blocked in global placement
+29,91404,detailed route,0.000,0.000,0.035,0.000,0.000,9128,route of the clock trees against adjusted capacity; 8612 after repair; routed +0.547 ns setup and +0.109 ns hold on extracted parasitics,0,,,run29_detailed_route.rst,global route and repair at both corners on the clock trees; antennas; detailed route and fill (make detail-route)
