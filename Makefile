@@ -50,6 +50,7 @@ STITCH_DIR := $(FLOW_BUILD)/stitch
 ROUTE_DIR  := $(FLOW_BUILD)/route
 TREE_DIR   := $(FLOW_BUILD)/clock_tree
 DETAIL_DIR := $(FLOW_BUILD)/detail_route
+FINAL_DIR  := $(FLOW_BUILD)/final
 EQUIV_DIR  := $(FLOW_BUILD)/equivalence
 EARLY_LOG  := $(FLOW_BUILD)/early.log
 
@@ -57,8 +58,8 @@ export THREADS TOP PLATFORM_DIR TECH_LEF CELL_LEF FUNC_SDC SHIFT_SDC
 export LIBERTY     = $(SLOW_LIB) $(MACRO_LIBS)
 export MACRO_LEF   = $(MACRO_LEFS)
 
-.PHONY: all synth floorplan scan place stitch route clock-tree detail-route pictures early equivalence check \
-        check-floorplan check-floorplan-fails power-sources tool-check ci ci-flow clean-flow FORCE
+.PHONY: all synth floorplan scan place stitch route clock-tree detail-route final pictures early equivalence check \
+        check-floorplan check-floorplan-fails check-gds-fails power-sources tool-check ci ci-flow clean-flow FORCE
 
 all: route pictures check
 
@@ -164,6 +165,35 @@ $(DETAIL_DIR)/final.odb: $(STAMP_DIR)/detail_route.sha
 	rm -f $(DETAIL_DIR)/stop_route
 	FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$(TREE_DIR)/clock_tree.odb STAGE_DIR=$(DETAIL_DIR) \
 	    $(call run_layout,flow/detail_route.tcl,$(DETAIL_DIR)/detail_route.log) || { rm -f $@; exit 1; }
+
+# The routed DEF and its stream with the kit's cell and SRAM layouts, which
+# signoff reads
+CELL_GDS  := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS := $(SRAMS:%=$(KIT)/sky130_sram_macros/gds/%.gds)
+
+$(FINAL_DIR)/$(TOP).def: $(DETAIL_DIR)/final.odb flow/final.tcl
+	@mkdir -p $(FINAL_DIR)
+	INPUT_DB=$< OUTPUT_DEF=$@ $(call run_layout,flow/final.tcl,$(FINAL_DIR)/final_def.log) || { rm -f $@; exit 1; }
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds_merge.py $(PLATFORM_DIR)/sky130hd.lyt $(MACRO_LEFS)
+	$(PYTHON_EXE) flow/gds_merge.py --def $< --top $(TOP) \
+	    --template $(PLATFORM_DIR)/sky130hd.lyt --technology $(FINAL_DIR)/klayout.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) \
+	    --output $@ >$(FINAL_DIR)/gds_merge.log 2>&1 || { cat $(FINAL_DIR)/gds_merge.log; rm -f $@; exit 1; }
+	@sed -n '/^top cells/,$$p' $(FINAL_DIR)/gds_merge.log
+
+final: $(FINAL_DIR)/$(TOP).gds
+
+# Without the SRAM layouts the stream must fail its empty-cell check
+check-gds-fails: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(FLOW_BUILD)/gds_faults
+	@if $(PYTHON_EXE) flow/gds_merge.py --def $< --top $(TOP) \
+	        --template $(PLATFORM_DIR)/sky130hd.lyt --technology $(FLOW_BUILD)/gds_faults/klayout.lyt \
+	        --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	        --output $(FLOW_BUILD)/gds_faults/$(TOP).gds >$(FLOW_BUILD)/gds_faults/gds_merge.log 2>&1; then \
+	    echo "gds_merge.py passed a stream without SRAM layouts"; exit 1; fi
+	@grep -q "FAIL  cell sky130_sram_2kbyte_1rw1r_32x512_8 has no layout" $(FLOW_BUILD)/gds_faults/gds_merge.log
+	@echo "gds_merge.py failed the stream without SRAM layouts, as it must"
 
 # Feed points of the supply, regenerated when the grid changes
 power-sources: $(FLOOR_DIR)/floorplan.odb
