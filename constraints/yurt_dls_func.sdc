@@ -80,20 +80,13 @@ set_input_delay  {*}$core -min 0.0 [get_ports {tod[*]}]
 
 set cfg [at_mean_arrival clk_cfg]
 
-set_input_delay  {*}$cfg -max 9.0 [get_ports cfg_req]
-set_input_delay  {*}$cfg -min 0.0 [get_ports cfg_req]
+set register_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay  {*}$cfg -max 9.0 $register_inputs
+set_input_delay  {*}$cfg -min 0.0 $register_inputs
 
 set register_outputs [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$cfg -max 9.0 $register_outputs
 set_output_delay {*}$cfg -min 0.0 $register_outputs
-
-# The write flag, address and write data are sampled by clk_core only after
-# the synchronized request has been seen, and the user holds them while
-# cfg_req is high. They are qualified asynchronous inputs with no clk_cfg
-# budget, bounded by one clk_core period from the port.
-set held_inputs [get_ports {cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_max_delay 9.6 -ignore_clock_latency -from $held_inputs
-set_false_path -hold -from $held_inputs
 
 # -----------------------------------------------------------------------------
 # Scan ports

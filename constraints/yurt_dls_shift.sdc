@@ -70,20 +70,12 @@ set_output_delay {*}$core -min  0.0 $core_outputs
 
 set cfg [at_mean_arrival clk_cfg]
 
-set cfg_inputs  [get_ports {cfg_req scan_in[8]}]
+set cfg_inputs  [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[8]}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata[*] scan_out[8]}]
 set_input_delay  {*}$cfg -max 10.0 $cfg_inputs
 set_input_delay  {*}$cfg -min  0.0 $cfg_inputs
 set_output_delay {*}$cfg -max 10.0 $cfg_outputs
 set_output_delay {*}$cfg -min  0.0 $cfg_outputs
-
-# The write flag, address and write data are sampled by clk_core only after
-# the synchronized request has been seen, and the user holds them while
-# cfg_req is high. They are qualified asynchronous inputs with no clk_cfg
-# budget, bounded by one clk_core period from the port.
-set held_inputs [get_ports {cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_max_delay 9.6 -ignore_clock_latency -from $held_inputs
-set_false_path -hold -from $held_inputs
 
 # -----------------------------------------------------------------------------
 # Crossings between clk_core and clk_cfg

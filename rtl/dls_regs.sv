@@ -126,13 +126,37 @@ module dls_regs #(
   // core leaves the access while the user still holds cfg_req. A completion
   // therefore never outlives its request, and a core reset after this point
   // does not repeat the access. cfg_ack then stays high until cfg_req falls.
+  logic        forward_start;
+  logic        held_write;
+  logic [11:0] held_addr;
+  logic [31:0] held_wdata;
+
+  assign forward_start = cfg_req && armed && !cfg_ack && !done_seen && !request_forward;
+
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       request_forward <= 1'b0;
     end else if (acknowledge) begin
       request_forward <= 1'b0;
-    end else if (cfg_req && armed && !cfg_ack && !done_seen) begin
+    end else if (forward_start) begin
       request_forward <= 1'b1;
+    end
+  end
+
+  // held request, stable while the forwarded request is high
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      held_write <= 1'b0;
+      held_addr  <= '0;
+    end else if (forward_start) begin
+      held_write <= cfg_write;
+      held_addr  <= cfg_addr;
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (forward_start) begin
+      held_wdata <= cfg_wdata;
     end
   end
 
@@ -203,20 +227,20 @@ module dls_regs #(
     end
   end
 
-  // held request
+  // request taken into the core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_write <= 1'b0;
       access_addr  <= '0;
     end else if (start) begin
-      access_write <= cfg_write;
-      access_addr  <= cfg_addr;
+      access_write <= held_write;
+      access_addr  <= held_addr;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      access_wdata <= cfg_wdata;
+      access_wdata <= held_wdata;
     end
   end
 

@@ -76,5 +76,5 @@ reason = "request, completion and idle levels of the register handshake"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["cfg_write", "cfg_addr", "cfg_wdata", "u_regs.read_data"]
+from   = ["u_regs.held_write", "u_regs.held_addr", "u_regs.held_wdata", "u_regs.read_data"]
 reason = "write flag, address, write data and read data held stable while the synchronized request or completion qualifies them"
