@@ -29,3 +29,4 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 27,91404,global route,0.000,0.000,0.273,-0.425,-0.669,8982,placed design against adjusted capacity; 1371 in channels after repair,not run,,,run16_channel_overflow.rst,exclusive region over the channels after global placement (taken back)
 28,91404,global route,0.000,0.000,0.163,0.000,0.000,7087,placed design against adjusted capacity; 2 in channels; 7893 after repair,not run,930714,35.9,run16_channel_overflow.rst,gap beside the empty bucket slot blocked in global placement
 29,91404,detailed route,0.000,0.000,0.035,0.000,0.000,9128,route of the clock trees against adjusted capacity; 8612 after repair; routed +0.547 ns setup and +0.109 ns hold on extracted parasitics,0,,,run29_detailed_route.rst,global route and repair at both corners on the clock trees; antennas; detailed route and fill (make detail-route)
+30,91392,sign-off,,,,+0.129,0.000,,whole sign-off in both modes on the routed layout of run 29,8 (npc.2),915830,,run30_first_signoff.rst,first whole sign-off run: 24 passed; crossings drc clocks electrical record failed; mutants open
