@@ -484,9 +484,11 @@ leaves it unchanged, clears ``STATUS[0]``.
 6.4 Crossing and access latency
 -------------------------------
 
-The request is synchronized into ``clk_core`` by two flops. The address,
-write data and write flag are sampled in ``clk_core`` only after the
-synchronized request is seen, and are stable by then. The core makes the
+The address, write data and write flag are registered in ``clk_cfg``
+when the request is forwarded to the core, and the forwarded request is
+synchronized into ``clk_core`` by two flops. The held address, data and
+flag are sampled in ``clk_core`` only after the synchronized request is
+seen, and are stable by then. The core makes the
 access and holds the read data in a register that is stable while its
 completion is high; the completion is synchronized back into ``clk_cfg``
 by two flops.
