@@ -16,6 +16,7 @@ set_dont_use {
     *__probe_p_* *__probec_p_* *__lpflow_* *__dlygate* *__dlymetal*
     *__dfbbn_* *__dfbbp_* *__dfrbp_* *__dfsbp_* *__dfxbp_* *__dfrtn_*
     *__edfxbp_* *__edfxtp_* *__sdf* *__sedf* *__dlx* *__dlr* *__dlclkp_*
+    *__and2_0
 }
 
 # Registers keep their names and values, for the proofs and the scan stitch
