@@ -173,7 +173,8 @@ MACRO_GDS := $(SRAMS:%=$(KIT)/sky130_sram_macros/gds/%.gds)
 
 $(FINAL_DIR)/$(TOP).def: $(DETAIL_DIR)/final.odb flow/final.tcl
 	@mkdir -p $(FINAL_DIR)
-	INPUT_DB=$< OUTPUT_DEF=$@ $(call run_layout,flow/final.tcl,$(FINAL_DIR)/final_def.log) || { rm -f $@; exit 1; }
+	INPUT_DB=$< OUTPUT_DEF=$@ OUTPUT_NETLIST=$(FINAL_DIR)/$(TOP).v \
+	    $(call run_layout,flow/final.tcl,$(FINAL_DIR)/final_def.log) || { rm -f $@; exit 1; }
 
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds_merge.py $(PLATFORM_DIR)/sky130hd.lyt $(MACRO_LEFS)
 	$(PYTHON_EXE) flow/gds_merge.py --def $< --top $(TOP) \

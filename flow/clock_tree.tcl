@@ -31,7 +31,7 @@ read_sdc $::env(FUNC_SDC)
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.02
 detailed_placement

@@ -50,7 +50,7 @@ save_stage global_route
 # -----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.02
 detailed_placement
@@ -66,6 +66,14 @@ save_stage repaired
 
 check_antennas -report_file $reports/antennas_global.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement
+
+# The repair's repeaters can leave slow edges on the long nets ahead of them
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10
+detailed_placement
+global_route -end_incremental
 check_placement
 check_antennas -report_file $reports/antennas_repaired.rpt
 

@@ -24,6 +24,7 @@ set_dont_use {
     *__probe_p_* *__probec_p_* *__lpflow_*
     *__df* *__edf* *__sdfbb* *__sdfrbp_* *__sdfsbp_* *__sdfxbp_* *__sdfrtn_* *__sedf*
     *__dlx* *__dlr* *__dlclkp_*
+    *__and2_0
 }
 
 # Each stage starts from the database of the one before it

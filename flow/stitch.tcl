@@ -189,9 +189,33 @@ foreach chain $chains {
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# scan_en is held by case analysis, so its net is buffered only on request
+# Port buffers
+buffer_ports -inputs -outputs
+
+# The test ports are held by case analysis in both modes, and the scan
+# outputs are driven by their gates, so those ports get a buffer by hand
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$net getSigType] ne "SIGNAL" || [string match clk_* [$port getName]]} {
+        continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] == 0} {
+        continue
+    }
+    if {[llength $pins] == 1 && [string match *__buf_* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set name [string map {[ _ ] {}} [$port getName]]
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_2 \
+        -buffer_name port_buffer_$name -net_name port_net_$name
+}
+
+# scan_en is held by case analysis, so its net is buffered only on request.
+# The margin keeps slews under the limit once routed wires replace the
+# estimates.
 estimate_parasitics -placement
-repair_design {*}$::env(REPAIR_OPTIONS)
+repair_design -slew_margin 20 {*}$::env(REPAIR_OPTIONS)
 detailed_placement
 repair_timing -setup -skip_last_gasp
 detailed_placement
