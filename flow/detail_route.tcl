@@ -49,9 +49,11 @@ save_stage global_route
 # Repair at both corners
 # -----------------------------------------------------------------------------
 
+# Sign-off extracts with the kit's maximum RC, which reads long nets up to
+# 0.8 ns slower than these estimates, so setup repair keeps 0.5 ns in hand
 global_route -start_incremental
 repair_design -slew_margin 20
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin 0.5 -skip_last_gasp
 repair_timing -hold -hold_margin 0.02
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
@@ -72,6 +74,8 @@ check_placement
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0.5 -skip_last_gasp
+repair_timing -hold -hold_margin 0.02
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -207,8 +207,11 @@ foreach port [$block getBTerms] {
         continue
     }
     set name [string map {[ _ ] {}} [$port getName]]
-    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_2 \
-        -buffer_name port_buffer_$name -net_name port_net_$name
+    set buffer [insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_2 \
+        -buffer_name port_buffer_$name -net_name port_net_$name]
+
+    # Setup repair removes buffers that it did not place
+    set_dont_touch $buffer
 }
 
 # scan_en is held by case analysis, so its net is buffered only on request.
