@@ -24,7 +24,7 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers, which exists
 # only once the tree stands, so the constraints are read again
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_flow_constraints
 
 # -----------------------------------------------------------------------------
 # Repair at both corners
