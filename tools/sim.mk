@@ -42,3 +42,14 @@ sim-bench:
 	  $(MAKE) --no-print-directory -f tools/sim.mk sim-$$run || failed=1; \
 	done; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Netlist runs
+# -----------------------------------------------------------------------------
+
+NETSIM_THREADS ?= 4
+
+# $(call netlist_sim,TOP,NETLIST,TESTBENCH,PLUSARGS,LOG) runs a gate-level
+# netlist from unknown registers, with timing checks and specify paths off.
+netlist_sim = $(POPPY) sim --top $(1) --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) \
+  --seed $(SIM_SEED) -nospecify $(CELL_MODELS) $(SRAM_MODELS) $(2) $(3) $(4) > $(5) 2>&1
