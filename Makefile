@@ -58,7 +58,7 @@ export THREADS TOP PLATFORM_DIR TECH_LEF CELL_LEF FUNC_SDC SHIFT_SDC
 export LIBERTY     = $(SLOW_LIB) $(MACRO_LIBS)
 export MACRO_LEF   = $(MACRO_LEFS)
 
-.PHONY: all synth floorplan scan place stitch route clock-tree detail-route final pictures early equivalence check \
+.PHONY: all synth floorplan scan place stitch route clock-tree detail-route final pictures early equivalence check signoff \
         check-floorplan check-floorplan-fails check-gds-fails power-sources tool-check ci ci-flow clean-flow FORCE
 
 all: route pictures check
@@ -66,6 +66,9 @@ all: route pictures check
 include tools/tools.mk
 include tb/bench.mk
 include tools/sim.mk
+include tb/netlist.mk
+include scripts/route_checks.mk
+include scripts/checks.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -247,11 +250,12 @@ check-floorplan-fails: $(MACRO_LEFS)
 early: $(STITCH_DIR)/placed.odb
 	signoff run signoff/$(TOP).toml --early $(STITCH_DIR)/placed.def 2>&1 | tee $(EARLY_LOG)
 
-# The proof runs in the build folder's real path, with its inputs one folder below
-equivalence: $(STITCH_DIR)/placed.odb $(SYNTH_DIR)/$(TOP).v
+# The routed netlist is proved against the RTL. The proof runs in the build
+# folder's real path, with its inputs one folder below.
+equivalence: $(FINAL_DIR)/$(TOP).def $(SYNTH_DIR)/$(TOP).v
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	$(call write_reference,$(EQUIV_DIR)/inputs/reference.v,$(EQUIV_DIR)/reference.log)
-	$(PYTHON) tools/equivalence.py --netlist $(STITCH_DIR)/placed.v --stages $(SYNTH_DIR)/stages \
+	$(PYTHON) tools/equivalence.py --netlist $(FINAL_DIR)/$(TOP).v --stages $(SYNTH_DIR)/stages \
 	    --liberty $(SYNTH_LIBERTY) --folder $(EQUIV_DIR)
 	cd $$(realpath $(EQUIV_DIR)) && $(call run_equivalence,job.yaml,equivalence.log)
 
@@ -310,12 +314,44 @@ ci:
 ci-flow:
 	@mkdir -p $(FLOW_BUILD)
 	@: >$(FLOW_BUILD)/ci_times.txt
-	@for step in synth floorplan scan place stitch route check-floorplan early equivalence; do \
+	@for step in synth floorplan scan place stitch check-floorplan early clock-tree detail-route final \
+	             check-route check-route-fails equivalence; do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$step || { echo "$$step failed" >>$(FLOW_BUILD)/ci_times.txt; exit 1; }; \
 	    echo "$$step $$(( $$(date +%s) - start )) s" >>$(FLOW_BUILD)/ci_times.txt; \
 	done
 	@cat $(FLOW_BUILD)/ci_times.txt
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The whole sign-off of the routed layout, then the checks that it does not
+# make, each beside the run that shows it failing on a bad input. Every step
+# runs, and the target fails at the end when any step failed.
+SIGNOFF_THREADS ?= 14
+SIGNOFF_OUT     := $(BUILD)/signoff/full
+SIGNOFF_ARGS    ?=
+OWN_CHECKS      := scan-sim scan-sim-fails reset-sim reset-sim-fails clock-checks clock-checks-fails \
+                   utilization utilization-fails
+
+signoff: final
+	@mkdir -p $(BUILD)/signoff
+	@: >$(BUILD)/signoff/steps.txt
+	@failed=0; \
+	for step in signoff $(OWN_CHECKS); do \
+	    start=$$(date +%s); \
+	    case $$step in \
+	    signoff) signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	                 >$(BUILD)/signoff/full.log 2>&1; status=$$?; tail -3 $(BUILD)/signoff/full.log ;; \
+	    *)       $(MAKE) --no-print-directory $$step; status=$$? ;; \
+	    esac; \
+	    result=$$([ $$status -eq 0 ] && echo pass || echo FAIL); \
+	    [ $$status -eq 0 ] || failed=1; \
+	    printf '%-19s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >>$(BUILD)/signoff/steps.txt; \
+	done; \
+	cat $(BUILD)/signoff/steps.txt; \
+	exit $$failed
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

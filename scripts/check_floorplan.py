@@ -201,13 +201,28 @@ def check_outline_and_macros(design, lef, report):
     return boxes
 
 
-def check_keep_out_and_utilization(design, lef, boxes, report):
-    intruders = []
-    cell_area = 0.0
+def standard_cells(design, lef, boxes):
+    """Components outside the macros that have a LEF view, in DEF order."""
+    cells = []
     for name, component in design["components"].items():
         master = lef.get(component["master"])
-        if name in boxes or master is None:
-            continue
+        if name not in boxes and master is not None:
+            cells.append((name, component, master))
+    return cells
+
+
+def utilization_of(design, lef, boxes):
+    """Placed standard-cell area without fill and decap, and the area of the DEF's rows, in um2."""
+    cell_area = sum(master["size"][0] * master["size"][1] for _, component, master in standard_cells(design, lef, boxes)
+                    if component["place"] is not None and not EXCLUDED.search(component["master"]))
+    row_height = min((master["size"][1] for master in lef.values() if master["class"] == "CORE"), default=2.72)
+    region = sum(count * step * row_height for _, _, count, step in design["rows"])
+    return cell_area, region
+
+
+def check_keep_out_and_utilization(design, lef, boxes, report):
+    intruders = []
+    for name, component, master in standard_cells(design, lef, boxes):
         if component["place"] is None:
             intruders.append(f"{name} unplaced")
             continue
@@ -218,12 +233,9 @@ def check_keep_out_and_utilization(design, lef, boxes, report):
                     and y < box[3] + KEEP_OUT and y + height > box[1] - KEEP_OUT):
                 intruders.append(name)
                 break
-        if not EXCLUDED.search(component["master"]):
-            cell_area += width * height
     report.check(not intruders, f"{len(intruders)} cells in the {KEEP_OUT} um keep-outs{': ' + ', '.join(intruders[:5]) if intruders else ''}")
 
-    row_height = min((master["size"][1] for master in lef.values() if master["class"] == "CORE"), default=2.72)
-    region = sum(count * step * row_height for _, _, count, step in design["rows"])
+    cell_area, region = utilization_of(design, lef, boxes)
     utilization = 100.0 * cell_area / region if region else 0.0
     report.check(0.0 < utilization <= UTILIZATION,
                  f"utilization {utilization:.1f}% of the standard-cell region ({cell_area:.0f} of {region:.0f} um2; target at most {UTILIZATION}%)")

@@ -1,0 +1,89 @@
+# =============================================================================
+# checks.mk   Clock and utilization checks of the final layout
+# =============================================================================
+
+FINAL_DEF      ?= $(FINAL_DIR)/$(TOP).def
+FINAL_SPEF     ?= $(DETAIL_DIR)/detail_route.spef
+FINAL_NETLIST  ?= $(FINAL_DIR)/$(TOP).v
+CHECK_DIR      ?= $(BUILD)/clockcheck
+CHECK_FAULTS   := $(CHECK_DIR)/faults
+CHECK_THREADS  := 4
+
+CELL_LIBERTY_DIR := $(KIT)/sky130_fd_sc_hd/lib
+CLOCK_CHECK      := $(PYTHON) scripts/check_clocks.py --top $(TOP) --sdc-dir constraints --threads $(CHECK_THREADS) \
+                    --cell-liberty-dir $(CELL_LIBERTY_DIR) --macro-liberty $(MACRO_LIBS) --spef $(FINAL_SPEF)
+UTILIZATION      := $(PYTHON) scripts/check_utilization.py --lef $(MACRO_LEFS) $(CELL_LEF)
+
+.PHONY: clock-checks clock-checks-fails utilization utilization-fails
+
+# The final layout is an input here and not a prerequisite, so that a check
+# never starts the flow. A missing input fails the check.
+
+# -----------------------------------------------------------------------------
+# Clock slew, skew and insertion
+# -----------------------------------------------------------------------------
+
+clock-checks: $(MACRO_LIBS)
+	@mkdir -p $(CHECK_DIR)
+	$(CLOCK_CHECK) --netlist $(FINAL_NETLIST) --output $(CHECK_DIR)/final 2>&1 | tee $(CHECK_DIR)/clock_checks.log
+
+# $(call clock_fault,NAME,OPTIONS): check_clocks.py must fail on the slow
+# functional view of case NAME
+define clock_fault
+@if $(CLOCK_CHECK) $(2) --corners ss_100C_1v60 --modes func --output $(CHECK_FAULTS)/$(1) \
+        >$(CHECK_FAULTS)/$(1).log; then \
+    echo "check_clocks passed the $(1) case"; exit 1; fi
+endef
+
+# Each case is a copy of the final netlist or constraints with one fault:
+# a leaf buffer of clk_core swapped for the weakest clock buffer, two delay
+# cells in front of one flop's clock pin, the clk_core port cut from its
+# tree, and constraints with a looser clock transition limit read without
+# parasitics. Each must fail with the line that names it.
+clock-checks-fails: $(MACRO_LIBS)
+	@mkdir -p $(CHECK_FAULTS)/constraints
+	$(PYTHON) tests/cases/layout_faults.py weak-clock-buffer --input $(FINAL_NETLIST) \
+	    --output $(CHECK_FAULTS)/weak_buffer.v --target $(CHECK_FAULTS)/weak_buffer.net
+	$(call clock_fault,weak_buffer,--netlist $(CHECK_FAULTS)/weak_buffer.v)
+	@grep -F "FAIL  clock slew ss_100C_1v60 func" $(CHECK_FAULTS)/weak_buffer.log \
+	    | grep -F "(net $$(cat $(CHECK_FAULTS)/weak_buffer.net))"
+
+	$(PYTHON) tests/cases/layout_faults.py late-sink --input $(FINAL_NETLIST) \
+	    --output $(CHECK_FAULTS)/late_sink.v --target $(CHECK_FAULTS)/late_sink.pin
+	$(call clock_fault,late_sink,--netlist $(CHECK_FAULTS)/late_sink.v)
+	@grep -F "FAIL  clk_core skew ss_100C_1v60 func" $(CHECK_FAULTS)/late_sink.log \
+	    | grep -F "at $$(cat $(CHECK_FAULTS)/late_sink.pin) (limit"
+
+	$(PYTHON) tests/cases/layout_faults.py open-clock-root --input $(FINAL_NETLIST) \
+	    --output $(CHECK_FAULTS)/open_root.v --target $(CHECK_FAULTS)/open_root.pin
+	$(call clock_fault,open_root,--netlist $(CHECK_FAULTS)/open_root.v)
+	@grep -E "^FAIL  clock tree ss_100C_1v60 func: .*clk_core 0" $(CHECK_FAULTS)/open_root.log
+	@grep -F "FAIL  clk_core skew ss_100C_1v60 func: no sink read" $(CHECK_FAULTS)/open_root.log
+
+	sed 's/^set_max_transition 0.75 -clock_path/set_max_transition 1.50 -clock_path/' \
+	    constraints/$(TOP)_func.sdc >$(CHECK_FAULTS)/constraints/$(TOP)_func.sdc
+	$(call clock_fault,no_parasitics,--netlist $(FINAL_NETLIST) --sdc-dir $(CHECK_FAULTS)/constraints \
+	    --spef $(CHECK_FAULTS)/missing.spef)
+	@grep -F "FAIL  $(TOP)_func.sdc limits clock-path transition to 1.5 ns" $(CHECK_FAULTS)/no_parasitics.log
+	@grep -F "FAIL  inputs present: missing $(CHECK_FAULTS)/missing.spef" $(CHECK_FAULTS)/no_parasitics.log
+	@grep -F "FAIL  clock report ss_100C_1v60 func: session ended with 1" $(CHECK_FAULTS)/no_parasitics.log
+	@echo "check_clocks failed every planted clock fault, as it must"
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+
+utilization: $(MACRO_LEFS)
+	$(UTILIZATION) --def $(FINAL_DEF) --output $(CHECK_DIR)/utilization.txt
+
+# Every second row is removed from a copy of the DEF, which must put the
+# cells above the band
+utilization-fails: $(MACRO_LEFS)
+	@mkdir -p $(CHECK_FAULTS)
+	$(PYTHON) tests/cases/layout_faults.py drop-rows --input $(FINAL_DEF) \
+	    --output $(CHECK_FAULTS)/half_rows.def --target $(CHECK_FAULTS)/half_rows.count
+	@if $(UTILIZATION) --def $(CHECK_FAULTS)/half_rows.def --output $(CHECK_FAULTS)/half_rows.txt \
+	        >$(CHECK_FAULTS)/half_rows.log; then \
+	    echo "check_utilization passed a layout with half its rows"; exit 1; fi
+	@grep -E "^FAIL  utilization .* above 50% to 60%" $(CHECK_FAULTS)/half_rows.log
+	@echo "check_utilization failed the layout with half its rows, as it must"
