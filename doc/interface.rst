@@ -26,11 +26,14 @@ Bits     Field                   Use
 18:0     buffer handle           returned unchanged
 =======  ======================  =============================================
 
-``desc_in_ready`` is high in at most one cycle of every four. It is low
-while ``rst_core_n`` is asserted and in the two cycles after its release,
-while the store has no free descriptor left for the next one, and while the
-enqueue holds a descriptor whose bucket is still occupied by older times.
-With ``desc_in_valid`` held high and none of these, it is high in exactly one
+At most one descriptor is taken in every four cycles, because
+``desc_in_ready`` is low in the three cycles after each transfer. A ready
+cycle without a transfer is followed by one low cycle, so with
+``desc_in_valid`` low the ready toggles. It is low while ``rst_core_n`` is
+asserted and in the two cycles after its release, while the store has no
+free descriptor left for the next one, and while the enqueue holds a
+descriptor whose bucket is still occupied by older times. With
+``desc_in_valid`` held high and none of these, it is high in exactly one
 cycle of every four, which is 26.04 Mpps.
 
 A descriptor whose link is ``NUM_LINKS`` or above, or disabled in

@@ -173,6 +173,7 @@ module yurt_dls_tb;
   bit          upper_on     = 1'b0;
   int          allowance    = 0;
   int          ready_mode   = 1;
+  int          accept_gap   = 1000;
   int          ready_chance = 256;
 
   int          core_edges_after_reset = 3;
@@ -469,6 +470,10 @@ module yurt_dls_tb;
       core_edges_after_reset = 0;
     else if (core_edges_after_reset < 3)
       core_edges_after_reset++;
+    if (!rst_core_n)
+      accept_gap = 1000;
+    else if (accept_gap < 1000)
+      accept_gap++;
     if (monitor_on && core_edges_after_reset <= 2 && $realtime > first_core_edge) begin
       if (desc_in_ready !== 1'b0 || rel_out_valid !== 1'b0)
         fail("desc_in_ready or rel_out_valid not low in core reset");
@@ -478,6 +483,9 @@ module yurt_dls_tb;
       if ($isunknown(desc_in_ready) || $isunknown(rel_out_valid))
         fail("unknown level on desc_in_ready or rel_out_valid");
       if (desc_in_valid && desc_in_ready) begin
+        if (accept_gap < 4)
+          fail("two descriptors taken within four cycles");
+        accept_gap = 0;
         accepted = 1'b1;
         on_accept(drive_queue[0]);
       end
