@@ -561,8 +561,16 @@ included, fill and decap excluded) over the area of the standard-cell
 region, which is the logic band and the rows that the channels leave open
 for capture registers and buffers. The target is 55% in the final layout.
 The sign-off figure ``utilisation_pct`` counts the macros and is not this
-figure (finding R12). The final outline is set at RTL freeze from the
-measured cell area.
+figure (finding R12).
+
+The outline was to be set at RTL freeze from the measured cell area. It
+stays at 2,110 by 2,955 um, because the macro stack fixes the height and the
+aspect ratio of 1.40 the width. The routed layout at RTL freeze has
+984,699 um2 of standard cells (run 33) in a region of 2,595,040 um2, of
+which the band west of the macros holds 1,858,715 um2 and the channel rows,
+strips and the empty slot of row 6 the rest. The cells fill 37.9% of the
+region, and would fill only 53% of the band alone, so the 55% target is not
+reached at 40 links on this outline and stays open.
 
 7.4 Logic band, pins and power
 ------------------------------

@@ -30,3 +30,6 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 28,91404,global route,0.000,0.000,0.163,0.000,0.000,7087,placed design against adjusted capacity; 2 in channels; 7893 after repair,not run,930714,35.9,run16_channel_overflow.rst,gap beside the empty bucket slot blocked in global placement
 29,91404,detailed route,0.000,0.000,0.035,0.000,0.000,9128,route of the clock trees against adjusted capacity; 8612 after repair; routed +0.547 ns setup and +0.109 ns hold on extracted parasitics,0,,,run29_detailed_route.rst,global route and repair at both corners on the clock trees; antennas; detailed route and fill (make detail-route)
 30,91392,sign-off,,,,+0.129,0.000,,whole sign-off in both modes on the routed layout of run 29,8 (npc.2),915830,,run30_first_signoff.rst,first whole sign-off run: 24 passed; crossings drc clocks electrical record failed; mutants open
+31,93736,sign-off (partial),0.000,0.000,0.392,+0.421,0.000,,flow extraction; sign-off slack -0.346 ns setup and -0.020 ns shift hold,not run,,,run31_rebuilt_layout.rst,held request registered in clk_cfg; and2_0 kept out; every port buffered; slew repair after the antenna cure; tree leaves aimed at 0.22 ns
+32,93736,sign-off (partial),0.000,0.000,0.392,+0.937,0.000,,flow extraction; sign-off slack +0.871 ns setup and +0.077 ns hold; clock-pin slew 152.1 ps at tt,not run,,,run31_rebuilt_layout.rst,scan paths get hold repair in the flow; 0.5 ns setup margin in repair; port buffers kept
+33,93736,sign-off,0.000,0.000,0.392,+0.665,0.000,17928,placed design against adjusted capacity; 1 in channels; routed with no router violation,0,984699,37.9,run33_signoff.rst,tree leaves aimed at 0.20 ns; whole sign-off recorded: 28 passed; mutants open
