@@ -232,3 +232,33 @@ undisturbed. An access may start in the first ``clk_cfg`` cycle after
 ``rst_cfg_n`` is released, and a descriptor may be offered in the first
 ``clk_core`` cycle after ``rst_core_n`` is released; it is taken once
 ``desc_in_ready`` rises.
+
+In functional mode the register side leaves reset at the second rising edge
+of ``clk_cfg`` after the release of ``rst_cfg_n``, where edge 1 is the first
+rising edge after the release. It forwards no request before it has seen the
+core idle through a two-flop synchronizer. The core needs at least four
+``clk_core`` edges to take a forwarded request through its own two-flop
+synchronizer, make the access and raise its completion. That is more than
+three ``clk_core`` periods (28.8 ns), which is longer than one ``clk_cfg``
+period, so the completion cannot be captured at the first ``clk_cfg`` edge
+after the request is forwarded, at any phase of the two clocks. The edges
+are given in the following table for a request that is high from the first
+cycle after the release (sampled high at edge 2).
+
+=========  ===================================================================
+Edge       Register side
+=========  ===================================================================
+1, 2       held in reset by its synchronizer
+3, 4       core's idle state passes the two-flop synchronizer
+5          armed
+6          request forwarded to the core
+7          request passes the core's synchronizer, access made
+8, 9       completion passes the two-flop synchronizer, at the earliest
+10         ``cfg_ack`` rises, at the earliest
+=========  ===================================================================
+
+``cfg_ack`` is therefore low from the release of ``rst_cfg_n`` up to edge 10,
+and rises at edge 10 at the earliest, whatever the request, its timing and
+the phase of ``clk_core``. A word in SRAM, traffic on ``u_link``, a core
+reset or a synchronizer that resolves late can only make it later. In test
+mode the reset synchronizer is bypassed and this bound does not apply.

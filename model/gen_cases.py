@@ -40,6 +40,7 @@ OP_WRAP       = 0x18
 OP_INIT_RESET = 0x19
 OP_RATE       = 0x1A
 OP_PROMPT     = 0x1B
+OP_FIRST_ACK  = 0x1C
 
 # Register addresses
 ID            = 0x000
@@ -343,6 +344,7 @@ def run_reset_cfg():
     script.read(base_delay(3), 1000 + 250 * 3)
     script.drain()
     script.counters()
+    script.op(OP_FIRST_ACK, small=1, a=2, b=1)
     script.end()
     return script
 
@@ -375,6 +377,7 @@ def run_reset_min():
     script.op(OP_SWEEP_CFG, a=base_delay(0), b=500, c=link_ctrl(9))
     script.op(OP_SWEEP_CORE, a=link_ctrl(3))
     script.op(OP_SWEEP_BOTH, a=link_ctrl(4))
+    script.op(OP_FIRST_ACK, a=12)
     script.model.reset_core()
     script.synced = False
 
@@ -388,6 +391,7 @@ def run_reset_min():
         script.desc(100 + 70 * index, index % 2, rng.randrange(512), 64)
     script.drain()
     script.counters()
+    script.op(OP_FIRST_ACK, small=1, a=13, b=12)
     script.end()
     return script
 

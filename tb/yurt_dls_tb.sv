@@ -15,6 +15,7 @@ module yurt_dls_tb;
   localparam int  SCRIPT_DEPTH   = 8192;
   localparam int  PIPE_NS        = 480;
   localparam int  ACK_TIMEOUT    = 400;
+  localparam int  ACK_FIRST_EDGE = 10;
   localparam int  FAIL_LIMIT     = 8;
   localparam real WATCHDOG_NS    = 1500000.0;
   localparam real CORE_RESET_NS  = 76.8;
@@ -49,6 +50,7 @@ module yurt_dls_tb;
   localparam logic [7:0] OP_INIT_RESET = 8'h19;
   localparam logic [7:0] OP_RATE       = 8'h1A;
   localparam logic [7:0] OP_PROMPT     = 8'h1B;
+  localparam logic [7:0] OP_FIRST_ACK  = 8'h1C;
 
   // Descriptor flags
   localparam int F_WAIT    = 0;
@@ -653,6 +655,74 @@ module yurt_dls_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // First acknowledge after rst_cfg_n
+  // ---------------------------------------------------------------------------
+
+  int          release_edges   = 0;
+  bit          release_watch   = 1'b0;
+  bit          release_request = 1'b0;
+  real         release_phase   = 0.0;
+  int          release_count   = 0;
+  int          release_first   = 0;
+  int          release_last    = 0;
+  int          release_phases  [int];
+  real         core_rise_time  = 0.0;
+
+  always @(posedge clk_core)
+    core_rise_time = $realtime;
+
+  always @(posedge rst_cfg_n) begin
+    release_edges   = 0;
+    release_request = 1'b0;
+    release_watch   = monitor_on;
+  end
+
+  always @(negedge rst_cfg_n)
+    release_watch = 1'b0;
+
+  // edge 1 is the first rising clk_cfg edge after the release
+  always @(posedge clk_cfg) begin
+    if (release_watch) begin
+      release_edges++;
+      if (release_edges == 1)
+        release_phase = $realtime - core_rise_time;
+    end
+  end
+
+  // Sampled on the falling edge, cfg_ack shows what the last rising edge loaded
+  always @(negedge clk_cfg) begin
+    if (release_watch) begin
+      if (release_edges == 1)
+        release_request = (cfg_req === 1'b1);
+      if (cfg_ack !== 1'b0 && release_edges < ACK_FIRST_EDGE)
+        fail($sformatf("cfg_ack rose at clk_cfg edge %0d after the release of rst_cfg_n, edge %0d at the earliest (clk_core phase %0.1f ns)",
+                       release_edges, ACK_FIRST_EDGE, release_phase));
+      if (cfg_ack === 1'b1 || release_edges > ACK_TIMEOUT) begin
+        release_watch = 1'b0;
+        if (cfg_ack === 1'b1 && release_request) begin
+          if (release_count == 0 || release_edges < release_first)
+            release_first = release_edges;
+          if (release_edges > release_last)
+            release_last = release_edges;
+          release_count++;
+          release_phases[$rtoi(release_phase * 10.0 + 0.5)] = 1;
+          if (trace)
+            $display("TRACE %0.1f ns: cfg_ack at clk_cfg edge %0d after rst_cfg_n, clk_core phase %0.1f ns",
+                     $realtime, release_edges, release_phase);
+        end
+      end
+    end
+  end
+
+  task automatic release_report(input int releases, input int phases);
+    $display("INFO %0d releases of rst_cfg_n with a request in the first cycle, cfg_ack at edge %0d to %0d, %0d clk_core phases",
+             release_count, release_first, release_last, release_phases.num());
+    if (release_count < releases || release_phases.num() < phases)
+      fail($sformatf("first acknowledge after rst_cfg_n seen for %0d releases at %0d phases, expected %0d at %0d",
+                     release_count, release_phases.num(), releases, phases));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
 
@@ -834,6 +904,29 @@ module yurt_dls_tb;
       reg_write(addr, value);
       reg_check(addr, value, 32'h1F01, $sformatf("both resets sweep %0d", k));
       reg_check(12'h000, ID_VALUE, '1, $sformatf("both resets sweep %0d", k));
+    end
+  endtask
+
+  // rst_cfg_n at its minimum length, each time at a new clk_core phase
+  task automatic sweep_release(input int count);
+    int used [int];
+    int key;
+    int tries;
+    for (int k = 0; k < count; k++) begin
+      tries = 0;
+      @(posedge clk_cfg);
+      key = $rtoi(($realtime - core_rise_time) * 10.0 + 0.5);
+      while (used.exists(key) && tries < 2 * count) begin
+        @(posedge clk_cfg);
+        key = $rtoi(($realtime - core_rise_time) * 10.0 + 0.5);
+        tries++;
+      end
+      used[key] = 1;
+      #2.0;
+      cfg_reset_assert();
+      #(CFG_RESET_NS);
+      rst_cfg_n = 1'b1;
+      reg_check(12'h000, ID_VALUE, '1, $sformatf("release sweep %0d", k));
     end
   endtask
 
@@ -1151,6 +1244,12 @@ module yurt_dls_tb;
             watch.cycles = 0;
             prompt_list.push_back(watch);
           end
+        end
+        OP_FIRST_ACK: begin
+          if (option[0])
+            release_report(int'(a), int'(b));
+          else
+            sweep_release(int'(a));
         end
         OP_END: return;
         default: begin
