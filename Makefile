@@ -43,22 +43,23 @@ endif
 
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
-FLOOR_DIR  := $(FLOW_BUILD)/floorplan
-SCAN_DIR   := $(FLOW_BUILD)/scan
-PLACE_DIR  := $(FLOW_BUILD)/place
-STITCH_DIR := $(FLOW_BUILD)/stitch
-ROUTE_DIR  := $(FLOW_BUILD)/route
-TREE_DIR   := $(FLOW_BUILD)/clock_tree
-DETAIL_DIR := $(FLOW_BUILD)/detail_route
-FINAL_DIR  := $(FLOW_BUILD)/final
-EQUIV_DIR  := $(FLOW_BUILD)/equivalence
-EARLY_LOG  := $(FLOW_BUILD)/early.log
+FLOOR_DIR   := $(FLOW_BUILD)/floorplan
+SCAN_DIR    := $(FLOW_BUILD)/scan
+PLACE_DIR   := $(FLOW_BUILD)/place
+STITCH_DIR  := $(FLOW_BUILD)/stitch
+ROUTE_DIR   := $(FLOW_BUILD)/route
+TREE_DIR    := $(FLOW_BUILD)/clock_tree
+DETAIL_DIR  := $(FLOW_BUILD)/detail_route
+BALANCE_DIR := $(FLOW_BUILD)/balance
+FINAL_DIR   := $(FLOW_BUILD)/final
+EQUIV_DIR   := $(FLOW_BUILD)/equivalence
+EARLY_LOG   := $(FLOW_BUILD)/early.log
 
 export THREADS TOP PLATFORM_DIR TECH_LEF CELL_LEF FUNC_SDC SHIFT_SDC
 export LIBERTY     = $(SLOW_LIB) $(MACRO_LIBS)
 export MACRO_LEF   = $(MACRO_LEFS)
 
-.PHONY: all synth floorplan scan place stitch route clock-tree detail-route final pictures early equivalence check signoff \
+.PHONY: all synth floorplan scan place stitch route clock-tree detail-route balance final pictures early equivalence check signoff \
         check-floorplan check-floorplan-fails check-gds-fails power-sources tool-check ci ci-flow clean-flow FORCE
 
 all: route pictures check
@@ -169,12 +170,23 @@ $(DETAIL_DIR)/final.odb: $(STAMP_DIR)/detail_route.sha
 	FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$(TREE_DIR)/clock_tree.odb STAGE_DIR=$(DETAIL_DIR) \
 	    $(call run_layout,flow/detail_route.tcl,$(DETAIL_DIR)/detail_route.log) || { rm -f $@; exit 1; }
 
+# Clock skew balance by ECO on the routed design, in rounds of buffers in
+# front of early leaves, each routed before the next is judged. The detailed
+# route's violation report stands for the stage until a round routes again.
+$(eval $(call content_stamp,balance,$(DETAIL_DIR)/final.odb flow/clock_balance.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)))
+
+$(BALANCE_DIR)/final.odb: $(STAMP_DIR)/balance.sha
+	@mkdir -p $(BALANCE_DIR)
+	cp $(DETAIL_DIR)/route_drc.rpt $(BALANCE_DIR)/route_drc.rpt
+	FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$(DETAIL_DIR)/final.odb STAGE_DIR=$(BALANCE_DIR) \
+	    $(call run_layout,flow/clock_balance.tcl,$(BALANCE_DIR)/clock_balance.log) || { rm -f $@; exit 1; }
+
 # The routed DEF and its stream with the kit's cell and SRAM layouts, which
 # signoff reads
 CELL_GDS  := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS := $(SRAMS:%=$(KIT)/sky130_sram_macros/gds/%.gds)
 
-$(FINAL_DIR)/$(TOP).def: $(DETAIL_DIR)/final.odb flow/final.tcl
+$(FINAL_DIR)/$(TOP).def: $(BALANCE_DIR)/final.odb flow/final.tcl
 	@mkdir -p $(FINAL_DIR)
 	INPUT_DB=$< OUTPUT_DEF=$@ OUTPUT_NETLIST=$(FINAL_DIR)/$(TOP).v \
 	    $(call run_layout,flow/final.tcl,$(FINAL_DIR)/final_def.log) || { rm -f $@; exit 1; }
@@ -210,6 +222,7 @@ stitch:    $(STITCH_DIR)/placed.odb
 route:     $(ROUTE_DIR)/routed.odb
 clock-tree: $(TREE_DIR)/clock_tree.odb
 detail-route: $(DETAIL_DIR)/final.odb
+balance:   $(BALANCE_DIR)/final.odb
 
 # -----------------------------------------------------------------------------
 # Pictures
@@ -314,7 +327,7 @@ ci:
 ci-flow:
 	@mkdir -p $(FLOW_BUILD)
 	@: >$(FLOW_BUILD)/ci_times.txt
-	@for step in synth floorplan scan place stitch check-floorplan early clock-tree detail-route final \
+	@for step in synth floorplan scan place stitch check-floorplan early clock-tree detail-route balance final \
 	             check-route check-route-fails equivalence; do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$step || { echo "$$step failed" >>$(FLOW_BUILD)/ci_times.txt; exit 1; }; \

@@ -3,7 +3,7 @@
 # =============================================================================
 
 FINAL_DEF      ?= $(FINAL_DIR)/$(TOP).def
-FINAL_SPEF     ?= $(DETAIL_DIR)/detail_route.spef
+FINAL_SPEF     ?= $(BALANCE_DIR)/balanced.spef
 FINAL_NETLIST  ?= $(FINAL_DIR)/$(TOP).v
 CHECK_DIR      ?= $(BUILD)/clockcheck
 CHECK_FAULTS   := $(CHECK_DIR)/faults
