@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# equivalence.py   Equivalence job of the stitched netlist against the RTL
+# equivalence.py   Equivalence job of the routed netlist against the RTL
 # =============================================================================
 
 import argparse
@@ -17,8 +17,11 @@ def remove_scan_outputs(source, target):
     body = text[header_end:]
     body = re.sub(r"^\s*output\s+(\[\d+:\d+\]\s+)?scan_out\s*;\n", "", body, flags=re.M)
     body = re.sub(r"^\s*assign\s+scan_out(\[\d+\])?\s*=.*;\n", "", body, flags=re.M)
+    # Bits that a cell still drives become wires of their own
+    driven = sorted(set(re.findall(r"\bscan_out\[(\d+)\]", body)), key=int)
     body = re.sub(r"\bscan_out\[(\d+)\]", r"scan_out_\1_net", body)
-    pathlib.Path(target).write_text(header + body)
+    wires = "".join(f"\n wire scan_out_{bit}_net;" for bit in driven)
+    pathlib.Path(target).write_text(header + ";" + wires + body[1:])
 
 
 def main():
