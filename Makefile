@@ -230,8 +230,12 @@ balance:   $(BALANCE_DIR)/final.odb
 
 PICTURE_DIR := $(FLOW_BUILD)/pictures
 
-pictures: $(STITCH_DIR)/placed.odb $(ROUTE_DIR)/routed.odb
+pictures: $(STITCH_DIR)/placed.odb $(ROUTE_DIR)/routed.odb $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(PICTURE_DIR)
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FINAL_DIR)/$(TOP).def >$(PICTURE_DIR)/routed_signals.def
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DIR)/routed_signals.def IMAGE=$(PICTURE_DIR)/routed_full.png RESOLUTION=1.5 \
+	    openroad -exit flow/picture.tcl >$(PICTURE_DIR)/routed_picture.log 2>&1
+	magick $(PICTURE_DIR)/routed_full.png -resize 640x -colors 32 $(PICTURE_DIR)/routed.png
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(STITCH_DIR)/placed.def >$(PICTURE_DIR)/placed_cells.def
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DIR)/placed_cells.def IMAGE=$(PICTURE_DIR)/placed_full.png RESOLUTION=1.5 \
 	    openroad -exit flow/picture.tcl >$(PICTURE_DIR)/picture.log 2>&1
@@ -341,7 +345,9 @@ ci-flow:
 
 # The whole sign-off of the routed layout, then the checks that it does not
 # make, each beside the run that shows it failing on a bad input. Every step
-# runs, and the target fails at the end when any step failed.
+# runs, and the target fails at the end when any step failed. The sign-off
+# step passes only on the verdict SIGNOFF PASS, since the command also ends
+# with 0 on an open item.
 SIGNOFF_THREADS ?= 14
 SIGNOFF_OUT     := $(BUILD)/signoff/full
 SIGNOFF_ARGS    ?=
@@ -356,7 +362,9 @@ signoff: final
 	    start=$$(date +%s); \
 	    case $$step in \
 	    signoff) signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	                 >$(BUILD)/signoff/full.log 2>&1; status=$$?; tail -3 $(BUILD)/signoff/full.log ;; \
+	                 >$(BUILD)/signoff/full.log 2>&1; \
+	             grep -q '^SIGNOFF PASS' $(BUILD)/signoff/full.log; status=$$?; \
+	             grep '^SIGNOFF' $(BUILD)/signoff/full.log ;; \
 	    *)       $(MAKE) --no-print-directory $$step; status=$$? ;; \
 	    esac; \
 	    result=$$([ $$status -eq 0 ] && echo pass || echo FAIL); \

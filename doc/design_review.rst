@@ -83,7 +83,7 @@ runs are listed in the testbench's run table.
      - high
      - 60 um channels and 45 um strips above and below the stack; outline
        2,110 by 2,955 um.
-     - global route of the placed design (runs 16 to 28, congestion map in the run records): 2 tracks of channel overflow remain at the mouth beside ``u_link`` and ``u_profile``, so the cover is not yet met
+     - global route of the placed design (runs 16 to 33, congestion map in the run records): 1 track of channel overflow remains at run 33, so the cover is not yet met; the detailed router finishes the channels with no violation (runs 29 to 34)
    * - R10
      - The register-to-register budget left out derate.
      - medium
@@ -100,7 +100,7 @@ runs are listed in the testbench's run table.
      - 55% utilization over the free core cannot be reached at 1.4:1.
      - medium
      - Utilization is standard-cell area over the standard-cell region.
-     - the floorplan check reports utilization as the specification defines it (35.9% before the clock tree, run 28)
+     - the floorplan check reports utilization as the specification defines it on the placed design, and ``make utilization`` on the final layout (37.9% at run 33); the band alone would be filled to 53%, so the 55% target is not met at 40 links and stays open
    * - R13
      - 56 links do not fit the outline.
      - medium

@@ -566,9 +566,9 @@ figure (finding R12).
 The outline was to be set at RTL freeze from the measured cell area. It
 stays at 2,110 by 2,955 um, because the macro stack fixes the height and the
 aspect ratio of 1.40 the width. The routed layout at RTL freeze has
-984,699 um2 of standard cells (run 33) in a region of 2,595,040 um2, of
+985,977 um2 of standard cells (run 34) in a region of 2,595,040 um2, of
 which the band west of the macros holds 1,858,715 um2 and the channel rows,
-strips and the empty slot of row 6 the rest. The cells fill 37.9% of the
+strips and the empty slot of row 6 the rest. The cells fill 38.0% of the
 region, and would fill only 53% of the band alone, so the 55% target is not
 reached at 40 links on this outline and stays open.
 
@@ -607,10 +607,19 @@ Clock variation, 5% early and late on about  -0.20
 Budget for logic and wire                    7.50
 ===========================================  ============
 
-The clock variation assumes about 2 ns of insertion delay. The first clock
-tree, built on the placed design (run 28), has 3.6 to 4.1 ns on
-``clk_core``, which takes about 0.2 ns more of the budget; the placed
-design still has 0.8 ns of setup slack after it.
+The clock variation assumes about 2 ns of insertion delay. The routed
+``clk_core`` tree has about 4.8 ns at the slow corner, because the clock
+port is on the north edge and the tree reaches the south-east corner of a
+2.1 by 3.0 mm die, so it takes about 0.25 ns more of the budget; the routed
+design still has 0.75 ns of setup slack at sign-off (run 34).
+
+The tree is built with its leaves aimed at 0.20 ns of slew at the slow
+corner, which keeps every clock pin under 150 ps at the typical corner, and
+is then balanced by ECO on the routed design. Each round of that stage
+reads the extracted arrival at every ``clk_core`` register and SRAM clock
+pin, puts a clock buffer ahead of each leaf whose sinks come more than
+0.22 ns before the latest, and routes the change, until the skew is at most
+0.22 ns or three rounds have run.
 
 The budgets below are checked at the first placement, and the RTL is
 changed where a path misses by more than 5% of the period (0.48 ns).

@@ -8,7 +8,8 @@ foreach lef $::env(MACRO_LEF) {
     read_lef $lef
 }
 
-# The DEF comes without its supply wires, which would hide the cells
+# The DEF comes without its supply wires, which would hide the cells and
+# the signal routes
 read_def $::env(DEF)
 
 save_image -resolution $::env(RESOLUTION) $::env(IMAGE)

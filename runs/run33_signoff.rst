@@ -60,7 +60,7 @@ the netlist runs ran after it within ``make signoff``.
 ==================  ======  ===============================================================
 Check               Result  Figure
 ==================  ======  ===============================================================
-scan-sim            pass    nine chains of 1,617 to 1,618 flops and one of 88
+scan-sim            pass    eight chains of 1,617 to 1,618 flops and one of 88
 reset-sim           pass    no control output unknown after both resets
 clock-checks        fail    slew 0.479 ns at most (ss); clk_core skew 0.537 ns over 12,967
                             sinks with the 24 SRAM clock pins, earliest 4.104 ns at the

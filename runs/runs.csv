@@ -33,3 +33,4 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 31,93736,sign-off (partial),0.000,0.000,0.392,+0.421,0.000,,flow extraction; sign-off slack -0.346 ns setup and -0.020 ns shift hold,not run,,,run31_rebuilt_layout.rst,held request registered in clk_cfg; and2_0 kept out; every port buffered; slew repair after the antenna cure; tree leaves aimed at 0.22 ns
 32,93736,sign-off (partial),0.000,0.000,0.392,+0.937,0.000,,flow extraction; sign-off slack +0.871 ns setup and +0.077 ns hold; clock-pin slew 152.1 ps at tt,not run,,,run31_rebuilt_layout.rst,scan paths get hold repair in the flow; 0.5 ns setup margin in repair; port buffers kept
 33,93736,sign-off,0.000,0.000,0.392,+0.665,0.000,17928,placed design against adjusted capacity; 1 in channels; routed with no router violation,0,984699,37.9,run33_signoff.rst,tree leaves aimed at 0.20 ns; whole sign-off recorded: 28 passed; mutants open
+34,93736,sign-off,0.000,0.000,0.392,+0.754,0.000,17928,placed design of run 33; balance ECO routed with no router violation,0,985977,38.0,run34_balanced_signoff.rst,clk_core tree balanced by ECO on the routed design (256 buffers); whole sign-off recorded: 28 passed; mutants open at 25 of 30
