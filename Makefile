@@ -5,7 +5,9 @@
 SHELL   := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 PYTHON  ?= python3
-THREADS ?= 6
+# The layout steps give the same result at the same thread count only, so
+# every target builds with this one
+THREADS ?= 8
 TOP     := yurt_dls
 
 BUILD      := build
@@ -316,7 +318,7 @@ ci:
 	    start=$$(date +%s); \
 	    case $$step in \
 	    function)         signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_FUNCTION) ;; \
-	    flow)             $(MAKE) --no-print-directory ci-flow THREADS=$(CI_THREADS) ;; \
+	    flow)             $(MAKE) --no-print-directory ci-flow ;; \
 	    floorplan-faults) $(MAKE) --no-print-directory check-floorplan-fails ;; \
 	    esac; \
 	    status=$$?; \
