@@ -96,7 +96,22 @@ clock-checks        pass    slew 0.479 ns at most (ss), 0.340 ns (tt); clk_core 
 utilization         fail    38.0% of the standard-cell region (985,977 of 2,595,040 um2)
 ==================  ======  ===============================================================
 
-4 Not Checked
+4 Repeat From a Clean Clone
+===========================
+
+A clean clone at commit 641ca33 ran ``.ci/run`` with an empty ``HOME``
+(passed in 11 minutes) and then ``make signoff SIGNOFF_THREADS=12``. The
+DEF built there equals run 34's byte for byte. The command gave the same
+verdict with 29 checks passed, ``record`` among them (18 of 18 figures
+within 2% of ``runs/signoff.csv``), and the own checks gave the same results,
+so the target ended with a failure on the mutants and on utilization.
+
+::
+
+    SIGNOFF OPEN yurt_dls (not signed off): 29 passed; open: mutants;
+    not applicable: frozen, rebuilt, levels, faults
+
+5 Not Checked
 =============
 
 The SRAMs are black boxes in DRC and LVS, and their timing and power rest on
