@@ -97,9 +97,11 @@ min    = 26.0
 figure = "bench_release_mpps"
 min    = 26.0
 
+# Outline at which the 985,977 um2 of standard cells of the frozen RTL fill
+# 55% of the core left by the 12 macros and their 10 um keep-outs, at 1.40:1
 [[goal]]
 figure = "die_area_um2"
-max    = 7000000
+max    = 5300000
 
 [[goal]]
 figure = "die_aspect_ratio"
