@@ -572,6 +572,20 @@ strips and the empty slot of row 6 the rest. The cells fill 38.0% of the
 region, and would fill only 53% of the band alone, so the 55% target is not
 reached at 40 links on this outline and stays open.
 
+The outline at which these cells fill 55% of the region is at most
+5.30 mm2 at 1.40:1, and the narrowest arrangement that holds the macros
+there is 1,945 by 2,723 um: five rows of two macros in the east columns,
+and the two next-pointer macros in the band. Three such arrangements were
+placed and routed globally (runs 35 to 37). The macros close met1 to met4
+over nearly all of their area, so the routes of the placed netlist, which
+need about 1.0 M gcell-edge tracks, must use the 39% of the core that the
+macros leave, and that holds 1.27 M tracks once the capacity for pin access
+is held back. Every arrangement used 85% or more of it and overflowed by
+140,587 tracks or more. The best of them, enlarged to 2,040 by 2,856 um
+(5.83 mm2, 45% utilization), used 64%, missed setup by 2.0 ns after antenna
+repair and did not route (runs 38 to 40). The layout therefore keeps the
+first outline, and the die area and utilization stay open (finding R12).
+
 7.4 Logic band, pins and power
 ------------------------------
 

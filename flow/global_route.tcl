@@ -8,6 +8,13 @@ open_stage
 # Signals stay on met1 to met4, since met5 carries the chip's power straps
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# Overflow against the real tracks, with no capacity held back
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0.0
+}
+global_route {*}$::env(ROUTE_OPTIONS) -congestion_report_file $::env(STAGE_DIR)/congestion_tracks.rpt \
+    -allow_congestion -verbose
+
 # Capacity held back for pin access and the detailed router
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35

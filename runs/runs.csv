@@ -34,3 +34,10 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 32,93736,sign-off (partial),0.000,0.000,0.392,+0.937,0.000,,flow extraction; sign-off slack +0.871 ns setup and +0.077 ns hold; clock-pin slew 152.1 ps at tt,not run,,,run31_rebuilt_layout.rst,scan paths get hold repair in the flow; 0.5 ns setup margin in repair; port buffers kept
 33,93736,sign-off,0.000,0.000,0.392,+0.665,0.000,17928,placed design against adjusted capacity; 1 in channels; routed with no router violation,0,984699,37.9,run33_signoff.rst,tree leaves aimed at 0.20 ns; whole sign-off recorded: 28 passed; mutants open
 34,93736,sign-off,0.000,0.000,0.392,+0.754,0.000,17928,placed design of run 33; balance ECO routed with no router violation,0,985977,38.0,run34_balanced_signoff.rst,clk_core tree balanced by ECO on the routed design (256 buffers); whole sign-off recorded: 28 passed; mutants open at 25 of 30
+35,93736,global route,,,,,,247913,adjusted capacity; 94.1% used; 1945 x 2723 um,not run,,59.1,run35_outline_attempts.rst,five macro rows with the next-pointer stack in the band (estimate of utilization from run 34's cell area)
+36,93736,global route,,,,-2.139,-825.913,174772,adjusted capacity; 85.0% used; 1945 x 2723 um,not run,,59.1,run35_outline_attempts.rst,next-pointer macros in the band's north-west and south-west corners
+37,93736,global route,,,,-1.164,-301.406,140587,adjusted capacity; 84.9% used; 1945 x 2723 um,not run,,59.1,run35_outline_attempts.rst,read ports facing narrow channels and write ports wide channels
+38,93736,global route,0.000,0.000,,-2.838,-1040.553,54422,adjusted capacity; 63.0% used; 2040 x 2856 um,not run,,44.8,run35_outline_attempts.rst,run 37's arrangement on a 5.83 mm2 outline
+39,93736,global route,,,,-2.107,-144.457,61427,adjusted capacity; 69.0% used; 2040 x 2856 um,not run,,44.8,run35_outline_attempts.rst,placement density 0.52
+40,93736,detailed route (failed),,,,-2.013,-53.699,74975,adjusted capacity 63.8% used; 2018 against the real tracks,16014,,44.8,run35_outline_attempts.rst,60 um column gap; router ended with 16014 violations and extraction refused the layout
+41,93736,global route,0.000,0.000,,,,17928,run 34's placement rebuilt; 0 against the real tracks (34.5% used),not run,,,run35_outline_attempts.rst,run 34's layout rebuilt from the first outline; DEF identical to run 34
