@@ -100,6 +100,34 @@ the order they were placed, the first one within six cycles of the bucket
 becoming due when nothing contends. Due buckets of different links are
 served round-robin, and due buckets of one link in bucket order.
 
+4.3 Release after contention
+----------------------------
+
+Cycle 0 of a bucket begins at the first rising edge of ``clk_core`` whose
+sampled ``tod`` is at or past the bucket's start, because that edge loads
+``now``. Without contention the first descriptor is valid on ``rel_out`` in
+one of cycles 1 to 6. A bucket can also become due while back-pressure or
+other due buckets keep the release engine busy. The port counts as busy in a
+cycle in which ``rel_out_valid`` is high or ``rel_out_ready`` is low, and the
+following rules then bound the wait.
+
+1. The first descriptor of a due bucket is valid on ``rel_out`` no later
+   than cycle 6 of the bucket or the third cycle after the last busy cycle,
+   whichever is later.
+2. From cycle 6 of a bucket until its first descriptor is valid, the port is
+   therefore never idle for three cycles in a row.
+3. The rules hold while no enqueue is in progress, which is the case when no
+   descriptor was taken in the last 480 ns and none waits in the enqueue for
+   a bucket that older times still hold. An enqueue reads the bucket table
+   on the port that the release engine takes its grants on, and can hold a
+   take for some cycles.
+
+The limit of three cycles follows from the specification, section 5.5. The
+list walk shows a descriptor every two cycles. A granted link stays masked
+until the cycle after the release engine has cleared its occupancy bit, so
+two buckets of one link are taken at least three cycles apart, and buckets
+of one link that hold one descriptor each leave three cycles apart.
+
 5 Register Port
 ===============
 

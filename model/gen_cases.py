@@ -41,6 +41,7 @@ OP_INIT_RESET = 0x19
 OP_RATE       = 0x1A
 OP_PROMPT     = 0x1B
 OP_FIRST_ACK  = 0x1C
+OP_IDLE       = 0x1D
 
 # Register addresses
 ID            = 0x000
@@ -1022,10 +1023,85 @@ def run_latency():
     script.wait_tod(last + 1000)
     script.drain()
     script.op(OP_PROMPT, small=1, a=len(entries))
+    watched = contention_trials(script, last + 1000)
+    script.op(OP_IDLE, small=1, a=watched)
     script.counters()
     script.state(range(NUM_LINKS))
     script.end()
     return script
+
+
+# =============================================================================
+# Release of due buckets after contention
+# =============================================================================
+
+def contention_plan(link):
+    # Cursor slot and two buckets of the next revolution behind it, all in
+    # 56..63, so the search over wrapped slots answers one of 56..62 when the
+    # cursor's own bucket is taken. Link 19 holds its cursor at 63 with its
+    # buckets at 60 and 62, so that search answers 60 past the empty 56..59.
+    cursor = 63 - link % 6
+    first  = 56 + (link // 6) % (cursor - 57)
+    second = cursor - 1
+    if link == 19:
+        cursor, first, second = 63, 60, 62
+    return cursor, first, second
+
+
+def contention_trials(script, earliest):
+    # One trial on every link at s = 4. Releases are held while three
+    # buckets fill the release engine and the cursor stops at the next one,
+    # and two buckets of the next revolution go in behind it. Once both are
+    # due, releases resume, and every bucket of the trial is watched until
+    # its first descriptor is valid. The trial base is a multiple of 1,024 ns
+    # from the phase base, which is aligned to 2^14 ns, so it lies in slot 0.
+
+    # Base delay, profile and byte time stay as the first phase set them,
+    # and these 80 register writes take about 20 us
+    for n in range(NUM_LINKS):
+        script.write(settings(n), settings_word(0, 0, True))
+        script.write(link_ctrl(n), ctrl_word(True, 4))
+    script.upper(False)
+    start   = (earliest + 40000) & ~1023
+    watched = 0
+    for n in range(NUM_LINKS):
+        base = start + 4096 * n
+        cursor, first, second = contention_plan(n)
+        flow = 0x1A0 + n
+        script.wait_tod(base - 900)
+        script.ready(0)
+        buckets = [cursor - 3] * 3 + [cursor - 2, cursor - 1, cursor]
+        starts  = [base + 16 * slot for slot in buckets]
+        offers  = [max(bucket_start - 700, base - 800) + 20 * index
+                   for index, bucket_start in enumerate(starts)]
+        for slot in (first, second):
+            starts.append(base + 1024 + 16 * slot)
+            offers.append(base + 16 * cursor + 200 + 40 * (slot == second))
+        handles = []
+        for index, (bucket_start, offer) in enumerate(zip(starts, offers)):
+            handles.append(script.handle)
+            result = script.desc(offer, n, flow, 64 + index, arrival=bucket_start + 2,
+                                 slack=100, strict=True)
+            if result.clamp != 0 or result.window[0] != bucket_start:
+                raise SystemExit("latency: handle %d of link %d does not land at its bucket start"
+                                 % (handles[-1], n))
+
+        # first descriptor of each bucket
+        for index, bucket_start in enumerate(starts):
+            if index in (1, 2):
+                continue
+            script.op(OP_IDLE, small=0, a=bucket_start, b=handles[index])
+            watched += 1
+
+        # The enqueues end before releases resume, with room for the
+        # acceptance allowance and the pipeline
+        resume = base + 1024 + 16 * second + 40
+        if resume - max(offers) < 100 + 480 + 100:
+            raise SystemExit("latency: an enqueue of link %d may meet the resumed releases" % n)
+        script.wait_tod(resume)
+        script.ready(1)
+    script.drain()
+    return watched
 
 
 RUNS = (run_workload, run_reset_core, run_reset_cfg, run_reset_min, run_regs,

@@ -101,3 +101,80 @@ bench: $(BENCH_BIN)
 	done; \
 	grep -h '^FIGURE' $(BENCH_DIR)/workload.log 2>/dev/null; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Proofs of surviving mutants
+# -----------------------------------------------------------------------------
+
+include $(filter-out $(MAKEFILE_LIST),tools/mutant_proof.mk)
+
+PROOF_DIR      ?= build/verif/mutant_proof
+MUTANT_PROOFS  := now_bit flow_read lag_positive flow_read_early
+
+# Top, design files and expected verdict of each proof. The change of each
+# is tests/cases/mutant_<proof>.patch, and the last two are known to differ.
+PROOF_TOP_now_bit            := dls_link_scan
+PROOF_FILES_now_bit          := rtl/dls_link_scan.sv
+PROOF_EXPECT_now_bit         := equivalent
+PROOF_TOP_flow_read          := flow_read_proof
+PROOF_FILES_flow_read        := rtl/dls_order.sv rtl/dls_sram_512x32.sv tests/cases/flow_read_proof.sv
+PROOF_EXPECT_flow_read       := equivalent
+PROOF_TOP_lag_positive       := dls_link_scan
+PROOF_FILES_lag_positive     := rtl/dls_link_scan.sv
+PROOF_EXPECT_lag_positive    := different
+PROOF_TOP_flow_read_early    := flow_read_proof
+PROOF_FILES_flow_read_early  := rtl/dls_order.sv rtl/dls_sram_512x32.sv tests/cases/flow_read_proof.sv
+PROOF_EXPECT_flow_read_early := different
+
+.PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+# The changed copy is synthesized, its netlist is proved equal to its own
+# RTL, and then compared with the unchanged RTL. A proof passes only with
+# the expected verdict; no answer, a refused job or a failed step fails.
+define mutant_proof
+mutant-proof-$(1):
+	@start=$$$$(date +%s); \
+	mkdir -p $(PROOF_DIR)/$(1); \
+	folder=$$$$(realpath $(PROOF_DIR)/$(1)); \
+	if [ ! -d "$$$$folder" ] || [ "$$$$folder" = / ]; then \
+	  printf '%-16s FAIL  (no proof folder)\n' $(1); exit 1; \
+	fi; \
+	rm -rf "$$$$folder"/*; \
+	mkdir -p $$$$folder/inputs; \
+	for file in $(PROOF_FILES_$(1)); do \
+	  mkdir -p $$$$folder/golden/$$$$(dirname $$$$file) $$$$folder/changed/$$$$(dirname $$$$file); \
+	  cp $$$$file $$$$folder/golden/$$$$file; \
+	  cp $$$$file $$$$folder/changed/$$$$file; \
+	done; \
+	if ! patch -s -p1 -d $$$$folder/changed < tests/cases/mutant_$(1).patch > $$$$folder/patch.log 2>&1; then \
+	  printf '%-16s FAIL  (tests/cases/mutant_$(1).patch does not apply)\n' $(1); exit 1; \
+	fi; \
+	cd $$$$folder; \
+	if ! { $(call proof_reference,$(PROOF_TOP_$(1)),$(addprefix golden/,$(PROOF_FILES_$(1))),inputs/golden.v,reference_golden.log) && \
+	       $(call proof_reference,$(PROOF_TOP_$(1)),$(addprefix changed/,$(PROOF_FILES_$(1))),inputs/changed.v,reference_changed.log) && \
+	       $(call proof_synthesis,$(PROOF_TOP_$(1)),$(addprefix changed/,$(PROOF_FILES_$(1))),inputs/changed_net.v,synthesis.log); }; then \
+	  printf '%-16s FAIL  (reference or netlist not written, see %s)\n' $(1) $$$$folder; exit 1; \
+	fi; \
+	$(call proof_job,netlist.yaml,$(PROOF_TOP_$(1)),inputs/changed.v,inputs/changed_net.v,netlist.json); \
+	$(call proof_job,proof.yaml,$(PROOF_TOP_$(1)),inputs/golden.v,inputs/changed_net.v,proof.json); \
+	$(call proof_run,netlist.yaml,netlist.log); \
+	netlist=$$$$?; \
+	$(call proof_run,proof.yaml,proof.log); \
+	verdict=$$$$?; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	case "$$$$netlist:$$$$verdict:$(PROOF_EXPECT_$(1))" in \
+	  0:0:equivalent) printf '%-16s PASS  %4d s  equivalent from a reset\n' $(1) $$$$seconds ;; \
+	  0:1:different)  printf '%-16s PASS  %4d s  different, as expected\n' $(1) $$$$seconds ;; \
+	  0:*) printf '%-16s FAIL  %4d s  (exit %s, expected %s, see %s/proof.log)\n' $(1) $$$$seconds $$$$verdict $(PROOF_EXPECT_$(1)) $$$$folder; exit 1 ;; \
+	  *)   printf '%-16s FAIL  %4d s  (netlist not proved equal to the changed RTL, exit %s)\n' $(1) $$$$seconds $$$$netlist; exit 1 ;; \
+	esac
+endef
+
+$(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))
+
+mutant-proofs:
+	@failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-proof-$$proof || failed=1; \
+	done; \
+	exit $$failed

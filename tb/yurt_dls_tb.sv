@@ -51,6 +51,7 @@ module yurt_dls_tb;
   localparam logic [7:0] OP_RATE       = 8'h1A;
   localparam logic [7:0] OP_PROMPT     = 8'h1B;
   localparam logic [7:0] OP_FIRST_ACK  = 8'h1C;
+  localparam logic [7:0] OP_IDLE       = 8'h1D;
 
   // Descriptor flags
   localparam int F_WAIT    = 0;
@@ -61,6 +62,11 @@ module yurt_dls_tb;
   localparam int P_ARMED    = 0;
   localparam int P_COUNTING = 1;
   localparam int P_DONE     = 2;
+
+  // Release after contention: the first descriptor of a bucket due for six
+  // cycles is at most this many cycles behind the last busy cycle of the port
+  localparam int IDLE_DUE_CYCLES = 6;
+  localparam int IDLE_LIMIT      = 3;
 
   // Handle states
   localparam int S_PENDING   = 0;
@@ -207,6 +213,11 @@ module yurt_dls_tb;
   logic [31:0] last_accept_tod  = '0;
   bit          accept_seen      = 1'b0;
   int          release_age      = 1000;
+
+  prompt_t     idle_list    [$];
+  int          idle_passed  = 0;
+  int          idle_run     = 0;
+  int          idle_worst   = 0;
 
   int          stall_run    = 0;
   int          stall_worst  = 0;
@@ -458,6 +469,66 @@ module yurt_dls_tb;
                      prompt_passed, expected, prompt_list.size()));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Release of a due bucket after contention
+  // ---------------------------------------------------------------------------
+
+  // idle_run counts the cycles since the port was last busy, that is since
+  // rel_out_valid was high or rel_out_ready low. From cycle 6 of a watched
+  // bucket until its first descriptor is valid, the run must stay below
+  // IDLE_LIMIT. An idle cycle counted within 480 ns of an acceptance fails
+  // the watch, because an enqueue may then hold the bucket read port.
+  function automatic void idle_step();
+    if (rel_out_valid === 1'b1 || rel_out_ready !== 1'b1)
+      idle_run = 0;
+    else
+      idle_run++;
+    for (int index = 0; index < idle_list.size(); index++) begin
+      case (idle_list[index].stage)
+        P_ARMED: begin
+          if (signed_diff(tod, idle_list[index].start) >= 0) begin
+            idle_list[index].stage  = P_COUNTING;
+            idle_list[index].cycles = 0;
+            if (state_table[idle_list[index].handle] != S_ACCEPTED)
+              fail($sformatf("idle check: handle %0d not held when its bucket became due",
+                             idle_list[index].handle));
+          end
+        end
+        P_COUNTING: begin
+          if (rel_out_valid === 1'b1 && int'(rel_out_data[18:0]) == idle_list[index].handle) begin
+            idle_list[index].stage = P_DONE;
+            idle_passed++;
+            if (trace)
+              $display("TRACE %0.1f ns handle %0d valid %0d cycles after its bucket became due",
+                       $realtime, idle_list[index].handle, idle_list[index].cycles);
+          end else if (idle_list[index].cycles >= IDLE_DUE_CYCLES && idle_run > 0) begin
+            if (idle_run > idle_worst)
+              idle_worst = idle_run;
+            if (accept_seen && signed_diff(tod, last_accept_tod) < PIPE_NS)
+              fail($sformatf("idle check: an enqueue may be in flight while handle %0d waits",
+                             idle_list[index].handle));
+            if (idle_run >= IDLE_LIMIT) begin
+              fail($sformatf("handle %0d due for %0d cycles while rel_out idled %0d cycles with rel_out_ready high",
+                             idle_list[index].handle, idle_list[index].cycles, idle_run));
+              idle_list[index].stage = P_DONE;
+            end
+          end
+          idle_list[index].cycles++;
+        end
+        default: ;
+      endcase
+    end
+    while (idle_list.size() > 0 && idle_list[0].stage == P_DONE)
+      void'(idle_list.pop_front());
+  endfunction
+
+  task automatic idle_report(input int expected);
+    $display("INFO idle check: %0d buckets, longest idle run %0d cycles while one waited", idle_passed, idle_worst);
+    if (idle_passed != expected || idle_list.size() != 0)
+      fail($sformatf("idle check: %0d of %0d watched buckets released, %0d still watched",
+                     idle_passed, expected, idle_list.size()));
+  endtask
+
   function automatic logic [31:0] next_tod();
     return 32'($rtoi($realtime + core_period)) + tod_offset;
   endfunction
@@ -496,6 +567,7 @@ module yurt_dls_tb;
       if (rel_out_valid && rel_out_ready)
         on_release(rel_out_data);
       prompt_step();
+      idle_step();
       if (rel_out_valid === 1'b1)
         release_age = 0;
       else if (release_age < 1000)
@@ -1243,6 +1315,19 @@ module yurt_dls_tb;
             watch.stage  = P_ARMED;
             watch.cycles = 0;
             prompt_list.push_back(watch);
+          end
+        end
+        OP_IDLE: begin
+          if (option[0]) begin
+            idle_report(int'(a));
+          end else begin
+            prompt_t watch;
+            watch.start  = base + a;
+            watch.handle = int'(b);
+            watch.limit  = IDLE_LIMIT;
+            watch.stage  = P_ARMED;
+            watch.cycles = 0;
+            idle_list.push_back(watch);
           end
         end
         OP_FIRST_ACK: begin
