@@ -72,6 +72,7 @@ include tools/sim.mk
 include tb/netlist.mk
 include scripts/route_checks.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
