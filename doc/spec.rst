@@ -532,9 +532,12 @@ Row    West column     East column                   Height (um)
 -----------------------------
 
 The height follows from the macro stack. Six rows of macros come to
-5 x 416.54 + 446.46 = 2,529.2 um. A channel between rows carries up to 170
-nets from the macros' north and south pins west to the logic band on met1
-and met3, which needs 60 um (finding R9), so five channels take 300 um, and
+5 x 416.54 + 446.46 = 2,529.2 um. A channel between rows carries the nets
+of the macro pins that face it, and of the side pins, which stand low on
+the macros' west and east edges, west to the logic band on met1 and met3.
+The busiest, below row 2, has about 180 nets (207 pins), and 60 um carries
+them with one track of adjusted overflow and no router violation (finding
+R9, run 34), so five channels take 300 um, and
 strips of 45 um above row 1 and below row 6 take 90 um. With the 10 um core
 margin on both sides, the stack needs 2,939.2 um, and the outline is
 2,955 um tall. The width follows from the aspect ratio of 1.40:
@@ -545,8 +548,8 @@ macros. The macros of a row stand 40 um apart, and the east column 20 um
 from the core's east edge, because the gaps carry address nets that one
 driver shares between two macros of a row; rows of cells stop 20 um beside
 every macro, so no gate stands in a gap. Row 2 then takes 1,490.4 um of the
-2,090 um core, and the logic band is 589 um wide beside row 2 and 653 um
-beside the other rows, above the plan's 520 um. This
+2,090 um core, and the rows of the logic band are 579.6 um wide beside
+row 2 and 643.8 um beside the other rows, above the plan's 520 um. This
 floorplan holds up to 48 links; a seventh bucket macro, for 56 links, does
 not fit within 7 mm2 at 1.40:1 (finding R13). The trial synthesis gave
 98,488 cells at 48 links and 85,490 at 40, so ``NUM_LINKS`` is 40, the count
@@ -572,19 +575,28 @@ strips and the empty slot of row 6 the rest. The cells fill 38.0% of the
 region, and would fill only 53% of the band alone, so the 55% target is not
 reached at 40 links on this outline and stays open.
 
-The outline at which these cells fill 55% of the region is at most
-5.30 mm2 at 1.40:1, and the narrowest arrangement that holds the macros
-there is 1,945 by 2,723 um: five rows of two macros in the east columns,
-and the two next-pointer macros in the band. Three such arrangements were
-placed and routed globally (runs 35 to 37). The macros close met1 to met4
-over nearly all of their area, so the routes of the placed netlist, which
-need about 1.0 M gcell-edge tracks, must use the 39% of the core that the
-macros leave, and that holds 1.27 M tracks once the capacity for pin access
-is held back. Every arrangement used 85% or more of it and overflowed by
-140,587 tracks or more. The best of them, enlarged to 2,040 by 2,856 um
-(5.83 mm2, 45% utilization), used 64%, missed setup by 2.0 ns after antenna
-repair and did not route (runs 38 to 40). The layout therefore keeps the
-first outline, and the die area and utilization stay open (finding R12).
+The limit on the die area is 5.30 mm2, the outline at which these cells
+fill 55% of the core left by the macros and their keep-outs. The rows that
+a floorplan leaves are smaller than that, and 55% of the rows is reached
+at about 5.42 mm2 (1,968 by 2,755 um). No arrangement under the plan's
+rules fits there without a narrow pass. The core is then 2,735 um tall, so
+six rows of macros (2,939 um with their channels) do not fit. Five rows of
+two macros in the east columns hold ten of the twelve, and the other two,
+at least 455 um wide and placed R0 or MX, must stand in a band at most
+522 um wide, which leaves at most 66 um beside them for the nets between
+the band's two ends or between the band and a channel.
+
+Three such arrangements at 1,945 by 2,723 um were placed and routed
+globally (runs 35 to 37). The macros close met1 to met4 over nearly all of
+their area, so every route runs in the 39% of the core that they leave.
+The placed netlist needs about 1.0 M gcell-edge tracks, 79% of the 1.27 M
+that this area holds once the capacity for pin access is held back, and
+with the detours around the narrow passes the routes used 85% or more and
+overflowed by 140,587 tracks or more. The best of them, enlarged to 2,040
+by 2,856 um (5.83 mm2, 45% utilization), used 64%, missed setup by 2.0 ns
+after antenna repair, and ended detailed routing with 16,014 violations
+(runs 38 to 40). The layout therefore keeps the first outline, and the
+die area and utilization stay open (finding R12).
 
 7.4 Logic band, pins and power
 ------------------------------
@@ -616,16 +628,20 @@ Clock-to-output of a flop (ss)               -0.71
 Setup of a flop (ss)                         -0.47
 Late derate, 5% of about 8.4 ns of cells     -0.42
 and wire on the path
-Clock variation, 5% early and late on about  -0.20
-2 ns of insertion delay
-Budget for logic and wire                    7.50
+Clock variation, 5% early and late on up to  -0.30
+3.0 ns of each branch below the shared trunk
+Budget for logic and wire                    7.40
 ===========================================  ============
 
-The clock variation assumes about 2 ns of insertion delay. The routed
-``clk_core`` tree has about 4.8 ns at the slow corner, because the clock
-port is on the north edge and the tree reaches the south-east corner of a
-2.1 by 3.0 mm die, so it takes about 0.25 ns more of the budget; the routed
-design still has 0.75 ns of setup slack at sign-off (run 34).
+The routed ``clk_core`` tree has 4.5 to 4.6 ns of insertion delay at the
+slow corner (run 34), because the clock port is on the north edge and the
+tree reaches the south-east corner of a 2.1 by 3.0 mm die. Launch and
+capture share the trunk, on which reconvergence pessimism removal cancels
+the derate, so the derate counts only on the branches below the point that
+they share. The pair with the largest skew at the tree stage shares 1.7 ns
+of trunk (0.166 ns of pessimism removed, run 34), which leaves up to 3.0 ns
+on each branch, so the budget is 7.40 ns and not the 7.50 ns that about
+2 ns of insertion delay gave. The routed design has 0.75 ns of setup slack at sign-off (run 34).
 
 The tree is built with its leaves aimed at 0.20 ns of slew at the slow
 corner, which keeps every clock pin under 150 ps at the typical corner, and
@@ -641,7 +657,7 @@ changed where a path misses by more than 5% of the period (0.48 ns).
 ============================================  ===================================
 Path                                          Budget at ss
 ============================================  ===================================
-find-first-set from the cursor and due test   one cycle, 7.5 ns
+find-first-set from the cursor and due test   one cycle, 7.4 ns
 SRAM read data to capture register            half a cycle less the derated read
                                               delay, about 3.2 ns, no logic
 ``desc_in_*`` pin to first register           9.6 - 3.9 = 5.7 ns
@@ -649,6 +665,12 @@ SRAM read data to capture register            half a cycle less the derated read
 ``tod`` pin to its register                   9.6 - 4.8 = 4.8 ns
 enqueue broadcast to 3,072 occupancy flops    one cycle, through a buffered tree
 ============================================  ===================================
+
+The port budgets count from the mean arrival of the clock at the block's
+port registers, which the constraints take as the reference of every input
+and output delay. The chip's tree must therefore reach the ``clk_core`` and
+``clk_cfg`` ports earlier than its other sinks by the block's insertion
+delay, which the integration notes give for each corner and mode.
 
 Other targets are slew 1.5 ns on data nets (1.0 ns in B0) and 0.75 ns on
 clocks, static IR drop 3% per rail with 5 mW in each macro, and hold

@@ -74,10 +74,9 @@ The placed wire length is the same in every run: the half-perimeter sum is
 4.26 to 4.34 Mum at placement, against 4.15 Mum in run 34's routed layout.
 The global routes need 0.99 to 1.19 M gcell-edge tracks, and the adjusted
 capacity is 1.27 M tracks at 5.30 mm2, 1.57 M at 5.83 mm2 and 1.82 M at
-6.24 mm2. At 5.30 mm2 the demand is 85% of the capacity before any local
-crowding, so no arrangement of the same macros at that size leaves the
-detailed router the room that run 34 had (52% to 54%). Runs 35 to 37 were
-not taken further.
+6.24 mm2. At 5.30 mm2 the demand without detours is 79% of the capacity,
+and 85% or more with the detours around the narrow passes, against 52% to
+54% in run 34. Runs 35 to 37 were not taken further.
 
 Run 35 closed the channel below row 4 and the south strip with the
 next-pointer stack, and every net between them and the band ran through
@@ -91,7 +90,9 @@ Run 40 was routed in detail to see whether the larger outline closes. The
 stage after the tree read -3.729 ns at global route, repaired to -0.428 ns,
 and -2.023 ns after antenna repair, on the sampler's arithmetic
 (``u_sampler.fraction[2]`` to ``u_sampler.weight_a[25]``), which the narrow
-band spreads over the band and the channels. The detailed router ended
+band spreads over the band and the channels. The table gives the figure
+of the route stage, before the tree; the figures above are those of the
+detailed-route stage after the tree. The detailed router ended
 its iterations with 16,014 violations after 6 minutes, and extraction then
 refused the layout.
 
@@ -104,13 +105,18 @@ refused the layout.
 4 Decision
 ==========
 
-The outline of 5.30 mm2 and the 55% utilization are not met. Three
+The outline of 5.30 mm2 and the 55% utilization are not met. Every
+arrangement under the plan's rules has the same narrow passes, because at
+the outline where the rows are filled to 55% (about 5.42 mm2) six rows of
+macros do not fit the height, and five rows of two leave two macros at
+least 455 um wide in a band at most 522 um wide (specification,
+section 7.3). Three
 arrangements at that size (runs 35 to 37) overflow the global route by
 140,587 tracks or more, and the best of them, enlarged to 5.83 mm2
 (runs 38 to 40), neither met timing nor routed. The layout therefore stays
 on the first outline of run 34, the best routed one, and the die area and
 utilization stay listed with their figures. The scripts of runs 35 to 40
-are not kept; their settings are those given above.
+are not kept; the settings that decided them are given above.
 
 Run 41 rebuilt the layout from the first outline's committed scripts. Its
 DEF equals run 34's byte for byte, and its placement now also routes
