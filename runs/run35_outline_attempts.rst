@@ -78,22 +78,22 @@ capacity is 1.27 M tracks at 5.30 mm2, 1.57 M at 5.83 mm2 and 1.82 M at
 and 85% or more with the detours around the narrow passes, against 52% to
 54% in run 34. Runs 35 to 37 were not taken further.
 
-Run 35 closed the channel below row 4 and the south strip with the
-next-pointer stack, and every net between them and the band ran through
-the 20 um gap beside the stack (1,048%). Run 36 opened that channel, but
-turning the write ports of row 5 into it gave it 280 macro nets. Run 37
-took the write ports into two wide channels and gave the best of the three
-at this size, with the 40 um gap between the columns now the tightest
-vertical path.
+Run 35 closed the channel below row 4 and the south strip with the next-
+pointer stack, and every net between them and the band ran through the
+20 um gap beside the stack (1,048%). Run 36 opened that channel, but
+turning the write ports of row 5 into it put the write ports of two rows,
+about 200 nets with the side pins, into one channel. Run 37 took the write
+ports into two wide channels and gave the best of the three at this size,
+with the 40 um gap between the columns now the tightest vertical path.
 
 Run 40 was routed in detail to see whether the larger outline closes. The
 stage after the tree read -3.729 ns at global route, repaired to -0.428 ns,
 and -2.023 ns after antenna repair, on the sampler's arithmetic
 (``u_sampler.fraction[2]`` to ``u_sampler.weight_a[25]``), which the narrow
-band spreads over the band and the channels. The table gives the figure
-of the route stage, before the tree; the figures above are those of the
-detailed-route stage after the tree. The detailed router ended
-its iterations with 16,014 violations after 6 minutes, and extraction then
+band spreads over the band and the channels. The table gives the figure of
+the route stage, before the tree; the figures above are those of the
+detailed-route stage after the tree. The detailed router ended its
+iterations with 16,014 violations after 6 minutes, and extraction then
 refused the layout.
 
 ::
@@ -109,10 +109,9 @@ The outline of 5.30 mm2 and the 55% utilization are not met. Every
 arrangement under the plan's rules has the same narrow passes, because at
 the outline where the rows are filled to 55% (about 5.42 mm2) six rows of
 macros do not fit the height, and five rows of two leave two macros at
-least 455 um wide in a band at most 522 um wide (specification,
-section 7.3). Three
-arrangements at that size (runs 35 to 37) overflow the global route by
-140,587 tracks or more, and the best of them, enlarged to 5.83 mm2
+least 455 um wide in a band at most 522 um wide (specification, section
+7.3). Three arrangements at that size (runs 35 to 37) overflow the global
+route by 140,587 tracks or more, and the best of them, enlarged to 5.83 mm2
 (runs 38 to 40), neither met timing nor routed. The layout therefore stays
 on the first outline of run 34, the best routed one, and the die area and
 utilization stay listed with their figures. The scripts of runs 35 to 40
