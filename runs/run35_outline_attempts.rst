@@ -78,8 +78,8 @@ capacity is 1.27 M tracks at 5.30 mm2, 1.57 M at 5.83 mm2 and 1.82 M at
 and 85% or more with the detours around the narrow passes, against 52% to
 54% in run 34. Runs 35 to 37 were not taken further.
 
-Run 35 closed the channel below row 4 and the south strip with the next-
-pointer stack, and every net between them and the band ran through the
+Run 35 closed the channel below row 4 and the south strip with the
+next-pointer stack, and every net between them and the band ran through the
 20 um gap beside the stack (1,048%). Run 36 opened that channel, but
 turning the write ports of row 5 into it put the write ports of two rows,
 about 200 nets with the side pins, into one channel. Run 37 took the write
