@@ -53,3 +53,14 @@ NETSIM_THREADS ?= 4
 # netlist from unknown registers, with timing checks and specify paths off.
 netlist_sim = $(POPPY) sim --top $(1) --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) \
   --seed $(SIM_SEED) -nospecify $(CELL_MODELS) $(SRAM_MODELS) $(2) $(3) $(4) > $(5) 2>&1
+
+# -----------------------------------------------------------------------------
+# Long RTL runs
+# -----------------------------------------------------------------------------
+
+RTL_SIM_THREADS ?= 1
+
+# $(call rtl_sim,TOP,DESIGN,TESTBENCH,PLUSARGS,LOG) runs the RTL four-state with
+# the kit's cell and SRAM models, on one thread unless RTL_SIM_THREADS is set.
+rtl_sim = $(POPPY) sim --top $(1) --threads $(RTL_SIM_THREADS) --build-threads $(RTL_SIM_THREADS) \
+  --seed $(SIM_SEED) $(CELL_MODELS) $(SRAM_MODELS) $(2) $(3) $(4) > $(5) 2>&1
