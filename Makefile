@@ -70,6 +70,7 @@ include tools/tools.mk
 include tb/bench.mk
 include tools/sim.mk
 include tb/netlist.mk
+include tb/scrub.mk
 include scripts/route_checks.mk
 include scripts/checks.mk
 include scripts/views.mk

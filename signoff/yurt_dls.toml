@@ -78,3 +78,89 @@ reason = "request, completion and idle levels of the register handshake"
 scheme = "qualified"
 from   = ["u_regs.held_write", "u_regs.held_addr", "u_regs.held_wdata", "u_regs.read_data"]
 reason = "write flag, address, write data and read data held stable while the synchronized request or completion qualifies them"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# Deliberate test bugs and the check each must fail
+[[fault]]
+patch = "tests/faults/r1_next_attributes.patch"
+fails = "bench:run/test=horizon"
+
+[[fault]]
+patch = "tests/faults/r2_stale_grant.patch"
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/faults/r3_flow_valid_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/r4_lag_hold.patch"
+fails = "bench:run/test=horizon"
+
+[[fault]]
+patch = "tests/faults/r5_no_saturation.patch"
+fails = "bench:run/test=horizon"
+
+[[fault]]
+patch = "tests/faults/r6_width_occupied.patch"
+fails = "bench:run/test=regs"
+
+[[fault]]
+patch = "tests/faults/r7_serial_release.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/r8_store_overflow.patch"
+fails = "bench:run/test=store"
+
+[[fault]]
+patch = "tests/faults/r11_link_port_wait.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/case1_cursor_inflight.patch"
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/faults/case2_raise_to_now.patch"
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/faults/case3_lower_entry.patch"
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/faults/case4_width_inflight.patch"
+fails = "bench:run/test=regs"
+
+[[fault]]
+patch = "tests/faults/case5_saturation_value.patch"
+fails = "bench:run/test=horizon"
+
+[[fault]]
+patch = "tests/faults/case6_old_completion.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ready_spacing.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/reset_sync_bypass.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/wrapped_search_valid.patch"
+fails = "bench:run/test=latency"
+
+# Planting this patch makes the long scrub run on a clean and on a patched
+# copy, and make signoff already runs it on the patch (scrub-sim-fails), so it
+# is planted only at a release.
+[[fault]]
+patch   = "tests/faults/r3_scrub_never_clears.patch"
+command = "make scrub-sim"
+says    = "SCRUB FAIL handle 3 released with the horizon flag set, flow A after the idle time"
+release = true
