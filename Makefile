@@ -175,15 +175,39 @@ $(DETAIL_DIR)/final.odb: $(STAMP_DIR)/detail_route.sha
 	    $(call run_layout,flow/detail_route.tcl,$(DETAIL_DIR)/detail_route.log) || { rm -f $@; exit 1; }
 
 # Clock skew balance by ECO on the routed design, in rounds of buffers in
-# front of early leaves, each routed before the next is judged. The detailed
-# route's violation report stands for the stage until a round routes again.
-$(eval $(call content_stamp,balance,$(DETAIL_DIR)/final.odb flow/clock_balance.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)))
+# front of early leaves. Each round is extracted by sign-off itself at the
+# slow corner, and routed before the next is judged; the last round only
+# measures. The detailed route's violation report stands for the stage
+# until a round routes again.
+BALANCE_ROUNDS  := 1 2 3 4
+BALANCE_THREADS ?= 3
+
+$(eval $(call content_stamp,balance,$(DETAIL_DIR)/final.odb flow/clock_balance.tcl flow/final.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)))
 
 $(BALANCE_DIR)/final.odb: $(STAMP_DIR)/balance.sha
 	@mkdir -p $(BALANCE_DIR)
+	rm -rf $(BALANCE_DIR)/round_*
 	cp $(DETAIL_DIR)/route_drc.rpt $(BALANCE_DIR)/route_drc.rpt
-	FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$(DETAIL_DIR)/final.odb STAGE_DIR=$(BALANCE_DIR) \
-	    $(call run_layout,flow/clock_balance.tcl,$(BALANCE_DIR)/clock_balance.log) || { rm -f $@; exit 1; }
+	@input=$(DETAIL_DIR)/final.odb; \
+	for round in $(BALANCE_ROUNDS); do \
+	    folder=$(BALANCE_DIR)/round_$$round; \
+	    mkdir -p $$folder; \
+	    INPUT_DB=$$input OUTPUT_DEF=$$folder/$(TOP).def OUTPUT_NETLIST=$$folder/$(TOP).v \
+	        $(call run_layout,flow/final.tcl,$$folder/final_def.log) || exit 1; \
+	    signoff run signoff/$(TOP).toml --only parasitics -D layout=$$folder -j $(BALANCE_THREADS) \
+	        --out $$folder/signoff >$$folder/signoff.log 2>&1; \
+	    grep -q '^PASS  parasitics' $$folder/signoff.log \
+	        || { cat $$folder/signoff.log; echo "sign-off extraction of round $$round failed"; exit 1; }; \
+	    insert=$$([ $$round = $(lastword $(BALANCE_ROUNDS)) ] && echo 0 || echo 1); \
+	    FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$$input STAGE_DIR=$(BALANCE_DIR) \
+	        BALANCE_ROUND=$$round BALANCE_INSERT=$$insert ROUND_DB=$$folder/balanced.odb \
+	        BALANCE_SPEF=$$folder/signoff/parasitics/ss_100C_1v60.spef \
+	        $(call run_layout,flow/clock_balance.tcl,$$folder/clock_balance.log) || exit 1; \
+	    grep '^round' $$folder/clock_balance.log; \
+	    input=$$folder/balanced.odb; \
+	    grep -q '^clock delay buffers inserted: 0$$' $$folder/clock_balance.log && break; \
+	done; \
+	cp $$input $@
 
 # The routed DEF and its stream with the kit's cell and SRAM layouts, which
 # signoff reads

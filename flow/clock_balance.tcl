@@ -19,18 +19,17 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # front of every leaf whose sinks come early, and routes the change, so
 # that the sinks close up below the latest one. Sinks are not moved and no
 # leaf is rebuilt, so the later leaves keep their timing.
+#
+# The arrivals come from sign-off's own extraction of the round's layout at
+# the slow corner, because the flow's extraction reads the trunk lighter and
+# the skew 0.25 ns smaller than sign-off does on the same layout (run 41).
 set skew_target  0.22
 set window       0.12
 set least_delay  0.10
-set rounds       3
 
 # -----------------------------------------------------------------------------
 # Arrivals
 # -----------------------------------------------------------------------------
-
-proc extract {} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-}
 
 # Late arrival at every clk_core register and SRAM clock pin, by the leaf
 # cell that drives it
@@ -74,22 +73,23 @@ proc report_arrivals {label leaves} {
 }
 
 # -----------------------------------------------------------------------------
-# Rounds
+# Round
 # -----------------------------------------------------------------------------
 
-extract
+read_spef -corner slow $::env(BALANCE_SPEF)
 set leaves [leaf_arrivals]
-lassign [report_arrivals routed $leaves] latest skew
+lassign [report_arrivals "round $::env(BALANCE_ROUND)" $leaves] latest skew
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 set inserted 0
-for {set round 1} {$round <= $rounds && $skew > $skew_target} {incr round} {
+if {$skew > $skew_target && $::env(BALANCE_INSERT)} {
     remove_fillers
     global_route -start_incremental
 
     # A leaf far ahead gets the weaker, slower buffer
     set changed {}
+    set prefix clock_delay_$::env(BALANCE_ROUND)
     dict for {leaf times} $leaves {
         set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set delay [expr {$latest - $window - $mean}]
@@ -106,10 +106,10 @@ for {set round 1} {$round <= $rounds && $skew > $skew_target} {incr round} {
             set cell sky130_fd_sc_hd__clkbuf_1
         }
         lassign [$inst getLocation] x y
-        lappend changed [[[$inst findITerm A] getNet] getName] clock_delay_net_$inserted
+        lappend changed [[[$inst findITerm A] getNet] getName] ${prefix}_net_$inserted
         insert_buffer -load_pins [list $leaf/A] -buffer_cell $cell \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
+            -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
         incr inserted
     }
     detailed_placement
@@ -127,10 +127,6 @@ for {set round 1} {$round <= $rounds && $skew > $skew_target} {incr round} {
     filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
                       sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
     global_connect
-
-    extract
-    set leaves [leaf_arrivals]
-    lassign [report_arrivals "round $round" $leaves] latest skew
 }
 puts "clock delay buffers inserted: $inserted"
 check_placement
@@ -149,10 +145,9 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_design_area
 
-save_stage final
+write_db $::env(ROUND_DB)
+drt::check_drc -output_file $reports/check_drc.rpt
 
-# The extraction drops the router's patches, so the SPEF is written after the
-# database is saved
+# The flow's own extraction stands for the route checks
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $reports/balanced.spef
-drt::check_drc -output_file $reports/check_drc.rpt

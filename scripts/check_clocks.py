@@ -102,8 +102,8 @@ def run_view(arguments, corner, mode, folder):
     environment = dict(os.environ,
                        CELL_LIBERTY=str(pathlib.Path(arguments.cell_liberty_dir) / f"sky130_fd_sc_hd__{corner}.lib"),
                        MACRO_LIBERTY=" ".join(arguments.macro_liberty),
-                       NETLIST=arguments.netlist, SPEF=arguments.spef, TOP=arguments.top,
-                       SDC=str(pathlib.Path(arguments.sdc_dir) / f"{arguments.top}_{mode}.sdc"),
+                       NETLIST=arguments.netlist, SPEF=arguments.spef.replace("{corner}", corner), TOP=arguments.top,
+                       SDC=str(pathlib.Path(arguments.sdc_dir) / f"{arguments.sdc_stem}_{mode}.sdc"),
                        REPORT=str(report), CORNER=corner, MODE=mode)
     command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit", str(HERE / "clock_checks.tcl")]
     start = time.time()
@@ -124,7 +124,7 @@ def run_view(arguments, corner, mode, folder):
 
 def check_limits(arguments, report):
     for mode in arguments.modes:
-        path = pathlib.Path(arguments.sdc_dir) / f"{arguments.top}_{mode}.sdc"
+        path = pathlib.Path(arguments.sdc_dir) / f"{arguments.sdc_stem}_{mode}.sdc"
         text = path.read_text() if path.exists() else ""
         limits = [float(value) for value in re.findall(r"^\s*set_max_transition\s+([\d.]+)\s+-clock_path", text, re.M)]
         report.check(limits == [SLEW_LIMIT], f"{path.name} limits clock-path transition to "
@@ -187,7 +187,7 @@ def check_skew(view, corner, mode, report, figures):
 
 
 def write_figures(path, figures, arguments):
-    lines = [f"# Clock figures of {arguments.netlist} with {arguments.spef} (one RC corner at every corner)",
+    lines = [f"# Clock figures of {arguments.netlist} with {arguments.spef}",
              "", "corner         mode   pins   sinks  worst_slew_ns  over  worst_pin"]
     for corner, mode, pins, sinks, slew, over, name in figures["slew"]:
         lines.append(f"{corner:<14} {mode:<6} {pins:<6} {sinks:<6} {slew:<14.3f} {over:<5} {name}")
@@ -203,9 +203,10 @@ def write_figures(path, figures, arguments):
 def main():
     parser = argparse.ArgumentParser(description="Clock-tree slew at every corner and mode, and sink skew and insertion at the slow corner.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef", required=True, help="SPEF file; {corner} in the path stands for each corner's name")
     parser.add_argument("--top", default="yurt_dls")
     parser.add_argument("--sdc-dir", default="constraints")
+    parser.add_argument("--sdc-stem", help="name of the constraint files before _MODE.sdc; default the top's")
     parser.add_argument("--cell-liberty-dir", required=True)
     parser.add_argument("--macro-liberty", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", default=CORNERS)
@@ -213,12 +214,14 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
+    arguments.sdc_stem = arguments.sdc_stem or arguments.top
 
     folder = pathlib.Path(arguments.output)
     folder.mkdir(parents=True, exist_ok=True)
     report = Report()
     figures = {"slew": [], "skew": [], "kinds": []}
-    inputs = [arguments.netlist, arguments.spef] + arguments.macro_liberty
+    spefs = sorted({arguments.spef.replace("{corner}", corner) for corner in arguments.corners})
+    inputs = [arguments.netlist] + spefs + arguments.macro_liberty
     missing = [path for path in inputs if not pathlib.Path(path).is_file()]
     report.check(not missing, f"inputs present{': missing ' + ', '.join(missing) if missing else ''}")
     check_limits(arguments, report)

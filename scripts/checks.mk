@@ -3,7 +3,8 @@
 # =============================================================================
 
 FINAL_DEF      ?= $(FINAL_DIR)/$(TOP).def
-FINAL_SPEF     ?= $(BALANCE_DIR)/balanced.spef
+# Sign-off's own extraction of each corner, which make signoff runs first
+FINAL_SPEF     ?= $(BUILD)/signoff/full/parasitics/{corner}.spef
 FINAL_NETLIST  ?= $(FINAL_DIR)/$(TOP).v
 CHECK_DIR      ?= $(BUILD)/clockcheck
 CHECK_FAULTS   := $(CHECK_DIR)/faults

@@ -5,10 +5,14 @@
 include = ["signoff/yurt_dls.limits.toml", "signoff/yurt_dls.sources.toml"]
 design  = "design.json"
 
+# The clock balance stage extracts each of its rounds with -D layout=FOLDER
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/yurt_dls.v"
-def   = "build/flow/final/yurt_dls.def"
-gds   = "build/flow/final/yurt_dls.gds"
+def   = "$layout/yurt_dls.def"
+gds   = "$layout/yurt_dls.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
