@@ -162,7 +162,7 @@ def check_slew(view, corner, mode, report, figures):
 
 # Skew and insertion compare the late arrivals of every sink, derate included,
 # so that the early-late spread of the derate is not counted as skew.
-def check_skew(view, corner, mode, report, figures):
+def check_skew(view, corner, mode, report, figures, judge):
     for clock, info in sorted(view["clocks"].items(), key=lambda item: item[0] != SKEW_CLOCK):
         sinks = [pin for pin in view["pins"] if pin["sink"] == clock]
         if not sinks:
@@ -176,7 +176,7 @@ def check_skew(view, corner, mode, report, figures):
         macros = sum(1 for pin in sinks if pin["cell"].startswith(MACRO_CELL))
         text = (f"{clock} skew {corner} {mode}: {skew:.3f} ns over {len(sinks)} sinks ({macros} SRAM clock pins), "
                 f"earliest {earliest[0]:.3f} ns at {earliest[1]['name']}, latest {latest[0]:.3f} ns at {latest[1]['name']}")
-        if clock == SKEW_CLOCK:
+        if clock == SKEW_CLOCK and judge:
             report.check(macros == 2 * view["macros"] and view["macros"] > 0,
                          f"{clock} sinks {corner} {mode}: {macros} SRAM clock pins of {view['macros']} macros")
             report.check(skew <= SKEW_LIMIT, f"{text} (limit {SKEW_LIMIT} ns)")
@@ -201,7 +201,7 @@ def write_figures(path, figures, arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock-tree slew at every corner and mode, and sink skew and insertion at the slow corner.")
+    parser = argparse.ArgumentParser(description="Clock-tree slew, sink skew and insertion at every corner and mode, skew judged at the slow corner.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True, help="SPEF file; {corner} in the path stands for each corner's name")
     parser.add_argument("--top", default="yurt_dls")
@@ -240,11 +240,10 @@ def main():
                              f"{errors[0] if errors else 'no error line'}, report {'missing' if view is None else 'present'}")
                 continue
             check_slew(view, corner, mode, report, figures)
-            if (corner, mode) == SKEW_VIEW:
-                check_skew(view, corner, mode, report, figures)
+            check_skew(view, corner, mode, report, figures, (corner, mode) == SKEW_VIEW)
 
     if SKEW_VIEW[0] not in arguments.corners or SKEW_VIEW[1] not in arguments.modes:
-        report.note(f"skew and insertion are measured only at {' '.join(SKEW_VIEW)}, which this run leaves out")
+        report.note(f"skew is judged only at {' '.join(SKEW_VIEW)}, which this run leaves out")
     write_figures(folder / "clock_figures.txt", figures, arguments)
     if report.failures:
         print(f"check_clocks: {len(report.failures)} checks failed")
