@@ -371,36 +371,42 @@ ci-flow:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The whole sign-off of the routed layout, then the checks that it does not
-# make, each beside the run that shows it failing on a bad input. Every step
-# runs, and the target fails at the end when any step failed. The sign-off
-# step passes only on the verdict SIGNOFF PASS, since the command also ends
-# with 0 on an open item.
+# The whole sign-off of A0 and the checks that it does not make, then the B0
+# ECO, its whole sign-off and its own checks, each check beside the run that
+# shows it failing on a bad input. Every step runs, and the target fails at
+# the end when any step failed. A sign-off step passes only on the verdict
+# SIGNOFF PASS, since the command also ends with 0 on an open item. The own
+# clock checks and the views read the parasitics of each sign-off run.
 SIGNOFF_THREADS ?= 14
 SIGNOFF_OUT     := $(BUILD)/signoff/full
+SIGNOFF_B0_OUT  := $(BUILD)/signoff/b0
 SIGNOFF_ARGS    ?=
 OWN_CHECKS      := scan-sim scan-sim-fails reset-sim reset-sim-fails clock-checks clock-checks-fails \
-                   utilization utilization-fails
+                   utilization utilization-fails views views-check-fails scrub-sim scrub-sim-fails mutant-proofs
+SIGNOFF_STEPS    = signoff-a0 $(OWN_CHECKS) b0 signoff-b0 $(B0_OWN_CHECKS) views-b0
+
+# $(call signoff_step,CONFIG,OUT,LOG)
+signoff_step = signoff run $(1) -j $(SIGNOFF_THREADS) --out $(2) $(SIGNOFF_ARGS) >$(3) 2>&1; \
+               grep -q '^SIGNOFF PASS' $(3); status=$$?; grep '^SIGNOFF' $(3)
 
 signoff: final
 	@mkdir -p $(BUILD)/signoff
 	@: >$(BUILD)/signoff/steps.txt
 	@failed=0; \
-	for step in signoff $(OWN_CHECKS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	    start=$$(date +%s); \
 	    case $$step in \
-	    signoff) signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	                 >$(BUILD)/signoff/full.log 2>&1; \
-	             grep -q '^SIGNOFF PASS' $(BUILD)/signoff/full.log; status=$$?; \
-	             grep '^SIGNOFF' $(BUILD)/signoff/full.log ;; \
-	    *)       $(MAKE) --no-print-directory $$step; status=$$? ;; \
+	    signoff-a0) $(call signoff_step,signoff/$(TOP).toml,$(SIGNOFF_OUT),$(BUILD)/signoff/full.log) ;; \
+	    signoff-b0) $(call signoff_step,signoff/$(TOP)_b0.toml,$(SIGNOFF_B0_OUT),$(BUILD)/signoff/b0.log) ;; \
+	    *)          $(MAKE) --no-print-directory $$step; status=$$? ;; \
 	    esac; \
 	    result=$$([ $$status -eq 0 ] && echo pass || echo FAIL); \
 	    [ $$status -eq 0 ] || failed=1; \
-	    printf '%-19s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >>$(BUILD)/signoff/steps.txt; \
+	    printf '%-22s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >>$(BUILD)/signoff/steps.txt; \
 	done; \
 	cat $(BUILD)/signoff/steps.txt; \
 	exit $$failed
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+include scripts/b0.mk

@@ -677,3 +677,65 @@ clocks, static IR drop 3% per rail with 5 mW in each macro, and hold
 buffers under 2% of cell area in B0. The clock tree reaches every
 ``clk_core`` sink, macro clock pins included, within 0.25 ns of skew at the
 slow corner.
+
+9 Revisions
+===========
+
+The block is delivered in two revisions. A0 is built by the flow from the
+RTL and signed off first. B0 is made from the routed A0 layout by an ECO
+that meets a tighter hold uncertainty and data slew limit, and keeps the
+RTL, the clock tree, the macros, the pins and the outline of A0.
+
+9.1 Targets
+-----------
+
+B0 keeps every target of A0 except those in the following table.
+
+=====================================  ==========  ==========
+Target                                 A0          B0
+=====================================  ==========  ==========
+Hold uncertainty, at ss and ff         40 ps       60 ps
+Max transition, data nets              1.5 ns      1.0 ns
+Max transition, clock nets             0.75 ns     0.75 ns
+Hold buffers, share of the cell area               under 2%
+Cells moved from their A0 places                   at most 3%
+=====================================  ==========  ==========
+
+Setup stays closed in both modes at every corner. The clock tree, macros,
+pins and outline of A0 are frozen in B0. Cells may be added or resized,
+and no cell of A0 is removed.
+
+9.2 Constraints
+---------------
+
+The B0 constraints of each mode are the A0 constraints with two values
+changed, the hold uncertainty of every clock and the transition limit of
+the design. They are written from the A0 files at every build, so that the
+two revisions cannot differ in anything else.
+
+9.3 Moves and hold buffers
+--------------------------
+
+A cell of A0 has moved when its place or orientation in B0 differs. The
+limit is counted over the 102,345 placed cells of the A0 layout (run 34).
+Macros and tap cells are fixed, and fill is placed again, so they are not
+counted. Three percent of the placed cells is 3,070 cells.
+
+A hold buffer is a cell that a hold repair added. Those of the A0 flow are
+found by the repair's names (``hold`` and a number), and the ECO lists the
+cells that its own hold repair adds. Their area is taken against the
+standard-cell area of B0 as it is defined for utilization (section 7.3).
+
+9.4 ECO
+-------
+
+The ECO reads the final routed A0 database with the B0 constraints. Its
+timing reads the kit's extraction, maximum RC at ss and minimum RC at ff
+with the kit's cut resistances, which is also what sign-off reads. Slew is
+repaired to 0.9 ns, paths whose setup slack falls below 0.6 ns are sized
+or buffered again, and hold is repaired at ff to 20 ps past the
+uncertainty, as in the A0 flow. Every cell that the repair kept is locked
+while the added and resized cells are legalized, and only the nets of
+added, resized or moved cells are routed again. A further round follows,
+up to three in all, while a data pin is above 0.95 ns or a slack is
+negative after routing.

@@ -10,7 +10,7 @@ set top      $::env(TOP)
 set work     $views/work
 file mkdir $work
 
-if {$step ni {layout parasitics constraints readback model}} {
+if {$step ni {layout constraints readback model}} {
     error "views.tcl: unknown step $step"
 }
 
@@ -69,16 +69,6 @@ if {$step eq "layout"} {
 
     write_verilog $views/$top.v
     write_verilog -include_pwr_gnd $views/${top}_power.v
-}
-
-# -----------------------------------------------------------------------------
-# Parasitics
-# -----------------------------------------------------------------------------
-
-if {$step eq "parasitics"} {
-    read_db $::env(INPUT_DB)
-    extract_parasitics -ext_model_file $::env(VIEWS_RC_RULES)
-    write_spef $views/${top}_$::env(VIEWS_RC).spef
 }
 
 # -----------------------------------------------------------------------------

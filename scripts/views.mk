@@ -7,9 +7,11 @@ VIEWS_CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_RC_CORNERS := min nom max
 VIEWS_MODES      := func shift
 
-# The platform's extraction rules hold one nominal corner, so each RC corner
-# takes the kit's rules of that corner, as sign-off does
-VIEWS_RC_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+# The parasitics are sign-off's own extraction of each corner, maximum RC at
+# ss, nominal at tt and minimum at ff, so that the views time the block as
+# sign-off did; the flow's extraction reads the clock trunk lighter
+VIEWS_A0_PARASITICS ?= $(BUILD)/signoff/full/parasitics
+VIEWS_B0_PARASITICS ?= $(BUILD)/signoff/b0/parasitics
 
 VIEWS_A0_DB        ?= $(BALANCE_DIR)/final.odb
 VIEWS_A0_GDS       ?= $(FINAL_DIR)/$(TOP).gds
@@ -49,8 +51,8 @@ $(4)/work/readback_$(2)_check_setup.rpt: $(4)/$(TOP)_$(2).sdc flow/views.tcl
 
 endef
 
-# $(call views_of,REVISION,ODB,GDS,FUNC_SDC,SHIFT_SDC,OUTDIR): every view of
-# one revision in OUTDIR, and OUTDIR/check_views.txt once they agree
+# $(call views_of,REVISION,ODB,GDS,FUNC_SDC,SHIFT_SDC,OUTDIR,PARASITICS): every
+# view of one revision in OUTDIR, and OUTDIR/check_views.txt once they agree
 define views_of
 $(6)/$(TOP).gds: $(3)
 	@mkdir -p $$(@D)
@@ -59,9 +61,17 @@ $(6)/$(TOP).gds: $(3)
 $(6)/$(TOP).lef $(6)/$(TOP).v $(6)/$(TOP)_power.v &: $(2) flow/views.tcl
 	@$$(call views_run,$(6),layout,VIEWS_STEP=layout INPUT_DB=$(2))
 
-$(6)/$(TOP)_%.spef: $(2) flow/views.tcl
-	@$$(call views_run,$(6),parasitics_$$*,VIEWS_STEP=parasitics VIEWS_RC=$$* \
-	    VIEWS_RC_RULES=$(VIEWS_RC_DIR)/rules.openrcx.sky130A.$$*.calibre INPUT_DB=$(2))
+$(6)/$(TOP)_max.spef: $(7)/ss_100C_1v60.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(6)/$(TOP)_nom.spef: $(7)/tt_025C_1v80.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(6)/$(TOP)_min.spef: $(7)/ff_n40C_1v95.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 $(call views_mode,$(2),func,$(4),$(6))
 $(call views_mode,$(2),shift,$(5),$(6))
@@ -78,8 +88,8 @@ $(6)/check_views.txt: $(6)/$(TOP).gds $(6)/$(TOP).lef $(VIEWS_CORNERS:%=$(6)/$(T
 
 endef
 
-$(eval $(call views_of,a0,$(VIEWS_A0_DB),$(VIEWS_A0_GDS),$(VIEWS_A0_FUNC_SDC),$(VIEWS_A0_SHIFT_SDC),$(VIEWS_A0_DIR)))
-$(eval $(call views_of,b0,$(VIEWS_B0_DB),$(VIEWS_B0_GDS),$(VIEWS_B0_FUNC_SDC),$(VIEWS_B0_SHIFT_SDC),$(VIEWS_B0_DIR)))
+$(eval $(call views_of,a0,$(VIEWS_A0_DB),$(VIEWS_A0_GDS),$(VIEWS_A0_FUNC_SDC),$(VIEWS_A0_SHIFT_SDC),$(VIEWS_A0_DIR),$(VIEWS_A0_PARASITICS)))
+$(eval $(call views_of,b0,$(VIEWS_B0_DB),$(VIEWS_B0_GDS),$(VIEWS_B0_FUNC_SDC),$(VIEWS_B0_SHIFT_SDC),$(VIEWS_B0_DIR),$(VIEWS_B0_PARASITICS)))
 
 views:    $(VIEWS_A0_DIR)/check_views.txt
 views-b0: $(VIEWS_B0_DIR)/check_views.txt

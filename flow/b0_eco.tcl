@@ -1,0 +1,228 @@
+# =============================================================================
+# b0_eco.tcl   Slew and hold repair of B0 on the A0 layout
+# =============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+# FUNC_SDC names the B0 constraints, which the flow reads with the scan
+# inputs free, so that hold of the shift paths is repaired too
+set ::clock_tree_built 1
+open_stage
+
+set reports $::env(STAGE_DIR)
+set block   [ord::get_db_block]
+set moves   "$::env(PYTHON) [file dirname [info script]]/b0_moves.py"
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Repair reads the kit's extraction, maximum RC at ss and minimum at ff,
+# which sign-off reads too. The layout tool's own extraction of the kit's
+# rules finds far less coupling on long nets than sign-off's, and read their
+# slews well below sign-off, so the kit's view is extracted by OpenROAD from
+# a DEF of the layout, as sign-off does. Repair aims at 0.9 ns of the
+# 1.0 ns limit, and a round follows while a data pin is above 0.95 ns after
+# routing. Hold is aimed 20 ps past the B0 uncertainty, as in the A0 flow.
+# Setup repair only sizes and buffers, and only where the slack falls below
+# 0.6 ns, of the 0.75 ns that A0 keeps at sign-off (run 34).
+set slew_margin  10
+set slew_target  0.95
+set hold_margin  0.02
+set setup_margin 0.60
+set rounds       3
+
+write_def $reports/start.def
+
+# -----------------------------------------------------------------------------
+# Frozen clock tree
+# -----------------------------------------------------------------------------
+
+# Every cell whose output is a clock pin (tree buffers, balance buffers and
+# clock gates) and every clock net is left to the flow that built it
+set clock_cells {}
+foreach inst [$block getInsts] {
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set pin [get_pins -quiet "[string map {\\ \\\\} [$inst getName]]/[[$output getMTerm] getName]"]
+    if {$pin ne "" && [sta::is_clock $pin]} {
+        lappend clock_cells [$inst getName]
+        set_dont_touch [$inst getName]
+    }
+}
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        set_dont_touch [$net getName]
+        incr clock_nets
+    }
+}
+set stream [open $reports/clock_cells.txt w]
+puts $stream [join [lsort $clock_cells] "\n"]
+close $stream
+puts "clock tree held: [llength $clock_cells] cells, $clock_nets nets"
+
+# -----------------------------------------------------------------------------
+# Timing views
+# -----------------------------------------------------------------------------
+
+# The flow's own view, as in the balance stage, or the kit's view at both
+# corners
+set ::eco_folder [file dirname [info script]]
+
+proc extract {view} {
+    set reports $::env(STAGE_DIR)
+    if {$view eq "flow"} {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+        return
+    }
+    write_def $reports/view.def
+    file delete $reports/slow.spef $reports/fast.spef
+    exec env VIEW_DEF=$reports/view.def VIEW_DIR=$reports \
+        openroad -no_splash -no_init -threads $::env(THREADS) -exit $::eco_folder/b0_parasitics.tcl \
+        >& $reports/view_extraction.log
+    read_spef -corner slow $reports/slow.spef
+    read_spef -corner fast $reports/fast.spef
+}
+
+# Worst slew over every pin and port off the clock network, at the slow
+# corner, which limits it
+proc worst_data_slew {} {
+    set worst 0.0
+    set where -
+    foreach pin [concat [get_pins *] [lmap port [get_ports *] { sta::get_port_pin $port }]] {
+        if {[sta::is_clock $pin]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set where [get_full_name $pin]
+        }
+    }
+    return [list $worst $where]
+}
+
+# Setup at ss, hold at ff with the B0 and the A0 hold uncertainty, and the
+# slew, capacitance and fanout limits; returns setup, hold and data slew
+proc report_revision {label} {
+    set reports $::env(STAGE_DIR)
+    set name [string map {" " _} $label]
+    report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 3 > $reports/${name}_setup_slow.rpt
+    report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+        -digits 3 > $reports/${name}_hold_fast.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_design_rules.rpt
+
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set_clock_uncertainty -hold 0.04 [all_clocks]
+    set hold_a0 [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set_clock_uncertainty -hold 0.06 [all_clocks]
+    lassign [worst_data_slew] slew where
+    set stream [open $reports/${name}_design_rules.rpt]
+    set over [llength [regexp -all -inline {VIOLATED} [read $stream]]]
+    close $stream
+
+    puts [format "%-10s setup %.3f ns, hold %.3f ns at 60 ps and %.3f ns at 40 ps, data slew %.3f ns at %s, %d limit violations" \
+        $label $setup $hold $hold_a0 $slew $where $over]
+    return [list $setup $hold $slew]
+}
+
+extract flow
+report_revision "start flow"
+extract kit
+lassign [report_revision "start kit"] setup hold slew
+
+# -----------------------------------------------------------------------------
+# Rounds
+# -----------------------------------------------------------------------------
+
+set hold_cells {}
+for {set round 1} {$round <= $rounds && ($slew > $slew_target || $hold < 0 || $setup < 0)} {incr round} {
+    write_def $reports/round_$round.def
+    remove_fillers
+    global_route -start_incremental
+
+    repair_design -slew_margin $slew_margin
+    repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp
+
+    # The cells that hold repair adds are listed for the hold-buffer count
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend hold_cells [$inst getName]
+        }
+    }
+
+    # Cells that the repair kept are locked, so that only added and resized
+    # cells find legal sites
+    write_def $reports/repaired_$round.def
+    exec {*}$moves lock --start $reports/round_$round.def --repaired $reports/repaired_$round.def \
+        --clock-cells $reports/clock_cells.txt --output $reports/lock_$round.tcl >@ stdout
+    source $reports/lock_$round.tcl
+    foreach name $eco_locked {
+        [$block findInst $name] setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach name $eco_locked {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
+    check_placement
+
+    # Nets of the cells that this round added, resized or moved are routed
+    # again; the moves are counted against the A0 layout
+    write_def $reports/legal_$round.def
+    exec {*}$moves count --start $reports/start.def --final $reports/legal_$round.def --since $reports/round_$round.def \
+        --clock-cells $reports/clock_cells.txt --output $reports/moves_$round.txt --touched $reports/touched_$round.tcl >@ stdout
+    source $reports/touched_$round.tcl
+    set rerouted [dict create]
+    foreach name $eco_touched {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            dict set rerouted [$net getName] 1
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "round $round nets routed again: [dict size $rerouted]"
+
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+        -output_drc $reports/route_drc.rpt -verbose 0
+    check_antennas -report_file $reports/antennas.rpt
+
+    filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
+                      sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+    global_connect
+    check_placement
+
+    extract kit
+    lassign [report_revision "round $round"] setup hold slew
+}
+
+puts "rounds run: [expr {$round - 1}]"
+
+set stream [open $reports/hold_cells.txt w]
+puts $stream [join $hold_cells "\n"]
+close $stream
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+extract flow
+report_revision "b0 flow"
+report_design_area
+
+write_db $reports/b0.odb
+drt::check_drc -output_file $reports/check_drc.rpt
