@@ -46,7 +46,7 @@ runs are listed in the testbench's run table.
      - high
      - A valid flop for each entry, cleared by reset and by a scrub that
        visits every entry within 20 us.
-     - bench runs reset_core and reset_min (flow valid flops cleared by reset, random start); fault patch r3. The 2.2 to 4.2 s idle test is not run: the scrub's effect is not seen at the ports within a run's length
+     - bench runs reset_core and reset_min (flow valid flops cleared by reset, random start); fault patch r3; ``make scrub-sim`` (tod past 2^31 ns after an entry is written, 526 s) with fault patch r3_scrub_never_clears
    * - R4
      - A lagging cursor shortened the horizon, and a 6-bit lag wrapped, so
        new descriptors were due at once.
@@ -83,7 +83,7 @@ runs are listed in the testbench's run table.
      - high
      - 60 um channels and 45 um strips above and below the stack; outline
        2,110 by 2,955 um.
-     - global route of the placed design (runs 16 to 33, congestion map in the run records): 1 track of channel overflow remains at run 33, so the cover is not yet met; the detailed router finishes the channels with no violation (runs 29 to 34)
+     - global route of the placed design (runs 16 to 33, congestion map in the run records): 1 track of channel overflow remains against the adjusted capacity and none against the real tracks (run 41); the detailed router finishes the channels with no violation (runs 29 to 42)
    * - R10
      - The register-to-register budget left out derate.
      - medium
@@ -170,3 +170,258 @@ the specification before the RTL was written.
        completion is seen low, and the core starts no access until it has
        seen the request low.
      - bench runs reset_cfg and reset_min (each reset swept over every cycle of a handshake); fault patch case6
+
+3 Findings of the A0 Closure
+============================
+
+The layout and the sign-off runs raised the findings below after the RTL
+was frozen. Each is given with the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - The six-row stack fixes the height at 2,955 um, so at 1.40:1 the
+       die is 6.24 mm2 and the cells fill 38.0% of their region, against
+       55% and the die-area limit of 5.30 mm2.
+     - medium
+     - Five-row arrangements with the next-pointer macros in the band were
+       placed and routed at 5.30 mm2 and at 5.83 mm2. None routes: the
+       macros close met1 to met4, and the routes need 79% of the adjusted
+       tracks left at 5.30 mm2 before detours. The first outline is kept,
+       and die area and utilization stay listed (specification, section
+       7.3).
+     - runs 35 to 40 (global route of each, detailed route of run 40); run 41 rebuilds run 34's layout; ``make utilization`` (38.0%)
+   * - L2
+     - The placed design of run 33 overflowed its adjusted global-route
+       capacity by 17,928 tracks, and nothing showed whether the real
+       tracks overflow.
+     - low
+     - The global route stage also routes against the full tracks.
+     - ``make route``: no overflow against the real tracks, 34.5% used (run 41); the detailed router ends with no violation (``make check-route`` in CI)
+   * - L3
+     - The ``clk_core`` tree has 4.5 to 4.9 ns of insertion delay at ss
+       against the 2 ns that the budget assumed, and met the 0.25 ns skew
+       target only after the balance ECO added 256 buffers.
+     - medium
+     - The register budget is derived again from the shared trunk (7.40 ns,
+       specification, section 8), the port budgets are stated against the
+       port registers' mean arrival, and the insertion delay per corner is
+       given for the chip's tree. The balance stage stays a scripted ECO;
+       the tree was not designed again, because the outline was kept.
+     - ``make clock-checks`` (0.221 ns over 12,967 sinks at ss, run 34); setup slack +0.754 ns at sign-off (run 34)
+   * - L4
+     - ``dls_link_scan.sv:52`` (link 19) survived, because no run made the
+       wrapped search answer slots 56 to 63 and nothing bounded the release
+       of a due bucket after contention.
+     - medium
+     - The interface bounds that release (section 4.3), and the latency
+       run holds a cursor at slots 58 to 63 on every link and fails on
+       three idle cycles of a due bucket.
+     - bench run latency; fault patch wrapped_search_valid; sign-off mutants 26 of 30; ``make mutant-proofs`` for two survivors proved equivalent
+   * - L5
+     - A flow-table scrub that never clears would pass every bench run,
+       so the cover of R3 was incomplete.
+     - medium
+     - A long run outside the bench takes ``tod`` past 2^31 ns at its
+       legal rate after a flow entry is written.
+     - ``make scrub-sim`` in ``make signoff``; fault patch r3_scrub_never_clears
+   * - L6
+     - The fault patches were applied by hand, so a later change could
+       leave one passing unseen.
+     - low
+     - Each patch is listed with the check that it must fail, and every
+       whole sign-off run plants it.
+     - sign-off faults check
+
+4 Review of the Floorplan
+=========================
+
+The floorplan section of the specification and the outline record of
+runs 35 to 40 were reviewed against the requirements and the macro
+abstracts alone, by working pin counts, band areas, pin sides, the clock
+entry and the routing capacity through them. The findings and their fixes
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - With the side pins, the channel below row 2 of the first outline
+       carries about 180 nets (207 pins), not the 170 that the derivation
+       gave for every channel.
+     - low
+     - Section 7.2 gives the counted figure; the channel keeps 60 um.
+     - run 34: one track of adjusted overflow in the channels and no router violation
+   * - F2
+     - The band's rows are 643.8 and 579.6 um wide, not 653 and 589 um,
+       once the 20 um gap beside each macro is taken.
+     - low
+     - Section 7.2 corrected.
+     - the floorplan check's region (``make check-floorplan``)
+   * - F3
+     - In runs 35 to 40 the band is narrower than the plan's 520 um and
+       holds both next-pointer macros, so most units moved into channels
+       about 1.4 mm long, as run 40's worst path shows.
+     - high
+     - Section 7.3 states that no arrangement under the plan's rules keeps
+       a 520 um band at the outline that 55% gives, and the outline stays
+       the first one.
+     - runs 35 to 40
+   * - F4
+     - 5.30 mm2 fills 55% of the core left by the macros and keep-outs,
+       but the rows that a floorplan leaves reach 55% only at about
+       5.42 mm2, and no run was made there.
+     - medium
+     - Section 7.3 gives both figures and the geometric reason that the
+       narrow passes remain at 5.42 mm2; no run at 5.42 mm2 was made, since
+       run 40 at 5.83 mm2 did not route.
+     - runs 35 to 40; open
+   * - F5
+     - Every worst spot of runs 35 to 40 lies at a narrow pass beside a
+       band macro or in the column gap, not at a general shortage alone.
+     - high
+     - Section 7.3 and the outline record name the passes and give the
+       demand without detours (79% at 5.30 mm2) beside the routed usage.
+     - runs 35 to 40
+   * - F6
+     - The budget table assumed 2 ns of insertion delay, and the routed
+       tree has 4.5 to 4.9 ns at ss.
+     - medium
+     - The table is derived again from the branch below the shared trunk
+       (7.40 ns).
+     - sign-off setup slack +0.754 ns (run 34)
+   * - F7
+     - With propagated clocks the port budgets seemed to lose the
+       insertion delay, and nothing told the chip how early its tree must
+       reach the block.
+     - high
+     - The constraints take every port delay from the mean arrival at the
+       port registers; section 8 says so, and the integration notes give
+       the insertion delay per corner and mode.
+     - sign-off port budgets and port register skew (run 34)
+   * - F8
+     - The outline record gave setup figures of different stages side by
+       side.
+     - medium
+     - The record names the stage of each figure.
+     - outline record
+   * - F9
+     - The abstracts also allow R90, which the specification never
+       considers.
+     - low
+     - The plan places every macro R0 or MX, so R90 is not used.
+     - none
+
+5 Review of the ECO Plan
+========================
+
+The revisions section of the specification was reviewed against the
+requirements alone, by working the move limit, the hold-buffer area, the
+frozen items and the slew repair through it. The findings, what the ECO
+does about each, and the figures of B0 (run 43) are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - A0's hold buffers count against B0's 2%, and A0 has no budget of its
+       own, so B0 could fail the share before the ECO starts.
+     - high
+     - ``b0-hold-buffers`` reports A0's and the ECO's hold cells apart.
+     - ``make b0-hold-buffers`` (share of each in run 43); failing case ``b0-hold-buffers-fails``
+   * - E2
+     - Repairing hold to 20 ps past the 60 ps uncertainty widens the band
+       of endpoints to fix.
+     - medium
+     - The margin is kept, as in the A0 flow; the added area is measured.
+     - ``make b0-hold-buffers`` (run 43)
+   * - E3
+     - Hold repaired only at ff, or only in functional mode, misses the
+       scan hops of shift mode.
+     - medium
+     - The ECO reads the constraints with the scan inputs free and the
+       shift mode's early arrival, as the A0 flow does, so shift paths are
+       repaired too; sign-off times both modes at ss and ff.
+     - B0 sign-off slack in both modes at every corner (run 43)
+   * - E4
+     - Only resized A0 cells can move, and nothing bounds the resizes.
+     - high
+     - Every kept cell is locked during legalization, and the move count
+       is taken against A0 after every round and fails the stage above
+       3,076 cells.
+     - ``flow/b0_moves.py`` count in ``make b0``; sign-off goal ``cells_moved`` (run 43)
+   * - E5
+     - Setup repair below an absolute 0.6 ns resizes paths that B0 does not
+       need.
+     - medium
+     - Kept: A0 closes at +0.605 ns at sign-off (run 42), so the threshold
+       touches only paths that the ECO itself slowed.
+     - B0 sign-off setup slack (run 43)
+   * - E6
+     - A resized or moved clocked cell, or a rerouted clock net, changes the
+       frozen tree, and a clock net over 0.75 ns cannot be mended in B0.
+     - medium
+     - Every cell with a clock output and every clock net is held
+       (dont_touch) in the ECO; A0 meets the clock slew limit at every
+       corner and mode before it.
+     - sign-off frozen ``clock_tree``; ``make b0-clock-checks`` (run 43)
+   * - E7
+     - ``scan_en`` is constant in both sign-off modes, so the slew of its
+       tree may never be judged.
+     - medium
+     - The ECO times with ``scan_en`` free and repairs every data pin,
+       the enable tree included.
+     - the ECO's worst data slew over all pins (run 43); open in sign-off
+   * - E8
+     - Rebuffering the reset, broadcast and scan-enable trees below 1.0 ns
+       adds a buffer level and costs setup.
+     - medium
+     - The slew repair buffers and sizes, and setup is repaired again
+       wherever it falls below 0.6 ns.
+     - B0 sign-off setup slack (run 43)
+   * - E9
+     - Buffers legalized into the busiest channel add pins where few tracks
+       are left.
+     - medium
+     - The ECO routes only the touched nets and checks the router's
+       violations after every round.
+     - B0 sign-off routing and DRC (run 43)
+   * - E10
+     - SRAM read-data slews rest on typical-only models.
+     - low
+     - Those slews are estimates, as every macro path is.
+     - none
+   * - E11
+     - A round starts at 0.95 ns, though sign-off passes up to 1.0 ns.
+     - low
+     - Kept: the ECO's extraction equals sign-off's, and the 50 ps cover
+       the parasitics of the round's own new nets.
+     - B0 sign-off electrical check (run 43)
+   * - E12
+     - The move count's base was run 34's, antenna repair after the ECO's
+       routing was not stated, and a miss after three rounds had no rule.
+     - low
+     - The base is counted at the start of the ECO (102,541 cells, run 42);
+       the router's diodes count as added cells; a miss stands in the
+       pending list with its figure.
+     - sign-off antenna check on B0 (run 43)

@@ -717,9 +717,11 @@ two revisions cannot differ in anything else.
 --------------------------
 
 A cell of A0 has moved when its place or orientation in B0 differs. The
-limit is counted over the 102,345 placed cells of the A0 layout (run 34).
-Macros and tap cells are fixed, and fill is placed again, so they are not
-counted. Three percent of the placed cells is 3,070 cells.
+limit is counted over the placed cells of the A0 database at the start of
+the ECO, 102,541 in run 42. Macros and tap cells are fixed, and fill is
+placed again, so they are not counted. Three percent of the placed cells
+is 3,076 cells. Every cell that the ECO keeps is locked while the added
+and resized cells are legalized, so only a resized cell of A0 can move.
 
 A hold buffer is a cell that a hold repair added. Those of the A0 flow are
 found by the repair's names (``hold`` and a number), and the ECO lists the

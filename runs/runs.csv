@@ -42,3 +42,4 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 40,93736,detailed route (failed),,,,-2.013,-53.699,74975,adjusted capacity 63.8% used; 2018 against the real tracks,16014,,44.8,run35_outline_attempts.rst,60 um column gap; router ended with 16014 violations and extraction refused the layout
 41,93736,global route,0.000,0.000,,,,17928,run 34's placement rebuilt; 0 against the real tracks (34.5% used),not run,,,run35_outline_attempts.rst,run 34's layout rebuilt from the first outline; DEF identical to run 34
 42,93724,sign-off,,,,+0.605,0.000,17928,placed design of run 34; balance rounds extracted by sign-off,0,986912,38.0,run42_signoff_balance.rst,clock tree balanced on sign-off's extraction (452 buffers; skew 0.222 ns); whole sign-off recorded: 29 passed; open: die-area goal
+43,93724,sign-off (B0),,,,+0.614,0.000,,B0 ECO on run 42's database; 2646 nets routed again,0,988350,38.1,run43_b0_eco.rst,B0 by ECO: 335 cells added, 183 resized, 8 moved; hold +0.057 ns at 60 ps; data slew 0.852 ns; whole sign-off recorded: 29 passed; die-area goal open

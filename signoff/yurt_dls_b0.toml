@@ -102,9 +102,10 @@ reason = "write flag, address, write data and read data held stable while the sy
 # electrical check holds it at every corner. Sign-off gives no figure of
 # data slew that a goal could bound.
 
-# At most 3% of the A0 instances move. The A0 layout has 102,345 placed
-# cells (sign-off figure placed_cells of run 34), without the macros, tap
-# cells and fill, which are fixed or placed again, and 3% of them is 3,070.
+# At most 3% of the A0 instances move. The A0 layout has 102,541 placed
+# cells (run 42, counted by flow/b0_moves.py at the start of the ECO),
+# without the macros, tap cells and fill, which are fixed or placed again,
+# and 3% of them is 3,076.
 [[goal]]
 figure = "cells_moved"
-max    = 3070
+max    = 3076
