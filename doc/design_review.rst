@@ -210,12 +210,14 @@ was frozen. Each is given with the run or check that covers it.
        against the 2 ns that the budget assumed, and met the 0.25 ns skew
        target only after the balance ECO added 256 buffers.
      - medium
-     - The register budget is derived again from the shared trunk (7.40 ns,
+     - The register budget is derived again from the shared trunk (7.37 ns,
        specification, section 8), the port budgets are stated against the
        port registers' mean arrival, and the insertion delay per corner is
-       given for the chip's tree. The balance stage stays a scripted ECO;
-       the tree was not designed again, because the outline was kept.
-     - ``make clock-checks`` (0.221 ns over 12,967 sinks at ss, run 34); setup slack +0.754 ns at sign-off (run 34)
+       given for the chip's tree. The balance stage stays a scripted ECO,
+       and its rounds read sign-off's extraction, which showed the skew
+       of run 34 at 0.541 ns; the tree was not designed again, because
+       the outline was kept.
+     - ``make clock-checks`` on sign-off's parasitics (0.221 ns over 12,967 sinks at ss, run 42); sign-off clock skew 0.216 ns and setup slack +0.605 ns (run 42)
    * - L4
      - ``dls_link_scan.sv:52`` (link 19) survived, because no run made the
        wrapped search answer slots 56 to 63 and nothing bounded the release
@@ -301,8 +303,8 @@ are given in the following table.
        tree has 4.5 to 4.9 ns at ss.
      - medium
      - The table is derived again from the branch below the shared trunk
-       (7.40 ns).
-     - sign-off setup slack +0.754 ns (run 34)
+       (7.37 ns).
+     - sign-off setup slack +0.605 ns (run 42)
    * - F7
      - With propagated clocks the port budgets seemed to lose the
        insertion delay, and nothing told the chip how early its tree must
@@ -311,7 +313,7 @@ are given in the following table.
      - The constraints take every port delay from the mean arrival at the
        port registers; section 8 says so, and the integration notes give
        the insertion delay per corner and mode.
-     - sign-off port budgets and port register skew (run 34)
+     - sign-off port budgets and port register skew 0.091 ns (run 42)
    * - F8
      - The outline record gave setup figures of different stages side by
        side.

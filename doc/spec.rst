@@ -628,19 +628,20 @@ Clock-to-output of a flop (ss)               -0.71
 Setup of a flop (ss)                         -0.47
 Late derate, 5% of about 8.4 ns of cells     -0.42
 and wire on the path
-Clock variation, 5% early and late on up to  -0.30
-3.0 ns of each branch below the shared trunk
-Budget for logic and wire                    7.40
+Clock variation, 5% early and late on up to  -0.33
+3.3 ns of each branch below the trunk
+Budget for logic and wire                    7.37
 ===========================================  ============
 
-The routed ``clk_core`` tree has 4.5 to 4.6 ns of insertion delay at the
-slow corner (run 34), because the clock port is on the north edge and the
+The routed ``clk_core`` tree has 4.9 ns of mean insertion delay at the
+slow corner by sign-off's extraction, and its latest sink 5.0 ns (run 42),
+because the clock port is on the north edge and the
 tree reaches the south-east corner of a 2.1 by 3.0 mm die. Launch and
 capture share the trunk, on which reconvergence pessimism removal cancels
 the derate, so the derate counts only on the branches below the point that
 they share. The pair with the largest skew at the tree stage shares 1.7 ns
-of trunk (0.166 ns of pessimism removed, run 34), which leaves up to 3.0 ns
-on each branch, so the budget is 7.40 ns and not the 7.50 ns that about
+of trunk (0.166 ns of pessimism removed, run 34), which leaves up to 3.3 ns
+on each branch, so the budget is 7.37 ns and not the 7.50 ns that about
 2 ns of insertion delay gave. The routed design has 0.75 ns of setup slack at sign-off (run 34).
 
 The tree is built with its leaves aimed at 0.20 ns of slew at the slow
@@ -657,7 +658,7 @@ changed where a path misses by more than 5% of the period (0.48 ns).
 ============================================  ===================================
 Path                                          Budget at ss
 ============================================  ===================================
-find-first-set from the cursor and due test   one cycle, 7.4 ns
+find-first-set from the cursor and due test   one cycle, 7.37 ns
 SRAM read data to capture register            half a cycle less the derated read
                                               delay, about 3.2 ns, no logic
 ``desc_in_*`` pin to first register           9.6 - 3.9 = 5.7 ns
