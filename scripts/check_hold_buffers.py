@@ -8,6 +8,8 @@ import pathlib
 import re
 import sys
 
+from check_floorplan import Report
+
 LIMIT_PCT = 2.0
 
 # The flow's hold repair names each cell it adds hold<N>; the ECO lists the
@@ -15,16 +17,6 @@ LIMIT_PCT = 2.0
 HOLD_NAME = re.compile(r"^hold\d+$")
 EXCLUDED  = re.compile(r"__(fill|decap)_")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s")
-
-
-class Report:
-    def __init__(self):
-        self.failures = []
-
-    def check(self, passed, text):
-        print(("ok    " if passed else "FAIL  ") + text)
-        if not passed:
-            self.failures.append(text)
 
 
 def read_lef(paths):

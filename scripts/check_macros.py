@@ -8,18 +8,10 @@ import pathlib
 import re
 import sys
 
+from check_floorplan import Report
+
 MACROS = 12
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(PLACED|FIXED|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?")
-
-
-class Report:
-    def __init__(self):
-        self.failures = []
-
-    def check(self, passed, text):
-        print(("ok    " if passed else "FAIL  ") + text)
-        if not passed:
-            self.failures.append(text)
 
 
 def block_masters(paths):
