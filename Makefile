@@ -59,6 +59,8 @@ EARLY_LOG   := $(FLOW_BUILD)/early.log
 
 export THREADS TOP PLATFORM_DIR TECH_LEF CELL_LEF FUNC_SDC SHIFT_SDC
 export LIBERTY     = $(SLOW_LIB) $(MACRO_LIBS)
+export KIT_RULES   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+export VIEW_LEFS   = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 export MACRO_LEF   = $(MACRO_LEFS)
 
 .PHONY: all synth floorplan scan place stitch route clock-tree detail-route balance final pictures early equivalence check signoff \
@@ -123,32 +125,32 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # Floorplan, scan swap, placement, stitch and global route
 # -----------------------------------------------------------------------------
 
-$(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/floorplan.tcl flow/setup.tcl flow/pdn.tcl $(FUNC_SDC) $(MACRO_LEFS) $(MACRO_LIBS)))
+$(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/floorplan.tcl flow/setup.tcl flow/layer_rc.tcl flow/pdn.tcl $(FUNC_SDC) $(MACRO_LEFS) $(MACRO_LIBS)))
 
 $(FLOOR_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	@mkdir -p $(FLOOR_DIR)
 	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --lef $(MACRO_LEFS) --output $(FLOOR_DIR)/places.tcl
 	NETLIST=$(NETLIST) STAGE_DIR=$(FLOOR_DIR) $(call run_layout,flow/floorplan.tcl,$(FLOOR_DIR)/floorplan.log)
 
-$(eval $(call content_stamp,scan,$(FLOOR_DIR)/floorplan.odb flow/scan_swap.tcl flow/setup.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,scan,$(FLOOR_DIR)/floorplan.odb flow/scan_swap.tcl flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC)))
 
 $(SCAN_DIR)/scan.odb: $(STAMP_DIR)/scan.sha
 	@mkdir -p $(SCAN_DIR)
 	INPUT_DB=$(FLOOR_DIR)/floorplan.odb STAGE_DIR=$(SCAN_DIR) $(call run_layout,flow/scan_swap.tcl,$(SCAN_DIR)/scan.log)
 
-$(eval $(call content_stamp,place,$(SCAN_DIR)/scan.odb $(FLOOR_DIR)/places.tcl flow/place.tcl flow/setup.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,place,$(SCAN_DIR)/scan.odb $(FLOOR_DIR)/places.tcl flow/place.tcl flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC)))
 
 $(PLACE_DIR)/place.odb: $(STAMP_DIR)/place.sha
 	@mkdir -p $(PLACE_DIR)
 	INPUT_DB=$(SCAN_DIR)/scan.odb FLOOR_DIR=$(FLOOR_DIR) STAGE_DIR=$(PLACE_DIR) $(call run_layout,flow/place.tcl,$(PLACE_DIR)/place.log)
 
-$(eval $(call content_stamp,stitch,$(PLACE_DIR)/place.odb flow/stitch.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)))
+$(eval $(call content_stamp,stitch,$(PLACE_DIR)/place.odb flow/stitch.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)))
 
 $(STITCH_DIR)/placed.odb: $(STAMP_DIR)/stitch.sha
 	@mkdir -p $(STITCH_DIR)
 	INPUT_DB=$(PLACE_DIR)/place.odb STAGE_DIR=$(STITCH_DIR) $(call run_layout,flow/stitch.tcl,$(STITCH_DIR)/stitch.log)
 
-$(eval $(call content_stamp,route,$(STITCH_DIR)/placed.odb flow/global_route.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)))
+$(eval $(call content_stamp,route,$(STITCH_DIR)/placed.odb flow/global_route.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)))
 
 $(ROUTE_DIR)/routed.odb: $(STAMP_DIR)/route.sha
 	@mkdir -p $(ROUTE_DIR)
@@ -156,7 +158,7 @@ $(ROUTE_DIR)/routed.odb: $(STAMP_DIR)/route.sha
 
 # The clock trees start from the stitched placement and are not yet part of
 # ci-flow; the SRAMs have a typical view only, which both corners read
-$(eval $(call content_stamp,clock_tree,$(STITCH_DIR)/placed.odb flow/clock_tree.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)))
+$(eval $(call content_stamp,clock_tree,$(STITCH_DIR)/placed.odb flow/clock_tree.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)))
 
 $(TREE_DIR)/clock_tree.odb: $(STAMP_DIR)/clock_tree.sha
 	@mkdir -p $(TREE_DIR)
@@ -166,7 +168,7 @@ $(TREE_DIR)/clock_tree.odb: $(STAMP_DIR)/clock_tree.sha
 # Global route, repair at both corners, antennas, detailed route and fill on
 # the clock trees. Each step leaves its own database in the folder. The
 # checks run after final.odb is written, so it is removed when they fail.
-$(eval $(call content_stamp,detail_route,$(TREE_DIR)/clock_tree.odb flow/detail_route.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)))
+$(eval $(call content_stamp,detail_route,$(TREE_DIR)/clock_tree.odb flow/detail_route.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)))
 
 $(DETAIL_DIR)/final.odb: $(STAMP_DIR)/detail_route.sha
 	@mkdir -p $(DETAIL_DIR)
@@ -175,14 +177,14 @@ $(DETAIL_DIR)/final.odb: $(STAMP_DIR)/detail_route.sha
 	    $(call run_layout,flow/detail_route.tcl,$(DETAIL_DIR)/detail_route.log) || { rm -f $@; exit 1; }
 
 # Clock skew balance by ECO on the routed design, in rounds of buffers in
-# front of early leaves. Each round is extracted by sign-off itself at the
-# slow corner, and routed before the next is judged; the last round only
-# measures. The detailed route's violation report stands for the stage
+# front of early taps or leaves. Each round is extracted with sign-off's
+# engine and the kit's rules at the slow corner, and routed before the next is judged;
+# the last round only measures, and its slow extraction stands for the
+# route checks. The detailed route's violation report stands for the stage
 # until a round routes again.
-BALANCE_ROUNDS  := 1 2 3 4
-BALANCE_THREADS ?= 3
+BALANCE_ROUNDS := 1 2 3 4
 
-$(eval $(call content_stamp,balance,$(DETAIL_DIR)/final.odb flow/clock_balance.tcl flow/final.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)))
+$(eval $(call content_stamp,balance,$(DETAIL_DIR)/final.odb flow/clock_balance.tcl flow/final.tcl flow/extraction.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)))
 
 $(BALANCE_DIR)/final.odb: $(STAMP_DIR)/balance.sha
 	@mkdir -p $(BALANCE_DIR)
@@ -194,17 +196,17 @@ $(BALANCE_DIR)/final.odb: $(STAMP_DIR)/balance.sha
 	    mkdir -p $$folder; \
 	    INPUT_DB=$$input OUTPUT_DEF=$$folder/$(TOP).def OUTPUT_NETLIST=$$folder/$(TOP).v \
 	        $(call run_layout,flow/final.tcl,$$folder/final_def.log) || exit 1; \
-	    signoff run signoff/$(TOP).toml --only parasitics -D layout=$$folder -j $(BALANCE_THREADS) \
-	        --out $$folder/signoff >$$folder/signoff.log 2>&1; \
-	    grep -q '^PASS  parasitics' $$folder/signoff.log \
-	        || { cat $$folder/signoff.log; echo "sign-off extraction of round $$round failed"; exit 1; }; \
+	    VIEW_DEF=$$folder/$(TOP).def VIEW_DIR=$$folder EXTRACT_CORNERS=slow \
+	        openroad -no_splash -no_init -exit flow/extraction.tcl >$$folder/extraction.log 2>&1 \
+	        || { tail $$folder/extraction.log; echo "extraction of round $$round failed"; exit 1; }; \
 	    insert=$$([ $$round = $(lastword $(BALANCE_ROUNDS)) ] && echo 0 || echo 1); \
 	    FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$$input STAGE_DIR=$(BALANCE_DIR) \
 	        BALANCE_ROUND=$$round BALANCE_INSERT=$$insert ROUND_DB=$$folder/balanced.odb \
-	        BALANCE_SPEF=$$folder/signoff/parasitics/ss_100C_1v60.spef \
+	        BALANCE_SPEF=$$folder/slow.spef \
 	        $(call run_layout,flow/clock_balance.tcl,$$folder/clock_balance.log) || exit 1; \
-	    grep '^round' $$folder/clock_balance.log; \
+	    grep -E '^(round|clock delay)' $$folder/clock_balance.log; \
 	    input=$$folder/balanced.odb; \
+	    cp $$folder/slow.spef $(BALANCE_DIR)/balanced.spef; \
 	    grep -q '^clock delay buffers inserted: 0$$' $$folder/clock_balance.log && break; \
 	done; \
 	cp $$input $@

@@ -80,7 +80,7 @@ proc extract {view} {
     write_def $reports/view.def
     file delete $reports/slow.spef $reports/fast.spef
     exec env VIEW_DEF=$reports/view.def VIEW_DIR=$reports \
-        openroad -no_splash -no_init -threads $::env(THREADS) -exit $::eco_folder/b0_parasitics.tcl \
+        openroad -no_splash -no_init -threads $::env(THREADS) -exit $::eco_folder/extraction.tcl \
         >& $reports/view_extraction.log
     read_spef -corner slow $reports/slow.spef
     read_spef -corner fast $reports/fast.spef

@@ -114,12 +114,13 @@ save_stage final
 # Checks of the routed design
 # -----------------------------------------------------------------------------
 
-# The extraction drops the router's patches, so it runs only after the final
-# database is written. The platform's rules have one process corner, and
-# both timing corners read the same parasitics.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $reports/detail_route.spef
-read_spef $reports/detail_route.spef
+# The extraction drops the router's patches, so it runs on the final DEF
+# once the database is written, with the kit's rules at both corners
+write_def $reports/final.def
+exec env VIEW_DEF=$reports/final.def VIEW_DIR=$reports \
+    openroad -no_splash -no_init -exit $::flow_dir/extraction.tcl >& $reports/extraction.log
+read_spef -corner slow $reports/slow.spef
+read_spef -corner fast $reports/fast.spef
 report_stage routed
 report_clock_skew -setup -corner slow -digits 3 > $reports/routed_skew.rpt
 report_clock_skew -hold -corner fast -digits 3 >> $reports/routed_skew.rpt

@@ -13,6 +13,7 @@ read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::flow_dir/layer_rc.tcl
 source $::env(STAGE_DIR)/places.tcl
 
 # Outline

@@ -3,6 +3,7 @@
 # =============================================================================
 
 set_thread_count $::env(THREADS)
+set ::flow_dir [file dirname [file normalize [info script]]]
 
 # The slow corner, and the fast one for stages that repair hold
 if {[info exists ::env(FAST_LIBERTY)]} {
@@ -43,6 +44,7 @@ proc open_stage {} {
     read_db $::env(INPUT_DB)
     read_flow_constraints
     source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::flow_dir/layer_rc.tcl
 }
 
 proc save_stage {name} {

@@ -40,7 +40,7 @@ $(B0_DIR)/$(TOP)_b0_%.sdc: constraints/$(TOP)_%.sdc scripts/b0_constraints.py
 # -----------------------------------------------------------------------------
 
 # The stage reruns when the content of its inputs changes, not their dates
-B0_INPUTS := $(B0_START) $(B0_SDC) flow/b0_eco.tcl flow/b0_moves.py flow/b0_parasitics.tcl flow/setup.tcl tools/tools.mk
+B0_INPUTS := $(B0_START) $(B0_SDC) flow/b0_eco.tcl flow/b0_moves.py flow/extraction.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk
 
 $(B0_DIR)/stamps/eco.sha: $(B0_INPUTS) FORCE
 	@mkdir -p $(@D)
