@@ -633,24 +633,165 @@ Clock variation, 5% early and late on up to  -0.33
 Budget for logic and wire                    7.37
 ===========================================  ============
 
-The routed ``clk_core`` tree has 4.9 ns of mean insertion delay at the
-slow corner by sign-off's extraction, and its latest sink 5.0 ns (run 42),
-because the clock port is on the north edge and the
-tree reaches the south-east corner of a 2.1 by 3.0 mm die. Launch and
-capture share the trunk, on which reconvergence pessimism removal cancels
-the derate, so the derate counts only on the branches below the point that
-they share. The pair with the largest skew at the tree stage shares 1.7 ns
-of trunk (0.166 ns of pessimism removed, run 34), which leaves up to 3.3 ns
-on each branch, so the budget is 7.37 ns and not the 7.50 ns that about
-2 ns of insertion delay gave. The routed design has 0.75 ns of setup slack at sign-off (run 34).
+Launch and capture share the trunk of the ``clk_core`` tree, on which
+reconvergence pessimism removal cancels the derate, so the derate counts
+only on the branches below the point that two registers share. The tree of
+section 8.2 shares its roots and hub drivers between all band registers,
+which leaves at most the tap, the levels below it and their wires, about
+1.5 ns, on each branch. The 0.33 ns of the table cover up to 3.3 ns on each
+branch and are kept.
 
-The tree is built with its leaves aimed at 0.20 ns of slew at the slow
-corner, which keeps every clock pin under 150 ps at the typical corner, and
-is then balanced by ECO on the routed design. Each round of that stage
-reads the extracted arrival at every ``clk_core`` register and SRAM clock
-pin, puts a clock buffer ahead of each leaf whose sinks come more than
-0.22 ns before the latest, and routes the change, until the skew is at most
-0.22 ns or three rounds have run.
+8.1 Clock Tree
+--------------
+
+The ``clk_core`` tree is built from the sinks and the floorplan. Its sinks
+are 12,967 registers, 1,280 of them behind 40 clock gates, the 40 gates
+themselves and the 24 SRAM clock pins. Of the registers, 12,658 stand in the
+logic band and 309 in the channels east of it. Their centre of weight lies
+at (359, 1,453) um. The clock port stands on the north edge at x = 454.7 um,
+96 um east of that centre, which the trunk takes up in one jog, so the pin
+keeps its place in the north group.
+
+The tree has four stages of ``clkbuf_16`` above the levels that the tree
+builder makes, as given in the following table. Every place is computed
+from the sinks, the macros and the port, which the script finds by query.
+
+=====  ==========================  =====  =========================================
+Stage  Cells                       Count  Place and load
+=====  ==========================  =====  =========================================
+Root   ``clkbuf_16``               4      under the port, 8 um apart; each drives a
+                                          trunk to the hub, or to the gates
+Hub    ``clkbuf_16``               19     at the centre of weight; 12 drive the band
+                                          taps, 6 the channel taps, one stands
+                                          beside the gates and drives their taps
+Tap    ``clkbuf_16``               86     54 band taps of 212 registers each, 6
+                                          channel taps, 2 gate taps of 20 gates
+                                          and one tap for each SRAM clock pin
+Tree   ``clkbuf_4`` to ``_16``     about  below each tap and gate, leaves aimed
+                                   500    at 0.20 ns of slew at ss
+=====  ==========================  =====  =========================================
+
+The band is cut into 54 slabs of equal register count from south to north,
+and each slab has its tap at its registers' centre of weight. The taps of
+one side of the hub alternate between six drivers, so that each driver
+drives a line over the whole side, about 1,300 um long, and every band tap
+sees about the same wire and load. Each group of channel registers, found
+by the gaps between them, has its own driver. The clock gates hang on their
+own trunk and driver, because the gate is a stage of their branch, which
+thus has as many stages as a band branch.
+
+Each SRAM clock pin has a tap of its own beside the tap of the group that
+holds most of the registers that capture that port's read data, and on the
+same driver. A write-only port joins the nearest group. A macro's clock
+pins then share the trunk with their capture registers, while the tree
+builder's branch to the far corner of a macro does not hold back the
+group's registers.
+
+The tree builder builds a tree below each tap and behind each gate, and
+starts each with a root buffer of its own. That buffer is one stage too
+many behind a tap or gate, which has the drive to take its place, so it is
+removed and its loads hang on the tap or gate directly.
+
+The root and hub nets are routed on met3 and met4 with a rule of twice the
+width and twice the spacing (0.60 um wide, 0.60 um apart on met3 and met4),
+which halves their resistance. Their capacitance is 0.16 fF/um in the slow
+extraction. With the same places, a rule of single width and double spacing
+gave 0.04 ns more insertion and 0.06 ns more slew.
+
+The expected arrivals at the slow corner follow from a trial of this tree
+on the run 42 placement with the kit's extraction. They are given in the
+following table, with the port's driver and the 5% late derate included.
+
+==========================  ==========  ==========  ==============================
+Point                       Arrival     Slew        Load of the stage
+==========================  ==========  ==========  ==============================
+Root input                  0.24 ns     0.31 ns     four roots and 30 um on the
+                                                    port's net
+Hub input                   1.05 ns     0.63 ns     a trunk of 1,480 um, 0.29 pF
+Tap input                   1.90 ns     0.50-0.70   a line of 1,300 um and 5 to 8
+                                                    taps, 0.26 to 0.34 pF
+Leaf input                  2.58 ns     0.29-0.36   up to 15 leaves
+Register clock pin          2.9-3.3 ns  0.10-0.17   up to 32 registers
+==========================  ==========  ==========  ==============================
+
+The mean insertion is thus about 3.0 ns with the late derate and 2.9 ns
+without it, which is the figure that sign-off gives as its clock latency.
+The root and hub lines carry 0.26 to 0.34 pF, which a ``clkbuf_16`` drives
+with 0.50 to 0.70 ns of slew at ss. A fifth stage on the trunk would bring
+every slew under 0.5 ns, but would add about 0.3 ns of insertion and take
+the mean over 3.0 ns, so the tree keeps four stages and the slew of its
+upper levels is weighed against the insertion target.
+
+The other corners scale with the cells. The trial of run 42's tree gave
+56% of the slow insertion at tt and 37% at ff, so the tree's 2.9 ns at ss
+come to about 1.6 ns at tt and 1.1 ns at ff, and the spread between the
+corners that the chip's tree must absorb falls from 3.1 ns to about 1.8 ns.
+
+The skew that remains is balanced by ECO on the routed design. Each round
+of that stage reads the arrival at every ``clk_core`` register and SRAM
+clock pin from the kit's extraction at the slow corner, puts a
+``clkbuf_2``, or a ``clkbuf_1`` where more than 0.30 ns are needed, ahead of
+each tap whose whole branch comes early and ahead of each leaf of the other
+branches that comes more than 0.22 ns before the latest sink, and routes
+the change. It stops at 0.22 ns of skew or after three rounds, and at most
+50 buffers are allowed.
+
+8.2 Parasitics
+--------------
+
+The routed design is extracted with the kit's rules and cut resistances,
+in the extractor that sign-off uses. The slow corner takes the
+maximum-RC rules and the fast corner the minimum-RC rules, each in a SPEF
+of its own. The layout tool's own extractor is not used after routing. On
+the run 42 layout its platform rules read the wire resistance 27% to 28%
+low and via3 about twelve times low, and the ``clk_core`` tree appeared
+11.6% early, with 0.49 ns of skew where sign-off measured 0.221 ns. With
+the kit's rules the same extractor still read the long clock nets with
+about half of sign-off's coupling, and the tree 6.3% early.
+
+Placement, clock-tree and repair estimates use per-layer values fitted to
+sign-off's extraction of run 42. For each corner, a least-squares fit over
+the 102,673 routed nets relates each net's total capacitance, ground and
+coupling, and its summed resistance to the net's routed length on each
+layer and its via count on each cut layer. The median fit error is 7.8% for
+capacitance and 0.4% for resistance at the slow corner. The fitted via
+resistances include the landing metal. li1 and met5 carry no signal wire,
+so they keep the platform's values, and via4 takes the kit's cut
+resistance. The per-layer values are given in the following table.
+
+=========  ===============  ==============  ===============  ==============
+Layer      R slow (ohm/um)  C slow (fF/um)  R fast (ohm/um)  C fast (fF/um)
+=========  ===============  ==============  ===============  ==============
+li1        71.76            0.1499          71.76            0.1499
+met1       1.668            0.1760          0.938            0.1496
+met2       1.673            0.2045          0.941            0.1565
+met3       0.2296           0.2072          0.1255           0.1713
+met4       0.2314           0.2289          0.1265           0.1852
+met5       0.0178           0.1541          0.0178           0.1541
+=========  ===============  ==============  ===============  ==============
+
+The via resistances are given in the following table.
+
+=========  ============  ============
+Cut        R slow (ohm)  R fast (ohm)
+=========  ============  ============
+mcon       9.411         9.362
+via        4.872         4.709
+via2       3.630         3.533
+via3       3.560         3.493
+via4       0.380         0.380
+=========  ============  ============
+
+Wires before routing take the mean of met1 to met4, weighted by the routed
+length of run 42: 1.125 ohm/um and 0.2012 fF/um for signal wires and
+1.096 ohm/um and 0.2013 fF/um for clock wires at the slow corner, and
+0.631 ohm/um and 0.1627 fF/um, 0.615 ohm/um and 0.1628 fF/um at the fast
+one. Via resistance is left out of these, since spread along the wire it
+put the estimated insertion 0.96 ns over sign-off's. A session with one
+corner takes the slow values.
+
+8.3 Path Budgets
+----------------
 
 The budgets below are checked at the first placement, and the RTL is
 changed where a path misses by more than 5% of the period (0.48 ns).

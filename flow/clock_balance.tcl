@@ -13,19 +13,16 @@ set block   [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The tree builder leaves the capture registers in the channels and the
-# leaves near the clock port up to 0.5 ns ahead of the latest clk_core sinks
-# once routed. Each round reads the routed arrivals, puts a clock buffer in
-# front of every leaf whose sinks come early, and routes the change, so
-# that the sinks close up below the latest one. Sinks are not moved and no
-# leaf is rebuilt, so the later leaves keep their timing.
+# Each round reads the routed arrivals, puts a clock buffer in front of
+# every tap or leaf whose sinks come early, and routes the change, so that
+# the sinks close up below the latest one. Sinks are not moved and no leaf
+# is rebuilt, so the later branches keep their timing.
 #
-# The arrivals come from sign-off's own extraction of the round's layout at
-# the slow corner, because the flow's extraction reads the trunk lighter and
-# the skew 0.25 ns smaller than sign-off does on the same layout (run 41).
+# The arrivals come from the kit's extraction of the round's layout at the
+# slow corner, which is sign-off's own.
 set skew_target  0.22
 set window       0.12
-set least_delay  0.10
+set least_delay  0.25
 
 # -----------------------------------------------------------------------------
 # Arrivals
@@ -60,6 +57,28 @@ proc leaf_arrivals {} {
     return $leaves
 }
 
+# The tap of the trunk above a cell of the tree, or '-' above none
+proc tap_of {inst} {
+    for {set step 0} {$step < 12} {incr step} {
+        if {[regexp {^clock_(tap|macro_tap|gate_tap)_\d+$} [$inst getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return -
+        }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return -
+        }
+        set inst [$driver getInst]
+    }
+    return -
+}
+
 proc report_arrivals {label leaves} {
     set arrivals {}
     dict for {leaf times} $leaves {
@@ -87,27 +106,32 @@ if {$skew > $skew_target && $::env(BALANCE_INSERT)} {
     remove_fillers
     global_route -start_incremental
 
-    # A leaf far ahead gets the weaker, slower buffer
+    # The trunk's nets are held against repair, not against this stage
+    unset_dont_touch [get_nets {clknet_trunk_* clknet_hub_* clknet_gate_tap_*}]
+    unset_dont_touch [get_cells {clock_root_* clock_hub_* clock_gate_tap_*}]
+
+    # Each early tap is slowed as a whole by a buffer behind it, which takes
+    # over the tap's loads, so the hub's line and its wide wires stay as
+    # they are. Such a buffer adds about 0.3 ns, so a tap less early, or
+    # one that the step would take past the latest sink, is left.
     set changed {}
     set prefix clock_delay_$::env(BALANCE_ROUND)
+    set tap_times [dict create]
     dict for {leaf times} $leaves {
+        set tap [tap_of [$block findInst $leaf]]
+        dict set tap_times $tap [concat [expr {[dict exists $tap_times $tap] ? [dict get $tap_times $tap] : {}}] $times]
+    }
+    dict for {tap times} $tap_times {
         set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set delay [expr {$latest - $window - $mean}]
-        if {$delay < $least_delay} {
+        set delay [expr {min($latest - $window - $mean, $latest - [tcl::mathfunc::max {*}$times])}]
+        if {$tap eq "-" || $delay < $least_delay} {
             continue
         }
-        set inst [$block findInst $leaf]
-        if {![string match *__clkbuf_* [[$inst getMaster] getName]]} {
-            puts "leaf $leaf is no clock buffer and is left"
-            continue
-        }
-        set cell sky130_fd_sc_hd__clkbuf_2
-        if {$delay > 0.30} {
-            set cell sky130_fd_sc_hd__clkbuf_1
-        }
+        set inst [$block findInst $tap]
+        set net  [[$inst findITerm X] getNet]
         lassign [$inst getLocation] x y
-        lappend changed [[[$inst findITerm A] getNet] getName] ${prefix}_net_$inserted
-        insert_buffer -load_pins [list $leaf/A] -buffer_cell $cell \
+        lappend changed [$net getName] ${prefix}_net_$inserted
+        insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
         incr inserted
@@ -129,6 +153,7 @@ if {$skew > $skew_target && $::env(BALANCE_INSERT)} {
     global_connect
 }
 puts "clock delay buffers inserted: $inserted"
+
 check_placement
 
 # -----------------------------------------------------------------------------
@@ -147,7 +172,3 @@ report_design_area
 
 write_db $::env(ROUND_DB)
 drt::check_drc -output_file $reports/check_drc.rpt
-
-# The flow's own extraction stands for the route checks
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $reports/balanced.spef

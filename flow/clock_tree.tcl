@@ -12,13 +12,55 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Clock trees
 # -----------------------------------------------------------------------------
 
-# Both clocks get a tree from their port. The SRAM clock pins are sinks of
-# the clk_core tree like the registers, so that a macro and its capture
-# registers see the same edge.
+# The clk_core tree has a root, hub and taps of its own (clock_trunk.tcl),
+# and the tree builder works only below the taps, behind the clock gates and
+# on clk_cfg, which has 88 sinks and gets its tree from its port
+source [file dirname [info script]]/clock_trunk.tcl
+
+set gated {}
+foreach inst [$block getInsts] {
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        lappend gated [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+clock_tree_synthesis -clk_nets [concat $tree_nets $gated clk_cfg] -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     {*}$::env(TREE_OPTIONS)
+
+# The tree builder starts each tree with a root buffer of its own. Behind a
+# tap that is one stage too many, so the root buffer is taken out and its
+# loads hang on the tap directly. Behind a clock gate it stays, since a gate
+# drives less than a tap and its branch has a stage less above it.
+proc collapse_root {net_name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    set root [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$root getName]]} {
+        return 0
+    }
+    set below [[$root findITerm X] getNet]
+    foreach iterm [$below getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $below
+    return 1
+}
+
+set collapsed 0
+foreach name $collapse_nets {
+    incr collapsed [collapse_root $name]
+}
+puts "tree root buffers taken out: $collapsed"
 detailed_placement
 
 # Port budgets count from the mean arrival at the registers, which exists

@@ -17,7 +17,9 @@ import time
 # -----------------------------------------------------------------------------
 
 SLEW_LIMIT  = 0.75
+SLEW_AIM    = 0.50
 SKEW_LIMIT  = 0.25
+BALANCE_MAX = 50
 SKEW_CLOCK  = "clk_core"
 SKEW_VIEW   = ("ss_100C_1v60", "func")
 CORNERS     = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
@@ -156,6 +158,15 @@ def check_slew(view, corner, mode, report, figures):
     for pin in pins:
         kind = next((name for name, pattern in KINDS if re.search(pattern, pin["cell"])), "other")
         kinds[kind] = kinds.get(kind, 0) + 1
+    # The tree's own aims at the slow corner: slew under the limit less the
+    # gap seen between the flow's and sign-off's extractions, and a balance
+    # stage of a few buffers only
+    if (corner, mode) == SKEW_VIEW:
+        report.check(worst["slew"] <= SLEW_AIM, f"clock slew aim {corner} {mode}: worst {worst['slew']:.3f} ns "
+                     f"at {worst['name']} (aim {SLEW_AIM} ns)")
+        balance = {pin["name"].rsplit("/", 1)[0] for pin in pins if re.match(r"clock_delay_\d+_\d+/", pin["name"])}
+        report.check(len(balance) <= BALANCE_MAX, f"clock balance {corner} {mode}: {len(balance)} buffers "
+                     f"(at most {BALANCE_MAX})")
     figures["slew"].append((corner, mode, len(pins), len(sinks), worst["slew"], len(over), worst["name"]))
     figures["kinds"].append((corner, mode, kinds))
 

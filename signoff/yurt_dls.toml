@@ -84,6 +84,26 @@ from   = ["u_regs.held_write", "u_regs.held_addr", "u_regs.held_wdata", "u_regs.
 reason = "write flag, address, write data and read data held stable while the synchronized request or completion qualifies them"
 
 # -----------------------------------------------------------------------------
+# Clock tree goals
+# -----------------------------------------------------------------------------
+
+# The chip's tree reaches the clk_core port early by the block's insertion
+# delay, so the designed tree holds it to 3.0 ns at ss
+[[goal]]
+figure = "clock_latency_ns"
+max    = 3.0
+
+# 15% under the 32.98 mW of the first tree (run 42), and the block's power
+# not above run 42's 240.84 mW
+[[goal]]
+figure = "clock_power_mw"
+max    = 28.0
+
+[[goal]]
+figure = "power_mw"
+max    = 240.84
+
+# -----------------------------------------------------------------------------
 # Faults
 # -----------------------------------------------------------------------------
 

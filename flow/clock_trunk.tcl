@@ -1,0 +1,365 @@
+# =============================================================================
+# clock_trunk.tcl   Root, hub and taps of the clk_core tree
+# =============================================================================
+
+# Sourced by the clock-tree stage on the stitched placement. Every place is
+# computed from the sinks, the macros and the clock port found in the
+# database; the tree builder then works only below the taps.
+
+set block    [ord::get_db_block]
+set db       [ord::get_db]
+set dbu      [$block getDbUnitsPerMicron]
+set strong   sky130_fd_sc_hd__clkbuf_16
+
+set band_taps     54
+set band_drivers  6
+set gate_taps     2
+set east_gap      150.0
+set channel_depth 100.0
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# -----------------------------------------------------------------------------
+# Sinks
+# -----------------------------------------------------------------------------
+
+# Every input on the clk_core net is a sink: register and clock-gate clock
+# pins, and the SRAMs' clk0 and clk1
+set clock_net [$block findNet clk_core]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend sinks [list $iterm [microns $x] [microns $y]]
+}
+puts [format "trunk: %d clk_core sinks" [llength $sinks]]
+
+# The band ends 10 um west of the westernmost macro
+set macros {}
+set band_east 1e9
+foreach inst [$block getInsts] {
+    if {[string match sky130_sram_* [[$inst getMaster] getName]]} {
+        lappend macros $inst
+        set band_east [expr {min($band_east, [microns [[$inst getBBox] xMin]] - 10.0)}]
+    }
+}
+puts [format "trunk: %d macros, band east edge %.1f um" [llength $macros] $band_east]
+
+# -----------------------------------------------------------------------------
+# Capture registers of each SRAM
+# -----------------------------------------------------------------------------
+
+# Registers reached from one read port's data through at most three gates
+proc capture_registers {macro port} {
+    set front {}
+    foreach iterm [$macro getITerms] {
+        if {[string match dout${port}* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend front [$iterm getNet]
+        }
+    }
+    set seen [dict create]
+    set found {}
+    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} {
+                    continue
+                }
+                set inst [$load getInst]
+                if {[string match *__sdf* [[$inst getMaster] getName]]} {
+                    lappend found [$inst getName]
+                    continue
+                }
+                if {[dict exists $seen [$inst getName]]} {
+                    continue
+                }
+                dict set seen [$inst getName] 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [lsort -unique $found]
+}
+
+# -----------------------------------------------------------------------------
+# Tap groups
+# -----------------------------------------------------------------------------
+
+# Band sinks are cut into slabs of equal count from south to north. Sinks
+# more than 100 um east of the band stand in the channels between macro
+# rows and are grouped by channel. Each SRAM clock pin joins the group that holds most of the
+# macro's capture registers.
+set band {}
+set east {}
+set gates {}
+set sram_pins {}
+foreach sink $sinks {
+    lassign $sink iterm x y
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sky130_sram_* $master]} {
+        lappend sram_pins $sink
+    } elseif {[string match *__sdlclkp_* $master]} {
+        lappend gates $sink
+    } elseif {$x < $band_east + $channel_depth} {
+        lappend band $sink
+    } else {
+        lappend east $sink
+    }
+}
+
+set groups {}
+set band [lsort -real -index 2 $band]
+set per_slab [expr {int(ceil([llength $band] / double($band_taps)))}]
+for {set first 0} {$first < [llength $band]} {incr first $per_slab} {
+    lappend groups [lrange $band $first [expr {$first + $per_slab - 1}]]
+}
+
+set east [lsort -real -index 2 $east]
+set group {}
+set last_y {}
+foreach sink $east {
+    set y [lindex $sink 2]
+    if {$last_y ne {} && $y - $last_y > $east_gap} {
+        lappend groups $group
+        set group {}
+    }
+    lappend group $sink
+    set last_y $y
+}
+if {[llength $group]} {
+    lappend groups $group
+}
+
+set group_of [dict create]
+for {set index 0} {$index < [llength $groups]} {incr index} {
+    foreach sink [lindex $groups $index] {
+        dict set group_of [[[lindex $sink 0] getInst] getName] $index
+    }
+}
+# A write-only port has no capture registers and joins the nearest group
+proc nearest_group {x y} {
+    set best -1
+    set shortest 1e9
+    set index 0
+    foreach members $::groups {
+        set distance [expr {abs([mean [lmap sink $members {lindex $sink 1}]] - $x) \
+                          + abs([mean [lmap sink $members {lindex $sink 2}]] - $y)}]
+        if {$distance < $shortest} {
+            set best $index
+            set shortest $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+set placed_pins {}
+foreach pin $sram_pins {
+    lassign $pin iterm x y
+    set macro [$iterm getInst]
+    set port [string index [[$iterm getMTerm] getName] end]
+    set votes [dict create]
+    foreach register [capture_registers $macro $port] {
+        if {[dict exists $group_of $register]} {
+            dict incr votes [dict get $group_of $register]
+        }
+    }
+    set best -1
+    set most 0
+    dict for {index count} $votes {
+        if {$count > $most} {
+            set best $index
+            set most $count
+        }
+    }
+    if {$best < 0} {
+        set best [nearest_group $x $y]
+    }
+    lappend placed_pins [list $best $pin]
+    puts [format "trunk: %s/%s joins group %d (%d capture registers)" [$macro getName] [[$iterm getMTerm] getName] $best $most]
+}
+
+# -----------------------------------------------------------------------------
+# Places
+# -----------------------------------------------------------------------------
+
+# The hub stands at the centre of weight of the sinks, the root under the
+# port, and each tap at the centre of weight of its group
+set hub_x [mean [lmap sink $sinks {lindex $sink 1}]]
+set hub_y [mean [lmap sink $sinks {lindex $sink 2}]]
+
+set port [$block findBTerm clk_core]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set root_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set root_y [expr {[microns [$port_box yMin]] - 20.0}]
+puts [format "trunk: root at (%.1f, %.1f), hub at (%.1f, %.1f)" $root_x $root_y $hub_x $hub_y]
+
+set taps {}
+foreach members $groups {
+    set x [mean [lmap sink $members {lindex $sink 1}]]
+    set y [mean [lmap sink $members {lindex $sink 2}]]
+    lappend taps [list $x $y $members group]
+}
+
+# Clock gates get taps of their own, one stage ahead of the band taps, so
+# that a gate and the tree behind it end with the registers of the band
+set gates [lsort -real -index 2 $gates]
+set per_gate_tap [expr {int(ceil([llength $gates] / double($gate_taps)))}]
+for {set first 0} {$first < [llength $gates]} {incr first $per_gate_tap} {
+    set members [lrange $gates $first [expr {$first + $per_gate_tap - 1}]]
+    lappend taps [list [mean [lmap sink $members {lindex $sink 1}]] [mean [lmap sink $members {lindex $sink 2}]] $members gate]
+}
+
+# Hub drivers. The band taps of each side alternate between drivers, so
+# that each drives a line over the whole side and every band tap sees about
+# the same wire. Each east tap has a driver of its own, and the gate taps
+# share one.
+set drivers [dict create]
+set driver_of [dict create]
+set band_count [dict create]
+set east_count 0
+set index 0
+foreach tap $taps {
+    lassign $tap x y members kind
+    if {$kind eq "gate"} {
+        set key gates
+    } elseif {$x >= $band_east + $channel_depth} {
+        set key east_$east_count
+        incr east_count
+    } else {
+        set side [expr {$y >= $hub_y ? "north" : "south"}]
+        dict incr band_count $side
+        set key band_${side}_[expr {[dict get $band_count $side] % $band_drivers}]
+    }
+    dict lappend drivers $key $tap
+    dict set driver_of $index $key
+    incr index
+}
+
+# Each SRAM clock pin has a tap of its own beside the tap of its group, on
+# the same driver, so that the tree builder's branch to a far macro corner
+# does not delay the group's registers
+foreach placed $placed_pins {
+    lassign $placed best pin
+    lassign [lindex $taps $best] x y
+    dict lappend drivers [dict get $driver_of $best] [list $x $y [list $pin] macro]
+}
+
+# -----------------------------------------------------------------------------
+# Cells and nets
+# -----------------------------------------------------------------------------
+
+proc new_buffer {name x y} {
+    set master [$::db findMaster $::strong]
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Nets are named apart from the cells that drive them: a SPEF name map that
+# holds one name twice leaves the net without parasitics at sign-off
+proc new_clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Roots: the port drives four root buffers side by side, for the north and
+# south band drivers, the east drivers and the clock gates, so that no
+# trunk carries more than its wire and a few inputs
+foreach sink $sinks {
+    [lindex $sink 0] disconnect
+}
+set trunk_nets {}
+foreach name {north south east gates} offset {-12.0 -4.0 4.0 12.0} {
+    set root [new_buffer clock_root_$name [expr {$root_x + $offset}] $root_y]
+    [$root findITerm A] connect $clock_net
+    set net [new_clock_net clknet_trunk_$name]
+    [$root findITerm X] connect $net
+    lappend trunk_nets $net
+    set trunk($name) $net
+}
+
+# The band drivers stand at the hub. An east driver of a channel north of
+# the hub stands on its trunk level with the channel, which keeps its line
+# short, and the gate taps' driver stands beside the gates at the end of
+# their own trunk, since the gate itself is a stage of their branch.
+set tree_nets {}
+set collapse_nets {}
+set index 0
+dict for {key members} $drivers {
+    if {$key eq "gates"} {
+        set x [mean [lmap tap $members {lindex $tap 0}]]
+        set y [mean [lmap tap $members {lindex $tap 1}]]
+        set hub [new_buffer clock_hub_gates $x $y]
+        [$hub findITerm A] connect $trunk(gates)
+        set hub_net [new_clock_net clknet_hub_gates]
+        [$hub findITerm X] connect $hub_net
+        lappend trunk_nets $hub_net
+    } else {
+        regexp {^(?:band_)?(north|south|east)} $key -> side
+        set y $hub_y
+        if {$side eq "east"} {
+            set y [expr {min($root_y, max($hub_y, [lindex $members 0 1]))}]
+        }
+        set hub [new_buffer clock_hub_$key $hub_x $y]
+        [$hub findITerm A] connect $trunk($side)
+        set hub_net [new_clock_net clknet_hub_$key]
+        [$hub findITerm X] connect $hub_net
+        lappend trunk_nets $hub_net
+    }
+    foreach tap $members {
+        lassign $tap x y group kind
+        set prefix [dict get {group clock_tap gate clock_gate_tap macro clock_macro_tap} $kind]
+        set buffer [new_buffer ${prefix}_$index $x $y]
+        [$buffer findITerm A] connect $hub_net
+        set tap_net [new_clock_net clknet_[string range $prefix 6 end]_$index]
+        [$buffer findITerm X] connect $tap_net
+        foreach sink $group {
+            [lindex $sink 0] connect $tap_net
+        }
+        switch $kind {
+            gate  { lappend trunk_nets $tap_net }
+            group { lappend tree_nets [$tap_net getName]; lappend collapse_nets [$tap_net getName] }
+            macro { lappend tree_nets [$tap_net getName] }
+        }
+        puts [format "trunk: %-5s tap %2d on %-16s at (%7.1f, %7.1f) with %5d sinks" $kind $index $key $x $y [llength $group]]
+        incr index
+    }
+}
+
+global_connect
+
+# The trunk keeps its cells and gets double width and spacing on met3 and
+# met4, which halves its resistance and most of its coupling
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_dont_touch [get_nets [$net getName]]
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(root|hub|gate_tap)_} [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
