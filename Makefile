@@ -270,6 +270,8 @@ pictures: $(STITCH_DIR)/placed.odb $(ROUTE_DIR)/routed.odb $(FINAL_DIR)/$(TOP).d
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DIR)/placed_cells.def IMAGE=$(PICTURE_DIR)/placed_full.png RESOLUTION=1.5 \
 	    openroad -exit flow/picture.tcl >$(PICTURE_DIR)/picture.log 2>&1
 	magick $(PICTURE_DIR)/placed_full.png -resize 640x -colors 32 $(PICTURE_DIR)/placed.png
+	$(PYTHON) flow/tree_picture.py --def $(FINAL_DIR)/$(TOP).def --lef $(MACRO_LEFS) \
+	    --output $(PICTURE_DIR)/clock_tree.png
 	$(PYTHON) flow/congestion_map.py --report $(ROUTE_DIR)/congestion_placed.rpt --def $(STITCH_DIR)/placed.def \
 	    --lef $(MACRO_LEFS) --output $(PICTURE_DIR)/congestion.png --summary $(ROUTE_DIR)/congestion_map.txt
 	$(PYTHON) flow/congestion_map.py --report $(ROUTE_DIR)/congestion.rpt --def $(STITCH_DIR)/placed.def \

@@ -31,8 +31,9 @@ clock_tree_synthesis -clk_nets [concat $tree_nets $gated clk_cfg] -root_buf sky1
 
 # The tree builder starts each tree with a root buffer of its own. Behind a
 # tap that is one stage too many, so the root buffer is taken out and its
-# loads hang on the tap directly. Behind a clock gate it stays, since a gate
-# drives less than a tap and its branch has a stage less above it.
+# loads hang on the tap directly. Behind a clock gate it stays, because the
+# gated branches run on a light trunk and lines of their own and came 0.4 ns
+# early without it (run 45).
 proc collapse_root {net_name} {
     set block [ord::get_db_block]
     set net [$block findNet $net_name]

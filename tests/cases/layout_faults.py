@@ -48,7 +48,7 @@ def late_sink(text):
     """The first flop on a clk_core leaf gets DELAY_COUNT delay cells in front of its CLK."""
     for match in INSTANCE.finditer(text):
         net = connection(match.group(3), "CLK")
-        if re.match(r"sky130_fd_sc_hd__sdf", match.group(1)) and net and re.match(r"clknet_leaf_\d+_clk_core$", net):
+        if re.match(r"sky130_fd_sc_hd__sdf", match.group(1)) and net and re.match(r"clknet_leaf_\d+_(clk_core|clknet_tap_\d+)$", net):
             break
     else:
         sys.exit("layout_faults: no flop on a clk_core leaf net")
@@ -66,18 +66,18 @@ def late_sink(text):
 
 
 def open_clock_root(text):
-    """The cell that the clk_core port drives loses that input to a floating net."""
-    for match in INSTANCE.finditer(text):
-        if re.search(r"\.A\(\s*clk_core\s*\)", match.group(3)):
-            break
-    else:
+    """Every cell that the clk_core port drives loses that input to a floating net."""
+    roots = [match for match in INSTANCE.finditer(text) if re.search(r"\.A\(\s*clk_core\s*\)", match.group(3))]
+    if not roots:
         sys.exit("layout_faults: no cell input on the clk_core port")
-    body_start, body_end = match.span(3)
-    body = re.sub(r"\.A\(\s*clk_core\s*\)", ".A(clock_fault_open)", match.group(3))
-    text = text[:body_start] + body + text[body_end:]
+    for match in reversed(roots):
+        body_start, body_end = match.span(3)
+        body = re.sub(r"\.A\(\s*clk_core\s*\)", ".A(clock_fault_open)", match.group(3))
+        text = text[:body_start] + body + text[body_end:]
     first_wire = re.search(r"^\s*wire\s", text, re.M).start()
-    print(f"{plain(match.group(2))}/A no longer on clk_core")
-    return text[:first_wire] + " wire clock_fault_open;\n" + text[first_wire:], f"{plain(match.group(2))}/A"
+    names = [f"{plain(match.group(2))}/A" for match in roots]
+    print(f"{', '.join(names)} no longer on clk_core")
+    return text[:first_wire] + " wire clock_fault_open;\n" + text[first_wire:], names[0]
 
 
 def drop_rows(text):
