@@ -15,7 +15,7 @@ CLOCK_CHECK      := $(PYTHON) scripts/check_clocks.py --top $(TOP) --sdc-dir con
                     --cell-liberty-dir $(CELL_LIBERTY_DIR) --macro-liberty $(MACRO_LIBS) --spef $(FINAL_SPEF)
 UTILIZATION      := $(PYTHON) scripts/check_utilization.py --lef $(MACRO_LEFS) $(CELL_LEF)
 
-.PHONY: clock-checks clock-checks-fails utilization utilization-fails
+.PHONY: clock-checks clock-checks-fails utilization utilization-fails port-slacks
 
 # The final layout is an input here and not a prerequisite, so that a check
 # never starts the flow. A missing input fails the check.
@@ -88,3 +88,25 @@ utilization-fails: $(MACRO_LEFS)
 	    echo "check_utilization passed a layout with half its rows"; exit 1; fi
 	@grep -E "^FAIL  utilization .* above 50% to 60%" $(CHECK_FAULTS)/half_rows.log
 	@echo "check_utilization failed the layout with half its rows, as it must"
+
+# -----------------------------------------------------------------------------
+# Port slacks
+# -----------------------------------------------------------------------------
+
+# Worst setup slack at ss and hold slack at ff of each port group in the
+# functional mode, with sign-off's parasitics, for the integration notes. A
+# report and not a check: the timer fails on a missing input or port.
+PORT_SLACK_VIEWS := ss_100C_1v60:max ff_n40C_1v95:min
+
+port-slacks: $(MACRO_LIBS)
+	@mkdir -p $(CHECK_DIR)
+	@for view in $(PORT_SLACK_VIEWS); do \
+	    corner=$${view%%:*}; side=$${view##*:}; \
+	    CELL_LIBERTY=$(CELL_LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib MACRO_LIBERTY="$(MACRO_LIBS)" \
+	    NETLIST=$(FINAL_NETLIST) TOP=$(TOP) SPEF=$$(echo '$(FINAL_SPEF)' | sed "s/{corner}/$$corner/") \
+	    SDC=constraints/$(TOP)_func.sdc CORNER=$$corner MODE=func SIDE=$$side \
+	    REPORT=$(CHECK_DIR)/port_slacks_$$corner.txt \
+	        sta -no_splash -exit scripts/port_slacks.tcl >$(CHECK_DIR)/port_slacks_$$corner.log 2>&1 \
+	        || { tail -n 5 $(CHECK_DIR)/port_slacks_$$corner.log; exit 1; }; \
+	    cat $(CHECK_DIR)/port_slacks_$$corner.txt; \
+	done
