@@ -93,20 +93,20 @@ utilization-fails: $(MACRO_LEFS)
 # Port slacks
 # -----------------------------------------------------------------------------
 
-# Worst setup slack at ss and hold slack at ff of each port group in the
-# functional mode, with sign-off's parasitics, for the integration notes. A
-# report and not a check: the timer fails on a missing input or port.
-PORT_SLACK_VIEWS := ss_100C_1v60:max ff_n40C_1v95:min
+# Worst setup slack at ss and hold slack at ff of each port group in each
+# mode, with sign-off's parasitics, for the integration notes. A report and
+# not a check: the timer fails on a missing input or port.
+PORT_SLACK_VIEWS := func:ss_100C_1v60:max func:ff_n40C_1v95:min shift:ss_100C_1v60:max shift:ff_n40C_1v95:min
 
 port-slacks: $(MACRO_LIBS)
 	@mkdir -p $(CHECK_DIR)
 	@for view in $(PORT_SLACK_VIEWS); do \
-	    corner=$${view%%:*}; side=$${view##*:}; \
+	    mode=$${view%%:*}; rest=$${view#*:}; corner=$${rest%%:*}; side=$${rest##*:}; \
 	    CELL_LIBERTY=$(CELL_LIBERTY_DIR)/sky130_fd_sc_hd__$$corner.lib MACRO_LIBERTY="$(MACRO_LIBS)" \
 	    NETLIST=$(FINAL_NETLIST) TOP=$(TOP) SPEF=$$(echo '$(FINAL_SPEF)' | sed "s/{corner}/$$corner/") \
-	    SDC=constraints/$(TOP)_func.sdc CORNER=$$corner MODE=func SIDE=$$side \
-	    REPORT=$(CHECK_DIR)/port_slacks_$$corner.txt \
-	        sta -no_splash -exit scripts/port_slacks.tcl >$(CHECK_DIR)/port_slacks_$$corner.log 2>&1 \
-	        || { tail -n 5 $(CHECK_DIR)/port_slacks_$$corner.log; exit 1; }; \
-	    cat $(CHECK_DIR)/port_slacks_$$corner.txt; \
+	    SDC=constraints/$(TOP)_$$mode.sdc CORNER=$$corner MODE=$$mode SIDE=$$side \
+	    REPORT=$(CHECK_DIR)/port_slacks_$${mode}_$$corner.txt \
+	        sta -no_splash -exit scripts/port_slacks.tcl >$(CHECK_DIR)/port_slacks_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 5 $(CHECK_DIR)/port_slacks_$${mode}_$$corner.log; exit 1; }; \
+	    cat $(CHECK_DIR)/port_slacks_$${mode}_$$corner.txt; \
 	done

@@ -19,7 +19,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 sta::set_recovery_removal_checks_enabled 1
 
-# Port groups of the integration notes, section 6: name, direction, ports
+# Port groups of the integration notes, sections 6 and 9.2: name, direction,
+# ports
 set groups {
     desc_in       in  {desc_in_valid desc_in_data[*]}
     desc_in_ready out {desc_in_ready}
@@ -29,6 +30,8 @@ set groups {
     cfg_in        in  {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}
     cfg_out       out {cfg_ack cfg_rdata[*]}
     resets        in  {rst_core_n rst_cfg_n}
+    scan_in       in  {scan_in[*]}
+    scan_out      out {scan_out[*]}
 }
 
 set report [open $::env(REPORT) w]
