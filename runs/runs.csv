@@ -43,3 +43,9 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 41,93736,global route,0.000,0.000,,,,17928,run 34's placement rebuilt; 0 against the real tracks (34.5% used),not run,,,run35_outline_attempts.rst,run 34's layout rebuilt from the first outline; DEF identical to run 34
 42,93724,sign-off,,,,+0.605,0.000,17928,placed design of run 34; balance rounds extracted by sign-off,0,986912,38.0,run42_signoff_balance.rst,clock tree balanced on sign-off's extraction (452 buffers; skew 0.222 ns); whole sign-off recorded: 29 passed; open: die-area goal
 43,93724,sign-off (B0),,,,+0.614,0.000,,B0 ECO on run 42's database; 2646 nets routed again,0,988350,38.1,run43_b0_eco.rst,B0 by ECO: 335 cells added, 183 resized, 8 moved; hold +0.057 ns at 60 ps; data slew 0.852 ns; whole sign-off recorded: 29 passed; die-area goal open
+44,93724,extraction comparison,,,,+0.605,0.000,,run 42's routed layout extracted three ways,,,,run44_extraction.rst,flow extraction traced against sign-off's: platform rules and cut resistances and the layout tool's extractor; every routed layout now extracted with sign-off's extractor and the kit's rules
+45,93724,detailed route,,,,,,,three designed clk_core trees on run 42's stitched placement,,,,run45_clock_tree.rst,designed trees compared at ss on the kit's extraction: mean 3.254/3.055/3.012 ns; skew before balance 0.635/1.206/0.960 ns; worst tree-pin slew 0.782/0.720/0.686 ns; third kept
+46,93724,sign-off,,,,+1.021,0.000,,placed design of run 42; balance rounds on the flow's kit extraction,0,1019325,39.3,run46_designed_tree_signoff.rst,designed tree 3 signed off: clock latency 2.896 ns; clock power 38.86 mW; power 248.13 mW; own skew 0.481 ns with 61 balance buffers; A0 only
+47,93724,detailed route,,,,,,,run 46's stitched placement; one trial routed and balanced,,,,run47_leaf_cells.rst,lighter leaf cells below the taps: 3.5 mW less clock power but 0.10 ns more insertion and 0.739 ns tree-pin slew; tree 3 kept
+48,93724,sign-off,,,,+1.021,0.000,17583,placed design of runs 34 to 47 against adjusted capacity; 1 in channels; routed with no router violation,0,1019325,39.3,run48_release_1_1.rst,release 1.1 from a clean checkout of 04710ff by make signoff in one go (8377 s): A0 repeats run 46; SIGNOFF OPEN on die area; clock power and power; 28 passed (lock N/A outside the project folder)
+49,93724,sign-off (B0),,,,+0.723,0.000,,B0 ECO on run 48's database; 1045 nets routed again,0,1019575,39.3,run48_release_1_1.rst,B0 of release 1.1: 75 cells added (78 with 3 router diodes); 44 resized; 2 moved; hold +0.057 ns at 60 ps; data slew 0.847 ns; SIGNOFF OPEN on die area alone; 28 passed
