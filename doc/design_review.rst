@@ -427,3 +427,175 @@ following table.
        the router's diodes count as added cells; a miss stands in the
        pending list with its figure.
      - sign-off antenna check on B0 (run 43)
+
+6 Findings on Release 1.0
+=========================
+
+The review of release 1.0 found the clock tree the weakest part of the
+hand-off. Its findings, what release 1.1 does about each, and the run that
+covers it are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - Sign-off's clock latency was 4.917 ns at ss and 1.820 ns at ff, so
+       the chip's tree had to absorb 3.1 ns between the corners on every
+       port path.
+     - high
+     - The ``clk_core`` tree is designed (specification, section 8.1):
+       three stages of ``clkbuf_16`` from the port, a root, a hub driver
+       and a tap, and the tree builder only below the taps.
+     - sign-off clock latency 2.896 ns against the 3.0 ns goal (runs 46 and 48)
+   * - C2
+     - The worst tree pin had 0.723 ns of slew at ss, and the upper levels
+       were under-driven.
+     - high
+     - No stage drives more than a trunk or one line of about 1,300 um,
+       on a rule of double width and spacing. The lines still carry up to
+       0.34 pF, and a fifth stage would take the insertion over 3.0 ns.
+     - ``make clock-checks``: worst 0.687 ns at ss against the 0.50 ns
+       aim, listed in the pending list (runs 46 and 48)
+   * - C3
+     - The tree reached 0.25 ns of skew only after 452 balance buffers in
+       three rounds, each with a sign-off extraction of 4.5 minutes.
+     - medium
+     - The balance stage slows a whole early tap by one buffer behind it
+       and reads the flow's extraction, which equals sign-off's.
+     - ``make clock-checks``: skew 0.481 ns with 61 balance buffers,
+       against 0.25 ns and 50, listed in the pending list (runs 45, 46 and 48)
+   * - C4
+     - The flow's extraction read the trunk lighter than sign-off's, and
+       the cause was not traced.
+     - high
+     - Traced to the platform's rules and cut resistances and to the layout
+       tool's own extractor; every routed layout is now extracted with
+       sign-off's extractor and the kit's rules, and the estimates take
+       per-layer values fitted to sign-off.
+     - run 44; the final layout's slow SPEF of the flow equals sign-off's
+       line for line (runs 46 and 48)
+   * - C5
+     - Power was 240.84 mW at the workload, 32.98 mW of it in the clock
+       network.
+     - medium
+     - Not met. The designed tree has 1,075 clock cells against 1,728,
+       but its 832 leaves are mostly ``clkbuf_16``; lighter leaves saved
+       3.5 mW and took the insertion and the worst tree-pin slew up, so
+       they were not kept (run 47). Both goals stand in the pending list.
+     - sign-off clock power 38.86 mW and power 248.13 mW against
+       the goals of 28.0 and 240.84 mW (runs 46 and 48)
+   * - C6
+     - The B0 ECO counted 343 added cells where sign-off counted 335
+       (run 43).
+     - low
+     - Traced: the eight others are antenna diodes that the router added
+       after the ECO's routing. The ECO counts them, sign-off's count of
+       added cells does not. In release 1.1 the counts are 78 and 75, and
+       the three are ``diode_2`` cells in the same way.
+     - ``build/b0/moves.txt`` against sign-off's ``cells_added`` (runs 43
+       and 49)
+
+7 Review of the Clock-Tree Plan
+===============================
+
+The plan of the specification, sections 8.1 and 8.2, was reviewed before
+the final tree was built, from the specification and the requirements
+alone, with hand estimates from the kit's Liberty tables. The review worked
+through the trunk's stages, the macro clock pins, the slew at each level
+at ss and the spread between the corners. Its findings and what was done
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Disposition
+     - Cover
+   * - T1
+     - The loads stated for the root and the lines give less delay and
+       slew by the Liberty tables than the stated arrivals, which need
+       about 35% more load.
+     - major
+     - The arrivals were measured with the kit's extraction, which
+       includes the wire's resistance and the slow input edges; the table
+       gives measured arrivals and the loads of the extraction.
+     - run 45
+   * - T2
+     - Nothing set the 3.0 ns insertion against which a fifth stage was
+       rejected.
+     - major
+     - The 3.0 ns is the goal of the clock latency in the sign-off
+       configuration, which the release requires.
+     - sign-off goals (runs 46 and 48)
+   * - T3
+     - The channel lines were not in the plan and run up to 2,490 um,
+       which risks the 0.75 ns limit.
+     - major
+     - A channel driver north of the hub stands on its trunk level with
+       its channel, which shortens its line.
+     - ``make clock-checks``: no tree pin over 0.75 ns (runs 46 and 48)
+   * - T4
+     - The leaf rows contradict each other, and a 0.20 ns leaf aim at ss
+       misses 150 ps at tt.
+     - minor
+     - The leaf aim of 0.20 ns at ss gives under 150 ps at tt, as sign-off
+       measures at the clock pins.
+     - sign-off clock-pin slew at tt (runs 46 and 48)
+   * - T5
+     - An SRAM pin driven from its own tap arrives 0.3 to 0.8 ns early.
+     - major
+     - The tree builder adds a stage at each SRAM tap, and the balance
+       stage slows the early ones; the remaining spread is listed.
+     - ``make clock-checks`` (runs 46 and 48)
+   * - T6
+     - The SRAM rule follows the read-capture registers, whose paths have
+       the most slack, not the registers that launch into the macro.
+     - major
+     - Kept as the requirement of the tree; setup and hold are met at every
+       corner with the launch paths included, and B0 repairs hold at 60 ps.
+     - sign-off slack (runs 48 and 49)
+   * - T7
+     - The gated branches match the band in stage count only, and a gate
+       driving 32 registers has slow edges.
+     - major
+     - The tree builder's root buffer stays behind each gate.
+     - ``make clock-checks`` (runs 46 and 48)
+   * - T8
+     - The balance stage cannot reach 0.22 ns with 50 buffers of at least
+       0.25 ns each.
+     - major
+     - Confirmed: three rounds reached 0.48 ns with 61 buffers. The skew
+       and the buffer count stand in the pending list with this cause.
+     - runs 45 and 46
+   * - T9
+     - The capacitance of the wide rule and the trials named no run.
+     - major
+     - The section names run 45, and the figure comes from its extraction.
+     - run 45
+   * - T10
+     - The clock wires before routing take a met1 and met2 heavy mean, while
+       the upper levels are on met3 and met4.
+     - minor
+     - Not changed. The tree's own cells are placed by the script, and the
+       routed design is timed with the kit's extraction.
+     - none
+   * - T11
+     - The corner ratios came from the first tree.
+     - minor
+     - The ratios are taken from this tree's sign-off figures.
+     - sign-off clock arrival per corner (runs 46 and 48)
+   * - T12
+     - The section's wording on the shared point and the stage count was
+       wrong.
+     - minor
+     - Corrected.
+     - none

@@ -13,9 +13,10 @@ The chip holds two instances of ``yurt_dls``, one for each direction of the
 emulated WAN, and each stands beside the buffer manager with its west edge
 facing it. Both instances are the same hard block: one flat level in
 sky130hd with 12 SRAM macros, closed at 104.17 MHz at ss, 1.60 V, 100 C.
-Every figure below belongs to the routed A0 layout of run 42 unless another
-run is named. Runs 34 and 42 share the placement, and run 42 adds the
-clock balance buffers. B0 differs from A0 only as section 10 gives.
+Every figure below belongs to the routed A0 layout of release 1.1 (run 48)
+unless another run is named. Runs 34, 42 and 48 share the placement; run 48
+has the designed ``clk_core`` tree of the specification, section 8.1, and
+its balance buffers. B0 differs from A0 only as section 10 gives.
 
 The main figures of the block are given in the following table.
 
@@ -29,9 +30,10 @@ Signal pins                 259, of which 156 on the west edge and 103 on the
                             north edge
 Clocks                      ``clk_core`` 9.600 ns, ``clk_cfg`` 20.000 ns,
                             asynchronous
-Power                       240.8 mW in the sustained workload at tt, 1.80 V,
-                            of which 123.9 mW in the macros
-Static IR drop              0.30% on each rail, 10% of the 3% budget
+Power                       248.1 mW in the sustained workload at tt, 1.80 V,
+                            of which 123.9 mW in the macros and 38.9 mW in
+                            the clock network
+Static IR drop              0.31% on each rail, 10% of the 3% budget
 ==========================  ===================================================
 
 2 Outline and Orientation
@@ -169,7 +171,7 @@ orientation the ends change sides and the centres keep their y.
 ------------------
 
 The static drop was computed by sign-off at the power of the sustained
-workload (240.8 mW at tt, 1.80 V, with 5 mW in each SRAM macro as the
+workload (248.1 mW at tt, 1.80 V, with 5 mW in each SRAM macro as the
 specification sets in section 8), with ideal supplies at both ends of
 every met5 strap. The feed points stand 1 um inside each end, 214 for
 ``VDD`` and 216 for ``VSS``, and are written by the flow from the
@@ -180,13 +182,13 @@ The drop of each rail is given in the following table.
 =======  =========  =========  ===================  ==================================
 Rail     Drop       Share      Of the 3% budget     Worst place
 =======  =========  =========  ===================  ==================================
-``VDD``  5.42 mV    0.30%      10%                  ``u_link`` macro, (848.93, 2,219.71)
-``VSS``  5.34 mV    0.30%      10%                  ``u_link`` macro, (848.93, 2,219.71)
+``VDD``  5.51 mV    0.31%      10%                  ``u_link`` macro, (848.93, 2,219.71)
+``VSS``  5.42 mV    0.30%      10%                  ``u_link`` macro, (848.93, 2,219.71)
 =======  =========  =========  ===================  ==================================
 
 The block and chip drops add, so the chip's grid may drop at most 2.70%
 (48.6 mV at 1.80 V) on each rail from its supply to the strap ends of each
-instance. The block draws about 134 mA on each rail in the workload.
+instance. The block draws about 138 mA on each rail in the workload.
 
 5 Clocks
 ========
@@ -202,38 +204,47 @@ clock gates sit inside the trees.
 
 The insertion delay from the clock pin to the sinks at each corner is given
 in the following table. The figures are late arrivals, with the 5% late
-derate, timed with sign-off's own parasitics of the A0 layout of run 42
+derate, timed with sign-off's own parasitics of the A0 layout of run 48
 (maximum RC at ss, nominal at tt, minimum at ff), which the SPEF views
-carry. Both modes give the same figures, because test mode changes no
-cell on a clock path.
+carry (``make clock-checks``). Both modes give the same figures, because
+test mode changes no cell on a clock path.
 
 ==============  ==========  ========  ==========  ==========  ==========  ==========
 Corner          Clock       RC        Sinks       Mean (ns)   Earliest    Latest
 ==============  ==========  ========  ==========  ==========  ==========  ==========
-ss_100C_1v60    clk_core    max       12,967      5.163       5.059       5.281
-ss_100C_1v60    clk_cfg     max       88          1.155       1.152       1.166
-tt_025C_1v80    clk_core    nom       12,967      2.892       2.776       3.003
-tt_025C_1v80    clk_cfg     nom       88          0.654       0.652       0.659
-ff_n40C_1v95    clk_core    min       12,967      1.910       1.828       1.992
+ss_100C_1v60    clk_core    max       12,967      3.041       2.830       3.311
+ss_100C_1v60    clk_cfg     max       88          1.158       1.154       1.164
+tt_025C_1v80    clk_core    nom       12,967      1.677       1.561       1.837
+tt_025C_1v80    clk_cfg     nom       88          0.654       0.652       0.657
+ff_n40C_1v95    clk_core    min       12,967      1.113       1.045       1.221
 ff_n40C_1v95    clk_cfg     min       88          0.444       0.443       0.446
 ==============  ==========  ========  ==========  ==========  ==========  ==========
 
-Sign-off gives the mean clock arrival without derate as 4.917 ns at ss
-(run 42). The figures include the ``buf_2`` that the constraints place at
-each input as the chip's driver, which accounts for about 0.14 ns of the
-``clk_core`` figure at ss, 0.08 ns at tt and 0.06 ns at ff. The chip's own
-driver replaces it.
+Sign-off gives the mean ``clk_core`` arrival without derate as 2.896 ns at
+ss, 1.597 ns at tt and 1.060 ns at ff (run 48), against 4.917 ns at ss and
+1.820 ns at ff in release 1.0 (run 42). The chip's tree thus absorbs
+1.84 ns between the corners on each port path, where it absorbed 3.10 ns.
+The figures include the ``buf_2`` that the constraints place at each input
+as the chip's driver, which brings the clock to the four root buffers at
+about 0.24 ns at ss (specification, section 8.1). The chip's own driver
+replaces it.
+
+The ``clk_core`` sinks spread over 0.481 ns at ss, 0.276 ns at tt and
+0.175 ns at ff, against the 0.25 ns target at ss, which stands in the
+block's pending list. The earliest sinks are registers of the register
+block and the latest are capture registers of a bucket macro.
 
 5.2 Extraction
 --------------
 
-The layout tool's own extraction reads the clock trunk lighter than
-sign-off's extraction of the same layout and rules (0.221 pF against
-0.281 pF on the net of the first trunk buffer), and put the mean arrival
-at ss 0.32 ns earlier and the sink spread at half of sign-off's (run 41).
-The balance stage and the clock checks therefore read sign-off's
-parasitics, and the SPEF views are sign-off's, so the chip's timing of the
-block agrees with the block's sign-off.
+Every routed layout of the flow is extracted with sign-off's extractor,
+the kit's rules and the kit's cut resistances, and the flow's slow SPEF of
+the final A0 layout equals sign-off's ss SPEF but for its header (run 48).
+The flow's worst setup slack at the end of the balance stage, +1.020 ns,
+equals sign-off's +1.021 ns within 1 ps. Release 1.0 extracted with the
+platform's rules, which read the wire resistance 27% to 28% low and via3
+about twelve times low (run 44). The SPEF views are sign-off's, so the
+chip's timing of the block agrees with the block's sign-off.
 
 6 Port Budgets
 ==============
@@ -250,25 +261,25 @@ output before it.
 
 The functional budgets are given in the following table. The inside budget
 is the period less the outside delay (specification, section 8). The slack
-is the worst of the group, measured on the A0 layout of run 42 with
-sign-off's parasitics, setup at ss and hold at ff.
+is the worst of the group, measured on the A0 layout of run 48 with
+sign-off's parasitics, setup at ss and hold at ff (``make port-slacks``).
 
 ========================================================  ==========  ========  ========  =======  =========  =========
 Ports                                                     Clock       Input     Output    Inside   Setup      Hold
                                                                       max (ns)  max (ns)  (ns)     slack      slack
 ========================================================  ==========  ========  ========  =======  =========  =========
-``desc_in_valid``, ``desc_in_data``                       clk_core    3.9                 5.7      3.124      0.076
-``desc_in_ready``                                         clk_core              3.9       5.7      2.326      0.623
-``rel_out_ready``                                         clk_core    4.3                 5.3      0.738      0.268
-``rel_out_valid``, ``rel_out_data``                       clk_core              4.3       5.3      1.000      0.382
-``tod``                                                   clk_core    4.8                 4.8      1.671      0.147
-``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``   clk_cfg     9.0                 11.0     8.055      0.077
-``cfg_ack``, ``cfg_rdata``                                clk_cfg               9.0       11.0     8.835      0.295
+``desc_in_valid``, ``desc_in_data``                       clk_core    3.9                 5.7      3.029      0.094
+``desc_in_ready``                                         clk_core              3.9       5.7      3.228      0.504
+``rel_out_ready``                                         clk_core    4.3                 5.3      1.230      0.240
+``rel_out_valid``, ``rel_out_data``                       clk_core              4.3       5.3      1.254      0.482
+``tod``                                                   clk_core    4.8                 4.8      1.984      0.156
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``   clk_cfg     9.0                 11.0     8.394      0.077
+``cfg_ack``, ``cfg_rdata``                                clk_cfg               9.0       11.0     8.912      0.310
 ========================================================  ==========  ========  ========  =======  =========  =========
 
-The resets are asynchronous. Their paths from the port to the first
-register are bounded by 9.6 ns, without a hold check, and had 9.354 ns of
-slack at ss (run 42). ``test_mode``, ``scan_en`` and ``scan_in`` are held low in
+The resets are asynchronous. Their paths from the port are bounded by
+9.6 ns, without a hold check, and had 9.048 ns of slack at ss (run 48), at
+the gate that joins ``rst_core_n`` to its synchronizer's output. ``test_mode``, ``scan_en`` and ``scan_in`` are held low in
 functional mode and carry no functional path. The budgets of the shift
 mode are in section 9.
 
@@ -340,7 +351,7 @@ Every register is a muxed-D scan flop, in nine chains stitched by placement.
 No chain crosses a clock domain, and no chain inverts its data. Each scan
 output passes an AND gate with ``scan_en``, so it is low in functional mode.
 
-The chains are given in the following table, counted on the run-34 layout, whose chains run 42 keeps.
+The chains are given in the following table, counted on the run-34 layout, whose chains runs 42 and 48 keep.
 
 ========  ==========  ==========  ===============  ================
 Chain     Clock       Flops       Input            Output
@@ -372,9 +383,9 @@ Clock of ``scan_in[0..7]``     ``clk_core``
 Clock of ``scan_in[8]``        ``clk_cfg``
 =============================  ================================================
 
-On the run-42 database with sign-off's parasitics, the scan inputs had at
-least 28.403 ns of setup slack at ss and 0.182 ns of hold slack at ff, and
-the scan outputs 27.253 ns and 0.551 ns.
+On the run-48 database with sign-off's parasitics, the scan inputs had at
+least 26.088 ns of setup slack at ss and 0.186 ns of hold slack at ff, and
+the scan outputs 24.113 ns and 0.519 ns (``make port-slacks``).
 
 10 Revision B0
 ==============
@@ -447,9 +458,12 @@ The following points are not covered by the figures above, or stand open.
 - The SRAMs have typical views only, so every figure on a path through a
   macro, the clock arrival at its clock pins included, is an estimate. In
   DRC and LVS the macros are black boxes.
-- The layout tool's extraction and sign-off's disagree on the clock nets
-  (section 5.2). Every clock figure here is sign-off's, and the cause of
-  the difference has not been traced.
+- The ``clk_core`` sinks spread over 0.481 ns at ss against the 0.25 ns
+  target, and the tree's worst pin has 0.687 ns of slew at ss against the
+  0.50 ns aim, under the 0.75 ns limit (section 5.1). Both stand open in
+  the block's pending list. The layout tool's own extractor still reads
+  the long clock nets with about half of sign-off's coupling, so the flow
+  does not use it after routing (section 5.2); why it does was not traced.
 - Only the shift mode is timed for test. Capture with ``scan_en`` low in
   test mode, and the timing of ``scan_en`` and ``test_mode`` changes, are
   not.

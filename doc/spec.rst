@@ -635,11 +635,11 @@ Budget for logic and wire                    7.37
 
 Launch and capture share the trunk of the ``clk_core`` tree, on which
 reconvergence pessimism removal cancels the derate, so the derate counts
-only on the branches below the point that two registers share. The tree of
-section 8.2 shares its roots and hub drivers between all band registers,
-which leaves at most the tap, the levels below it and their wires, about
-1.5 ns, on each branch. The 0.33 ns of the table cover up to 3.3 ns on each
-branch and are kept.
+only on the branches below the point that two registers share. In the tree
+of section 8.1 the registers of one line share the port, a root, its trunk
+and the line's driver, and registers of different lines share the port
+alone, so up to about 3.0 ns of each branch carry the derate. The 0.33 ns
+of the table cover up to 3.3 ns on each branch and are kept.
 
 8.1 Clock Tree
 --------------
@@ -652,7 +652,7 @@ at (359, 1,453) um. The clock port stands on the north edge at x = 454.7 um,
 96 um east of that centre, which the trunk takes up in one jog, so the pin
 keeps its place in the north group.
 
-The tree has four stages of ``clkbuf_16`` above the levels that the tree
+The tree has three stages of ``clkbuf_16`` above the levels that the tree
 builder makes, as given in the following table. Every place is computed
 from the sinks, the macros and the port, which the script finds by query.
 
@@ -668,7 +668,7 @@ Tap    ``clkbuf_16``               86     54 band taps of 212 registers each, 6
                                           channel taps, 2 gate taps of 20 gates
                                           and one tap for each SRAM clock pin
 Tree   ``clkbuf_4`` to ``_16``     about  below each tap and gate, leaves aimed
-                                   500    at 0.20 ns of slew at ss
+                                   900    at 0.20 ns of slew at ss
 =====  ==========================  =====  =========================================
 
 The band is cut into 54 slabs of equal register count from south to north,
@@ -688,9 +688,18 @@ builder's branch to the far corner of a macro does not hold back the
 group's registers.
 
 The tree builder builds a tree below each tap and behind each gate, and
-starts each with a root buffer of its own. That buffer is one stage too
-many behind a tap or gate, which has the drive to take its place, so it is
-removed and its loads hang on the tap or gate directly.
+starts each with a root buffer of its own. Behind a tap that buffer is one
+stage too many, since the tap has the drive to take its place, so it is
+removed and its loads hang on the tap directly. Behind a clock gate it
+stays, because the gated branches run on a light trunk and lines of their
+own and came 0.4 ns early without it (run 45).
+
+The leaves are mostly ``clkbuf_16``, each driving 14 to 25 registers, and
+take most of the clock network's power. Lighter leaves were tried (run 47):
+without ``clkbuf_16`` and with a slew aim of 0.30 ns the clock network
+took 3.5 mW less, but the mean insertion came 0.10 ns later and the worst
+tree pin reached 0.739 ns, so the leaves stay as the tree builder picks
+them.
 
 The root and hub nets are routed on met3 and met4 with a rule of twice the
 width and twice the spacing (0.60 um wide, 0.60 um apart on met3 and met4),
@@ -698,43 +707,50 @@ which halves their resistance. Their capacitance is 0.16 fF/um in the slow
 extraction. With the same places, a rule of single width and double spacing
 gave 0.04 ns more insertion and 0.06 ns more slew.
 
-The expected arrivals at the slow corner follow from a trial of this tree
-on the run 42 placement with the kit's extraction. They are given in the
-following table, with the port's driver and the 5% late derate included.
+The arrivals at the slow corner, measured on the routed tree with the
+kit's extraction (run 46), are given in the following table, with the
+port's driver and the 5% late derate included.
 
 ==========================  ==========  ==========  ==============================
 Point                       Arrival     Slew        Load of the stage
 ==========================  ==========  ==========  ==============================
-Root input                  0.24 ns     0.31 ns     four roots and 30 um on the
+Root input                  0.24 ns     0.32 ns     four roots and 30 um on the
                                                     port's net
-Hub input                   1.05 ns     0.63 ns     a trunk of 1,480 um, 0.29 pF
-Tap input                   1.90 ns     0.50-0.70   a line of 1,300 um and 5 to 8
-                                                    taps, 0.26 to 0.34 pF
-Leaf input                  2.58 ns     0.29-0.36   up to 15 leaves
-Register clock pin          2.9-3.3 ns  0.10-0.17   up to 32 registers
+Driver input                1.02 ns     0.59 ns     a trunk of about 1,500 um,
+                                                    0.29 to 0.32 pF
+Tap input                   1.65-1.93   0.41-0.69   a line of about 1,300 um and
+                            ns          ns          5 to 8 taps
+Leaf input                  2.4-2.6 ns  0.25-0.36   up to 15 leaves
+Register clock pin          2.83-3.31   0.10-0.17   up to 32 registers
+                            ns          ns
 ==========================  ==========  ==========  ==============================
 
-The mean insertion is thus about 3.0 ns with the late derate and 2.9 ns
-without it, which is the figure that sign-off gives as its clock latency.
-The root and hub lines carry 0.26 to 0.34 pF, which a ``clkbuf_16`` drives
-with 0.50 to 0.70 ns of slew at ss. A fifth stage on the trunk would bring
-every slew under 0.5 ns, but would add about 0.3 ns of insertion and take
-the mean over 3.0 ns, so the tree keeps four stages and the slew of its
-upper levels is weighed against the insertion target.
+The mean insertion is 3.04 ns with the late derate and 2.90 ns without it,
+which is the figure that sign-off gives as its clock latency. The trunks
+and lines carry about 0.3 pF, which a ``clkbuf_16`` drives with 0.41 to
+0.69 ns of slew at ss, under the 0.75 ns limit and over the 0.50 ns aim. A
+fifth stage on the trunk would bring every slew under 0.5 ns, but would
+add about 0.3 ns of insertion and take the mean over the 3.0 ns goal of
+the sign-off configuration, so the tree keeps its stages and misses the
+aim.
 
-The other corners scale with the cells. The trial of run 42's tree gave
-56% of the slow insertion at tt and 37% at ff, so the tree's 2.9 ns at ss
-come to about 1.6 ns at tt and 1.1 ns at ff, and the spread between the
-corners that the chip's tree must absorb falls from 3.1 ns to about 1.8 ns.
+The other corners scale with the cells. Sign-off's clock latency is
+1.60 ns at tt and 1.06 ns at ff, 55% and 37% of the 2.90 ns at ss, so the
+spread between the corners that the chip's tree must absorb falls from
+3.10 ns to 1.84 ns.
 
 The skew that remains is balanced by ECO on the routed design. Each round
 of that stage reads the arrival at every ``clk_core`` register and SRAM
-clock pin from the kit's extraction at the slow corner, puts a
-``clkbuf_2``, or a ``clkbuf_1`` where more than 0.30 ns are needed, ahead of
-each tap whose whole branch comes early and ahead of each leaf of the other
-branches that comes more than 0.22 ns before the latest sink, and routes
-the change. It stops at 0.22 ns of skew or after three rounds, and at most
-50 buffers are allowed.
+clock pin from the kit's extraction at the slow corner, and puts a
+``clkbuf_16`` behind each tap whose sinks come on average more than
+0.37 ns before the latest sink, where 0.25 ns of delay take none of them
+past it. The buffer takes over the tap's loads and adds about 0.3 ns, and
+the hub's lines stay as they are. The stage routes the change and stops
+at 0.22 ns of skew, when no tap qualifies, or after three rounds. The
+target is at most 50 buffers and 0.25 ns of skew. Run 46 needed 61 buffers
+in three rounds and ended at 0.48 ns, because a step under 0.3 ns needs a
+cell that the hub's slow edges do not allow, and the 54 band taps spread by
+0.37 ns before balance. Both stand in the pending list.
 
 8.2 Parasitics
 --------------
@@ -862,7 +878,9 @@ A cell of A0 has moved when its place or orientation in B0 differs. The
 limit is counted over the placed cells of the A0 database at the start of
 the ECO, 102,541 in run 42. Macros and tap cells are fixed, and fill is
 placed again, so they are not counted. Three percent of the placed cells
-is 3,076 cells. Every cell that the ECO keeps is locked while the added
+is 3,076 cells. In release 1.1 the A0 database has 105,436 placed cells
+(run 48), 3% of which is 3,163; sign-off's goal keeps the stricter 3,076
+of release 1.0. Every cell that the ECO keeps is locked while the added
 and resized cells are legalized, so only a resized cell of A0 can move.
 
 A hold buffer is a cell that a hold repair added. Those of the A0 flow are
