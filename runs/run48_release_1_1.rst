@@ -74,6 +74,13 @@ planted faults pass. The own checks pass but the clock check (skew
 aim) and utilization (39.3%), which stand in the pending list; each check's
 failing case passes, the clock check's among them.
 
+The clock check's report of the sinks' arrivals at ss in the func mode
+shows where the skew lies. Of the 12,967 ``clk_core`` sinks, 8,012 arrive
+more than 0.25 ns before the latest (3.311 ns), and 1,441 at 3.15 ns or
+later, so the skew target needs the late tail brought forward, not only
+the early sinks delayed. The earliest sinks are the registers behind three
+clock gates of the register block (2.83 to 2.87 ns).
+
 3 B0 (Run 49)
 =============
 
