@@ -132,6 +132,89 @@ synchronizers are bypassed and every clock gate is enabled through its test
 pin. The scan ports exist in the RTL, where ``scan_out`` is tied low until the
 chains are stitched in the layout.
 
+2.4 Clock Gating
+----------------
+
+Every clock gate is a ``dls_clock_gate``, a latch-based gate with a test
+enable (``sdlclkp_4``). Its latch is open while the clock is low, so the
+enable is taken at the rising edge, and its test enable is ``test_mode``.
+A gate's enable is the load enable of its registers: a gated register
+loads its next value on every edge that it sees and has no enable of its
+own. No gate is fed by ``clk_cfg``-domain state, and every gate is on
+``clk_core``.
+
+The registers to gate were chosen from the power of release 1.1 (run 50):
+the groups with the most sequential and leaf power whose instances load on
+a small share of cycles in the sustained workload, and the SRAM clock pins,
+whose macro power in the kit's view is a fixed energy per clock edge,
+whether or not the port is selected. The gates are given in the following
+table. n is the link, k the group of 32 flow entries.
+
+================================================  =====  ======================  ======================================
+Gate                                              Count  Registers or pin        Enable
+================================================  =====  ======================  ======================================
+``u_wheel.g_link[n].u_scan.u_occupancy_gate``     40     ``occupancy`` (64)      an occupancy set or clear of link n
+``u_wheel.g_link[n].u_scan.u_cursor_gate``        40     ``cursor`` (6),         reload, or a cursor advance
+                                                         ``from_cursor`` (64)
+``u_wheel.g_link[n].u_scan.u_lag_gate``           40     ``lag`` (28)            reload, or a step of the lag down, or
+                                                                                 up when not at its limit
+``u_order.g_valid[k].u_valid_gate``               16     ``flow_valid`` 32k to   a write-back or a scrub clear of an
+                                                         32k+31                  entry of group k
+``u_*.u_clock0_gate``, ``u_clock1_gate``          23     SRAM ``clk0``,          the port's select; every port but
+                                                         ``clk1``                ``u_flow`` port 1, which the scrub
+                                                                                 selects in every free cycle
+``u_*.u_capture0_gate``, ``u_capture1_gate``      14     read capture registers  a read in the cycle before; port 1 of
+                                                         (32 or 8)               every macro, port 0 of ``u_profile``
+                                                                                 and ``u_link``
+``u_regs.g_horizon[n].u_clock_gate``              40     horizon counter (32)    a horizon count or clear of link n, or
+                                                                                 ``core_alive`` low
+================================================  =====  ======================  ======================================
+
+The gates hold about 8,670 of the 12,967 ``clk_core`` registers behind 213 gates,
+and 23 of the 24 SRAM clock pins. The registers that stay free are the
+pipeline and control flops that load in most cycles or are too few to pay
+for a gate.
+
+Timing. A gate is a stage of the ``clk_core`` tree (section 8.1), so its
+clock input is earlier than its registers' clock pins by the tree below
+it: at ss about 0.5 ns for a register group, and the gate's own delay of
+about 0.3 ns for an SRAM clock pin, which the gate drives directly. The
+enable must reach the latch by its setup, 0.4 to 0.9 ns at ss for the
+slews of the tree, before that clock. An enable therefore has about 1.4 ns
+less than the 7.37 ns register budget of section 8, or about 5.9 ns of
+logic and wire. Every enable is a decode of flops of the cycle: the
+occupancy enable is the enqueue's place phase and link and the release's
+take, the cursor enable is the tile's own 64-to-1 occupancy look-up at the
+cursor, the lag enable its crossing and advance flags with a 28-bit limit
+test, and an SRAM enable is the port's select, which the macro needs
+0.1 ns before its own clock anyway. The gate's setup and hold are timed
+by sign-off as clock-gating checks in both modes at every corner.
+
+Test. In test mode every gate is open through its test pin, in shift and
+in capture, so every register and SRAM clock pin sees every edge, and each
+gated register captures its next-value function. The gates' latches are
+not scanned; their enables are observed through the registers they gate.
+
+Reset. The gated registers that the table of section 2.2 names are cleared
+by the asynchronous reset, which needs no clock, and no gated register has
+a synchronous clear. The horizon counters are the exception: their clear
+is synchronous and opens their gate through ``core_alive``, which is low
+in reset and in the first cycle after it. In the first cycle after
+``rst_core_n``, the occupancy and flow-valid enables are low, since the
+place phase, the release take, the write-back and the scrub are all reset,
+and the cursor and lag enables are high, since a tile that has not started
+reloads. Every enable is therefore known from the first edge after reset,
+and each gated register loads in that cycle exactly what it loaded without
+the gate. The capture registers have no reset; their enables come from the
+read flags, which are reset.
+
+Power. From the shares of run 50, the gates are expected to save about
+18 mW on the occupancy, 13 mW on the cursors, 5 mW on the lags, 4 mW on
+the flow-valid flops and 2 mW on the capture registers, in sequential and
+leaf power together, and about 50 mW in the SRAMs, against about 3 mW for
+the gates themselves: about 95 mW in all, of which about 13 mW in the clock
+network.
+
 3 Ports
 =======
 

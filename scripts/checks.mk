@@ -15,7 +15,7 @@ CLOCK_CHECK      := $(PYTHON) scripts/check_clocks.py --top $(TOP) --sdc-dir con
                     --cell-liberty-dir $(CELL_LIBERTY_DIR) --macro-liberty $(MACRO_LIBS) --spef $(FINAL_SPEF)
 UTILIZATION      := $(PYTHON) scripts/check_utilization.py --lef $(MACRO_LEFS) $(CELL_LEF)
 
-.PHONY: clock-checks clock-checks-fails utilization utilization-fails port-slacks
+.PHONY: clock-checks clock-checks-fails utilization utilization-fails port-slacks power-table
 
 # The final layout is an input here and not a prerequisite, so that a check
 # never starts the flow. A missing input fails the check.
@@ -110,3 +110,18 @@ port-slacks: $(MACRO_LIBS)
 	        || { tail -n 5 $(CHECK_DIR)/port_slacks_$${mode}_$$corner.log; exit 1; }; \
 	    cat $(CHECK_DIR)/port_slacks_$${mode}_$$corner.txt; \
 	done
+
+# -----------------------------------------------------------------------------
+# Power by register group and SRAM port
+# -----------------------------------------------------------------------------
+
+# Reads the instance power and the workload's activity that sign-off's run
+# of A0 leaves, and the routed DEF for the leaves that drive each register
+POWER_RUN ?= $(BUILD)/signoff/full
+
+power-table:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/power_table.py --instances $(POWER_RUN)/power/instances.tsv \
+	    --activity $(POWER_RUN)/activity/activity.tcl --def $(FINAL_DIR)/$(TOP).def \
+	    >$(CHECK_DIR)/power_table.txt
+	@cat $(CHECK_DIR)/power_table.txt
