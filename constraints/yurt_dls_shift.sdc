@@ -22,8 +22,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # -----------------------------------------------------------------------------
 
-# Shift mode enables every clock gate and bypasses the reset synchronizers
-# through test_mode, and selects the scan data of every flop through scan_en.
+# Shift mode bypasses the reset synchronizers through test_mode, and opens
+# every clock gate and selects the scan data of every flop through scan_en.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -128,8 +128,8 @@ shift     1                1              both clock ports at 40 ns, asynchronou
 The design has full scan with muxed-D scan flops, in nine chains: eight on
 ``clk_core`` and one on ``clk_cfg``, stitched by placement. No chain crosses
 a clock domain, so no lockup latch is needed. In test mode the reset
-synchronizers are bypassed and every clock gate is enabled through its test
-pin. The scan ports exist in the RTL, where ``scan_out`` is tied low until the
+synchronizers are bypassed. While ``scan_en`` is high every clock gate is
+open through its test pin, and in capture each gate follows its enable. The scan ports exist in the RTL, where ``scan_out`` is tied low until the
 chains are stitched in the layout.
 
 2.4 Clock Gating
@@ -137,11 +137,15 @@ chains are stitched in the layout.
 
 Every clock gate is a ``dls_clock_gate``, a latch-based gate with a test
 enable (``sdlclkp_4``). Its latch is open while the clock is low, so the
-enable is taken at the rising edge, and its test enable is ``test_mode``.
+enable is taken at the rising edge, and its test enable is ``scan_en``.
 A gate's enable is the load enable of its registers: a gated register
-loads its next value on every edge that it sees and has no enable of its
-own. No gate is fed by ``clk_cfg``-domain state, and every gate is on
-``clk_core``.
+loads its next value on every edge that it sees, with no enable multiplexer
+in front of it. Where one gate serves several independent entries (the
+occupancy bits of a link, a group of flow-valid bits), its enable is the OR
+of their set and clear events, and each entry's next value still keeps the
+others unchanged. Every gate is on ``clk_core``. No enable is fed by
+``clk_cfg``-domain state: the register port's accesses reach the gates
+through the core's own copy of the held address and data (section 6.4).
 
 The registers to gate were chosen from the power of release 1.1 (run 50):
 the groups with the most sequential and leaf power whose instances load on
@@ -160,18 +164,18 @@ Gate                                              Count  Registers or pin       
                                                                                  up when not at its limit
 ``u_order.g_valid[k].u_valid_gate``               16     ``flow_valid`` 32k to   a write-back or a scrub clear of an
                                                          32k+31                  entry of group k
-``u_*.u_clock0_gate``, ``u_clock1_gate``          23     SRAM ``clk0``,          the port's select; every port but
-                                                         ``clk1``                ``u_flow`` port 1, which the scrub
+``u_*.u_clock0_gate``,                             23     SRAM ``clk0``,          the port's select; every port but
+``u_*.g_clock1.u_clock1_gate``                           ``clk1``                ``u_flow`` port 1, which the scrub
                                                                                  selects in every free cycle
-``u_*.u_capture0_gate``, ``u_capture1_gate``      14     read capture registers  a read in the cycle before; port 1 of
-                                                         (32 or 8)               every macro, port 0 of ``u_profile``
-                                                                                 and ``u_link``
+``u_*.g_capture0.u_capture0_gate``,               13     read capture registers  a read in the cycle before; port 1 of
+``u_*.g_capture1.u_capture1_gate``                       (32 or 8)               every macro but ``u_flow``, port 0
+                                                                                 of ``u_profile`` and ``u_link``
 ``u_regs.g_horizon[n].u_clock_gate``              40     horizon counter (32)    a horizon count or clear of link n, or
                                                                                  ``core_alive`` low
 ================================================  =====  ======================  ======================================
 
-The gates hold about 8,670 of the 12,967 ``clk_core`` registers behind 213 gates,
-and 23 of the 24 SRAM clock pins. The registers that stay free are the
+The gates hold about 8,640 of the 12,967 ``clk_core`` registers behind 212
+gates, and 23 of the 24 SRAM clock pins. The registers that stay free are the
 pipeline and control flops that load in most cycles or are too few to pay
 for a gate.
 
@@ -190,10 +194,11 @@ test, and an SRAM enable is the port's select, which the macro needs
 0.1 ns before its own clock anyway. The gate's setup and hold are timed
 by sign-off as clock-gating checks in both modes at every corner.
 
-Test. In test mode every gate is open through its test pin, in shift and
-in capture, so every register and SRAM clock pin sees every edge, and each
-gated register captures its next-value function. The gates' latches are
-not scanned; their enables are observed through the registers they gate.
+Test. While ``scan_en`` is high every gate is open through its test pin,
+so every register and SRAM clock pin sees every shift edge. In capture
+``scan_en`` is low and each gate follows its functional enable, so the
+enable logic is observed through the registers that it gates. The gates'
+latches are not scanned.
 
 Reset. The gated registers that the table of section 2.2 names are cleared
 by the asynchronous reset, which needs no clock, and no gated register has
@@ -205,8 +210,9 @@ place phase, the release take, the write-back and the scrub are all reset,
 and the cursor and lag enables are high, since a tile that has not started
 reloads. Every enable is therefore known from the first edge after reset,
 and each gated register loads in that cycle exactly what it loaded without
-the gate. The capture registers have no reset; their enables come from the
-read flags, which are reset.
+the gate. The capture registers and their read flags have no reset. Each read
+flag takes its port's select, which is known in reset, at the first edge
+in reset, so the capture enables are known before the reset is released.
 
 Power. From the shares of run 50, the gates are expected to save about
 18 mW on the occupancy, 13 mW on the cursors, 5 mW on the lags, 4 mW on

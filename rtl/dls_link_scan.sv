@@ -5,6 +5,7 @@
 module dls_link_scan (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] now,
   input  logic [4:0]  width,
@@ -159,24 +160,50 @@ module dls_link_scan (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock gates. Each gate's enable is its registers' load enable, so the
+  // registers behind it load on every edge they see.
+  logic lag_enable;
+  logic lag_clock;
+  logic cursor_enable;
+  logic cursor_clock;
+
+  assign lag_enable    = reload | (count_up & ~lag_full) | count_down;
+  assign cursor_enable = reload | advance;
+
+  dls_clock_gate u_lag_gate (
+    .clk         (clk),
+    .enable      (lag_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lag_clock)
+  );
+
+  dls_clock_gate u_cursor_gate (
+    .clk         (clk),
+    .enable      (cursor_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cursor_clock)
+  );
+
+  always_ff @(posedge lag_clock or negedge rst_n) begin
     if (!rst_n) begin
-      lag         <= '0;
+      lag <= '0;
+    end else if (reload) begin
+      lag <= '0;
+    end else begin
+      lag <= lag ^ toggles[27:0];
+    end
+  end
+
+  always_ff @(posedge cursor_clock or negedge rst_n) begin
+    if (!rst_n) begin
       cursor      <= '0;
       from_cursor <= '1;
     end else if (reload) begin
-      lag         <= '0;
       cursor      <= now_slot;
       from_cursor <= {64{1'b1}} << now_slot;
     end else begin
-      if ((count_up & ~lag_full) | count_down) begin
-        lag <= lag ^ toggles[27:0];
-      end
-
-      if (advance) begin
-        cursor      <= cursor + 6'd1;
-        from_cursor <= (cursor == 6'd63) ? {64{1'b1}} : (from_cursor << 1);
-      end
+      cursor      <= cursor + 6'd1;
+      from_cursor <= (cursor == 6'd63) ? {64{1'b1}} : (from_cursor << 1);
     end
   end
 
@@ -190,7 +217,16 @@ module dls_link_scan (
   assign set_bits   = set_slots & {64{set_enable}};
   assign clear_bits = clear_slots & {64{clear_enable}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic occupancy_clock;
+
+  dls_clock_gate u_occupancy_gate (
+    .clk         (clk),
+    .enable      (set_enable | clear_enable),
+    .test_enable (scan_en),
+    .gated_clk   (occupancy_clock)
+  );
+
+  always_ff @(posedge occupancy_clock or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= '0;
     end else begin

@@ -5,6 +5,7 @@
 module dls_order (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] now,
 
   input  logic        delay_valid,
@@ -343,12 +344,29 @@ module dls_order (
   assign valid_set   = write_valid ? (512'd1 << write_hash) : '0;
   assign valid_clear = scrub_clear ? (512'd1 << scrub_check_addr) : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flow_valid <= '0;
-    end else begin
-      flow_valid <= (flow_valid & ~valid_clear) | valid_set;
+  // One clock gate for each 32 entries. A scrub opens it only to clear a
+  // valid entry, since an entry never written reads back unknown.
+  for (genvar k = 0; k < 16; k++) begin : g_valid
+    logic        valid_clock;
+    logic [31:0] valid;
+
+    dls_clock_gate u_valid_gate (
+      .clk         (clk),
+      .enable      ((write_valid && write_hash[8:5] == 4'(k)) ||
+                    (scrub_clear && scrub_check_addr[8:5] == 4'(k) && valid[scrub_check_addr[4:0]])),
+      .test_enable (scan_en),
+      .gated_clk   (valid_clock)
+    );
+
+    always_ff @(posedge valid_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        valid <= '0;
+      end else begin
+        valid <= (valid & ~valid_clear[32*k +: 32]) | valid_set[32*k +: 32];
+      end
     end
+
+    assign flow_valid[32*k +: 32] = valid;
   end
 
   // --------------------------------------------------------------------------

@@ -18,6 +18,7 @@ module dls_regs #(
   input  logic                   rst_n,
   input  logic                   core_reset_n,
   input  logic                   test_mode,
+  input  logic                   scan_en,
 
   output logic [NUM_LINKS-1:0]   link_enable,
   output logic [5*NUM_LINKS-1:0] link_width,
@@ -434,7 +435,7 @@ module dls_regs #(
     dls_clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (count_enable),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (count_clock)
     );
 

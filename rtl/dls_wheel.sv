@@ -7,6 +7,7 @@ module dls_wheel #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [31:0]            now,
   input  logic [5*NUM_LINKS-1:0] link_width,
@@ -77,6 +78,7 @@ module dls_wheel #(
     dls_link_scan u_scan (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .now           (now),
       .width         (link_width[5*n +: 5]),
       .freeze        (freeze_valid & scan_select[n]),

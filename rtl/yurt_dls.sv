@@ -244,6 +244,7 @@ module yurt_dls #(
   dls_order u_order (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .now               (now),
     .delay_valid       (delay_valid),
     .delay_ready       (delay_ready),
@@ -381,6 +382,7 @@ module yurt_dls #(
   ) u_wheel (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .now            (now),
     .link_width     (link_width),
     .scan_link      (scan_link),
@@ -513,6 +515,7 @@ module yurt_dls #(
     .rst_n                (core_rst_n),
     .core_reset_n         (rst_core_n),
     .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .link_enable          (link_enable),
     .link_width           (link_width),
     .link_idle            (link_idle),
@@ -551,6 +554,7 @@ module yurt_dls #(
 
   dls_sram_512x32 u_profile (
     .clk          (clk_core),
+    .scan_en      (scan_en),
     .port0_enable (profile_port0_enable),
     .port0_write  (profile_port0_write),
     .port0_mask   (4'hf),
@@ -562,8 +566,12 @@ module yurt_dls #(
     .port1_rdata  (profile_read_data)
   );
 
-  dls_sram_512x32 u_flow (
+  dls_sram_512x32 #(
+    .PORT0_READS (1'b0),
+    .PORT1_GATED (1'b0)
+  ) u_flow (
     .clk          (clk_core),
+    .scan_en      (scan_en),
     .port0_enable (flow_port0_enable),
     .port0_write  (flow_port0_write),
     .port0_mask   (flow_port0_mask),
@@ -577,6 +585,7 @@ module yurt_dls #(
 
   dls_sram_256x32 u_link (
     .clk          (clk_core),
+    .scan_en      (scan_en),
     .port0_enable (link_port0_enable),
     .port0_write  (link_port0_write),
     .port0_mask   (4'hf),
@@ -592,8 +601,11 @@ module yurt_dls #(
   // Descriptor memories
   // --------------------------------------------------------------------------
 
-  dls_sram_512x32 u_desc_0 (
+  dls_sram_512x32 #(
+    .PORT0_READS (1'b0)
+  ) u_desc_0 (
     .clk          (clk_core),
+    .scan_en      (scan_en),
     .port0_enable (desc_write_enable[0]),
     .port0_write  (1'b1),
     .port0_mask   (4'hf),
@@ -605,8 +617,11 @@ module yurt_dls #(
     .port1_rdata  (desc0_read_data)
   );
 
-  dls_sram_512x32 u_desc_1 (
+  dls_sram_512x32 #(
+    .PORT0_READS (1'b0)
+  ) u_desc_1 (
     .clk          (clk_core),
+    .scan_en      (scan_en),
     .port0_enable (desc_write_enable[1]),
     .port0_write  (1'b1),
     .port0_mask   (4'hf),
@@ -619,8 +634,11 @@ module yurt_dls #(
   );
 
   // one 16-bit successor word across both macros
-  dls_sram_1024x8 u_next_0 (
+  dls_sram_1024x8 #(
+    .PORT0_READS (1'b0)
+  ) u_next_0 (
     .clk          (clk_core),
+    .scan_en      (scan_en),
     .port0_enable (next_port0_enable),
     .port0_write  (1'b1),
     .port0_mask   (1'b1),
@@ -632,8 +650,11 @@ module yurt_dls #(
     .port1_rdata  (next_port1_rdata[7:0])
   );
 
-  dls_sram_1024x8 u_next_1 (
+  dls_sram_1024x8 #(
+    .PORT0_READS (1'b0)
+  ) u_next_1 (
     .clk          (clk_core),
+    .scan_en      (scan_en),
     .port0_enable (next_port0_enable),
     .port0_write  (1'b1),
     .port0_mask   (1'b1),
@@ -650,8 +671,11 @@ module yurt_dls #(
   // --------------------------------------------------------------------------
 
   if (BUCKET_MACROS > 0) begin : g_bucket_0
-    dls_sram_512x32 u_bucket_0 (
+    dls_sram_512x32 #(
+      .PORT0_READS (1'b0)
+    ) u_bucket_0 (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .port0_enable (bucket_write_enable[0]),
       .port0_write  (1'b1),
       .port0_mask   (4'hf),
@@ -665,8 +689,11 @@ module yurt_dls #(
   end
 
   if (BUCKET_MACROS > 1) begin : g_bucket_1
-    dls_sram_512x32 u_bucket_1 (
+    dls_sram_512x32 #(
+      .PORT0_READS (1'b0)
+    ) u_bucket_1 (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .port0_enable (bucket_write_enable[1]),
       .port0_write  (1'b1),
       .port0_mask   (4'hf),
@@ -680,8 +707,11 @@ module yurt_dls #(
   end
 
   if (BUCKET_MACROS > 2) begin : g_bucket_2
-    dls_sram_512x32 u_bucket_2 (
+    dls_sram_512x32 #(
+      .PORT0_READS (1'b0)
+    ) u_bucket_2 (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .port0_enable (bucket_write_enable[2]),
       .port0_write  (1'b1),
       .port0_mask   (4'hf),
@@ -695,8 +725,11 @@ module yurt_dls #(
   end
 
   if (BUCKET_MACROS > 3) begin : g_bucket_3
-    dls_sram_512x32 u_bucket_3 (
+    dls_sram_512x32 #(
+      .PORT0_READS (1'b0)
+    ) u_bucket_3 (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .port0_enable (bucket_write_enable[3]),
       .port0_write  (1'b1),
       .port0_mask   (4'hf),
@@ -710,8 +743,11 @@ module yurt_dls #(
   end
 
   if (BUCKET_MACROS > 4) begin : g_bucket_4
-    dls_sram_512x32 u_bucket_4 (
+    dls_sram_512x32 #(
+      .PORT0_READS (1'b0)
+    ) u_bucket_4 (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .port0_enable (bucket_write_enable[4]),
       .port0_write  (1'b1),
       .port0_mask   (4'hf),
@@ -725,8 +761,11 @@ module yurt_dls #(
   end
 
   if (BUCKET_MACROS > 5) begin : g_bucket_5
-    dls_sram_512x32 u_bucket_5 (
+    dls_sram_512x32 #(
+      .PORT0_READS (1'b0)
+    ) u_bucket_5 (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .port0_enable (bucket_write_enable[5]),
       .port0_write  (1'b1),
       .port0_mask   (4'hf),
