@@ -93,15 +93,15 @@ reason = "write flag, address, write data and read data held stable while the sy
 figure = "clock_latency_ns"
 max    = 3.0
 
-# 15% under the 32.98 mW of the first tree (run 42), and the block's power
-# not above run 42's 240.84 mW
+# 15% under the 32.98 mW of the first tree (run 42)
 [[goal]]
 figure = "clock_power_mw"
 max    = 28.0
 
+# Run 48's 248.13 mW less a fifth of its 124.3 mW outside the macros
 [[goal]]
 figure = "power_mw"
-max    = 240.84
+max    = 223.0
 
 # -----------------------------------------------------------------------------
 # Faults
