@@ -22,7 +22,8 @@ B0_CLOCK_SPEF ?= $(BUILD)/signoff/b0/parasitics/{corner}.spef
 
 B0_OWN_CHECKS := b0-hold-buffers b0-hold-buffers-fails b0-macros b0-macros-fails \
                  b0-clock-checks b0-clock-checks-fails \
-                 b0-scan-sim b0-scan-sim-fails b0-reset-sim b0-reset-sim-fails
+                 b0-scan-sim b0-scan-sim-fails b0-reset-sim b0-reset-sim-fails \
+                 b0-gate-sim b0-gate-sim-fails
 
 .PHONY: b0 b0-checks $(B0_OWN_CHECKS)
 
@@ -156,10 +157,10 @@ b0-clock-checks-fails: $(MACRO_LIBS)
 	    | grep -F "(net $$(cat $(B0_FAULTS)/weak_buffer.net))"
 	@echo "check_clocks failed the B0 netlist with a weak clock buffer, as it must"
 
-# Scan shift through the nine chains and the four-state reset run on the B0
-# netlist, each with its broken copies. The ECO keeps A0's chains, so the
+# Scan shift through the nine chains, the four-state reset run and the
+# clock-gate enable run on the B0 netlist, each with its broken copies. The ECO keeps A0's chains, so the
 # chain lengths come from A0's stitch.
 B0_NETSIM := $(MAKE) --no-print-directory FINAL_NETLIST=$(B0_NETLIST) NETSIM_DIR=$(BUILD)/netsim_b0
 
-b0-scan-sim b0-scan-sim-fails b0-reset-sim b0-reset-sim-fails:
+b0-scan-sim b0-scan-sim-fails b0-reset-sim b0-reset-sim-fails b0-gate-sim b0-gate-sim-fails:
 	@$(B0_NETSIM) $(@:b0-%=%)

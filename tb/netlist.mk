@@ -1,5 +1,5 @@
 # =============================================================================
-# netlist.mk   Scan shift and reset runs on the final netlist
+# netlist.mk   Scan shift, reset and clock-gate runs on the final netlist
 # =============================================================================
 
 include $(filter-out $(MAKEFILE_LIST),tools/sim.mk)
@@ -9,8 +9,11 @@ STITCH_LOG    ?= build/flow/stitch/stitch.log
 NETSIM_DIR    ?= build/netsim
 SCAN_BENCH    := tb/scan_shift_tb.sv
 RESET_BENCH   := tb/netlist_reset_tb.sv
+GATE_BENCH    := tb/gate_enable_tb.sv
+GATE_ENABLES  := tb/gate_enables.py
 BREAK_CHAIN   := tests/cases/netlist_break_chain.py
 TIE_RESET     := tests/cases/netlist_tie_reset.py
+OPEN_ENABLE   := tests/cases/netlist_open_enable.py
 SCAN_CHAINS   := 9
 comma         := ,
 
@@ -18,10 +21,12 @@ comma         := ,
 BYPASS_CHAIN  := 3
 OPEN_CHAIN    := 8
 TIED_FLOP     := u_ingress.desc_in_ready$$_DFF_PP0_
+OPEN_GATE     := u_wheel.g_link[0].u_scan.u_occupancy_gate.u_cell
+OPEN_PATTERN  := $(subst .,[.],$(subst [,\[,$(subst ],\],$(OPEN_GATE))))
 
-.PHONY: netsim scan-sim scan-sim-fails reset-sim reset-sim-fails
+.PHONY: netsim scan-sim scan-sim-fails reset-sim reset-sim-fails gate-sim gate-sim-fails
 
-netsim: scan-sim scan-sim-fails reset-sim reset-sim-fails
+netsim: scan-sim scan-sim-fails reset-sim reset-sim-fails gate-sim gate-sim-fails
 
 # -----------------------------------------------------------------------------
 # Shell pieces
@@ -54,16 +59,23 @@ netsim_chains = \
 netsim_start = start=$$(date +%s.%N)
 netsim_stop  = status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc)
 
-# $(call netsim_pass,LABEL,LOG,WORD) passes a run only on exit 0 with
-# "WORD PASS" as its last verdict and no failure or error in its log
+# $(call netsim_pass,LABEL,LOG,WORD[,VERDICT]) passes a run only on exit 0
+# with "WORD PASS", or a line matching VERDICT, as its last verdict and no
+# failure or error in its log
 netsim_pass = \
   last=$$(grep -E '^$(3) (PASS|FAIL)' $(2) | tail -1); \
-  if [ $$status -eq 0 ] && [ "$$last" = "$(3) PASS" ] && ! grep -qE '^$(3) FAIL|FATAL|[Ee]rror' $(2); then \
+  if [ $$status -eq 0 ] && printf '%s\n' "$$last" | grep -qxE '$(or $(4),$(3) PASS)' && \
+     ! grep -qE '^$(3) FAIL|FATAL|[Ee]rror' $(2); then \
     printf '%-16s PASS  %6.2f s\n' $(1) $$seconds; \
   else \
     printf '%-16s FAIL  %6.2f s  (%s)\n' $(1) $$seconds "$$(grep -m1 -E '^$(3) FAIL|FATAL|[Ee]rror' $(2) || tail -1 $(2))"; \
     exit 1; \
   fi
+
+# $(call netsim_verdict,LOG,WORD) fails the run unless "WORD PASS" is the
+# last verdict of that word in its log
+netsim_verdict = \
+  if [ "$$(grep -E '^$(2) (PASS|FAIL)' $(1) | tail -1)" != "$(2) PASS" ]; then status=1; fi
 
 # $(call netsim_fail,LABEL,LOG,PATTERN) passes a run on a broken copy only
 # when it exits nonzero and prints a line matching PATTERN
@@ -129,3 +141,30 @@ reset-sim-fails: $(SRAM_MODELS)
 	$(call netlist_sim,netlist_reset_tb,$(NETSIM_DIR)/broken/reset_tied.v,$(RESET_BENCH),,$(NETSIM_DIR)/reset_tied.log); \
 	$(netsim_stop); \
 	$(call netsim_fail,reset-tied,$(NETSIM_DIR)/reset_tied.log,^RESET FAIL at [0-9.]+ ns: desc_in_ready is x$$)
+
+# -----------------------------------------------------------------------------
+# Clock-gate enables
+# -----------------------------------------------------------------------------
+
+# The gate bench runs the reset bench inside it, whose verdict must pass too
+gate-sim: $(SRAM_MODELS)
+	@$(call netsim_inputs,gate-sim,$(FINAL_NETLIST))
+	@python3 $(GATE_ENABLES) $(FINAL_NETLIST) $(NETSIM_DIR)/gate_enables.svh > $(NETSIM_DIR)/gate_enables.txt || exit 1; \
+	$(netsim_start); \
+	$(call netlist_sim,gate_enable_tb,$(FINAL_NETLIST),$(RESET_BENCH) $(GATE_BENCH),+incdir+$(NETSIM_DIR),$(NETSIM_DIR)/gate_sim.log); \
+	$(netsim_stop); \
+	$(call netsim_verdict,$(NETSIM_DIR)/gate_sim.log,RESET); \
+	$(call netsim_pass,gate-sim,$(NETSIM_DIR)/gate_sim.log,GATE,GATE PASS [1-9][0-9]* gates$(comma) [1-9][0-9]* edges checked)
+
+# A gate whose GATE pin is left on an undriven wire must show an unknown
+# enable from the first edge after the release.
+gate-sim-fails: $(SRAM_MODELS)
+	@$(call netsim_inputs,gate-sim-fails,$(FINAL_NETLIST))
+	@python3 $(OPEN_ENABLE) $(FINAL_NETLIST) $(NETSIM_DIR)/broken/gate_open.v \
+	  --instance '$(OPEN_GATE)' > $(NETSIM_DIR)/broken/gate_open.txt || exit 1; \
+	python3 $(GATE_ENABLES) $(NETSIM_DIR)/broken/gate_open.v $(NETSIM_DIR)/broken/gate_enables.svh \
+	  > $(NETSIM_DIR)/broken/gate_enables.txt || exit 1; \
+	$(netsim_start); \
+	$(call netlist_sim,gate_enable_tb,$(NETSIM_DIR)/broken/gate_open.v,$(RESET_BENCH) $(GATE_BENCH),+incdir+$(NETSIM_DIR)/broken,$(NETSIM_DIR)/gate_open.log); \
+	$(netsim_stop); \
+	$(call netsim_fail,gate-open,$(NETSIM_DIR)/gate_open.log,^GATE FAIL at [0-9.]+ ns: $(OPEN_PATTERN) enable is x)
