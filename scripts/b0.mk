@@ -158,8 +158,8 @@ b0-clock-checks-fails: $(MACRO_LIBS)
 	@echo "check_clocks failed the B0 netlist with a weak clock buffer, as it must"
 
 # Scan shift through the nine chains, the four-state reset run and the
-# clock-gate enable run on the B0 netlist, each with its broken copies. The ECO keeps A0's chains, so the
-# chain lengths come from A0's stitch.
+# clock-gate enable run on the B0 netlist, each with its broken copies. The
+# ECO keeps A0's chains, so the chain lengths come from A0's stitch.
 B0_NETSIM := $(MAKE) --no-print-directory FINAL_NETLIST=$(B0_NETLIST) NETSIM_DIR=$(BUILD)/netsim_b0
 
 b0-scan-sim b0-scan-sim-fails b0-reset-sim b0-reset-sim-fails b0-gate-sim b0-gate-sim-fails:
