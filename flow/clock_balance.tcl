@@ -60,7 +60,8 @@ proc leaf_arrivals {} {
 # The tap of the trunk above a cell of the tree, or '-' above none
 proc tap_of {inst} {
     for {set step 0} {$step < 12} {incr step} {
-        if {[regexp {^clock_(tap|macro_tap|gate_tap)_\d+$} [$inst getName]]} {
+        if {[regexp {^clock_(tap|macro_tap)_\d+$} [$inst getName]]
+            || [string match *__sdlclkp_* [[$inst getMaster] getName]]} {
             return [$inst getName]
         }
         set input [$inst findITerm A]
@@ -107,8 +108,8 @@ if {$skew > $skew_target && $::env(BALANCE_INSERT)} {
     global_route -start_incremental
 
     # The trunk's nets are held against repair, not against this stage
-    unset_dont_touch [get_nets {clknet_trunk_* clknet_hub_* clknet_gate_tap_*}]
-    unset_dont_touch [get_cells {clock_root_* clock_hub_* clock_gate_tap_*}]
+    unset_dont_touch [get_nets {clknet_trunk_* clknet_hub_*}]
+    unset_dont_touch [get_cells {clock_root_* clock_hub_*}]
 
     # Each early tap is slowed as a whole by a buffer behind it, which takes
     # over the tap's loads, so the hub's line and its wide wires stay as
@@ -128,7 +129,11 @@ if {$skew > $skew_target && $::env(BALANCE_INSERT)} {
             continue
         }
         set inst [$block findInst $tap]
-        set net  [[$inst findITerm X] getNet]
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm GCLK]
+        }
+        set net [$output getNet]
         lassign [$inst getLocation] x y
         lappend changed [$net getName] ${prefix}_net_$inserted
         insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \

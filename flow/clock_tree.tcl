@@ -30,10 +30,11 @@ clock_tree_synthesis -clk_nets [concat $tree_nets $gated clk_cfg] -root_buf sky1
     {*}$::env(TREE_OPTIONS)
 
 # The tree builder starts each tree with a root buffer of its own. Behind a
-# tap that is one stage too many, so the root buffer is taken out and its
-# loads hang on the tap directly. Behind a clock gate it stays, because the
-# gated branches run on a light trunk and lines of their own and came 0.4 ns
-# early without it (run 45).
+# tap, which stands in a hub's line, that is one stage too many, so the root
+# buffer is taken out and its loads hang on the tap directly. Behind a clock
+# gate it stays where the gate clocks registers, since the gate alone drove
+# 28 to 70 of them with 1.1 to 1.8 ns of delay at ss, and goes where the
+# gate clocks one SRAM pin.
 proc collapse_root {net_name} {
     set block [ord::get_db_block]
     set net [$block findNet $net_name]

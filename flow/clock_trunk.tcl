@@ -11,9 +11,8 @@ set db       [ord::get_db]
 set dbu      [$block getDbUnitsPerMicron]
 set strong   sky130_fd_sc_hd__clkbuf_16
 
-set band_taps     54
-set band_drivers  6
-set gate_taps     2
+set band_taps     30
+set band_drivers  10
 set east_gap      150.0
 set channel_depth 100.0
 
@@ -30,7 +29,7 @@ proc mean {values} {
 # -----------------------------------------------------------------------------
 
 # Every input on the clk_core net is a sink: register and clock-gate clock
-# pins, and the SRAMs' clk0 and clk1
+# pins, and the one SRAM clock pin without a gate
 set clock_net [$block findNet clk_core]
 set sinks {}
 foreach iterm [$clock_net getITerms] {
@@ -46,6 +45,32 @@ foreach iterm [$clock_net getITerms] {
     lappend sinks [list $iterm [microns $x] [microns $y]]
 }
 puts [format "trunk: %d clk_core sinks" [llength $sinks]]
+
+# Each clock gate is a stage of the tree at the level of the taps, so it is
+# moved to the centre of weight of the pins that it clocks
+proc gate_place {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend xs [microns $x]
+        lappend ys [microns $y]
+    }
+    set x [mean $xs]
+    set y [mean $ys]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round(($x - [microns [$master getWidth]] / 2.0) * $::dbu)}] \
+                      [expr {round(($y - [microns [$master getHeight]] / 2.0) * $::dbu)}]
+    return [list $x $y]
+}
 
 # The band ends 10 um west of the westernmost macro
 set macros {}
@@ -118,7 +143,8 @@ foreach sink $sinks {
     if {[string match sky130_sram_* $master]} {
         lappend sram_pins $sink
     } elseif {[string match *__sdlclkp_* $master]} {
-        lappend gates $sink
+        lassign [gate_place [$iterm getInst]] x y
+        lappend gates [list $iterm $x $y]
     } elseif {$x < $band_east + $channel_depth} {
         lappend band $sink
     } else {
@@ -202,10 +228,13 @@ foreach pin $sram_pins {
 # Places
 # -----------------------------------------------------------------------------
 
-# The hub stands at the centre of weight of the sinks, the root under the
-# port, and each tap at the centre of weight of its group
-set hub_x [mean [lmap sink $sinks {lindex $sink 1}]]
-set hub_y [mean [lmap sink $sinks {lindex $sink 2}]]
+# The hub stands halfway up the band, so that the lines north and south of
+# it are equally long, and at the band sinks' mean x. The root stands under
+# the port, and each tap at the centre of weight of its group.
+set band_loads [concat $band [lmap gate $gates { if {[lindex $gate 1] < $band_east + $channel_depth} { set gate } else continue }]]
+set band_ys [lmap sink $band_loads {lindex $sink 2}]
+set hub_x [mean [lmap sink $band_loads {lindex $sink 1}]]
+set hub_y [expr {([tcl::mathfunc::min {*}$band_ys] + [tcl::mathfunc::max {*}$band_ys]) / 2.0}]
 
 set port [$block findBTerm clk_core]
 set port_box [[lindex [$port getBPins] 0] getBBox]
@@ -220,39 +249,64 @@ foreach members $groups {
     lappend taps [list $x $y $members group]
 }
 
-# Clock gates get taps of their own, one stage ahead of the band taps, so
-# that a gate and the tree behind it end with the registers of the band
-set gates [lsort -real -index 2 $gates]
-set per_gate_tap [expr {int(ceil([llength $gates] / double($gate_taps)))}]
-for {set first 0} {$first < [llength $gates]} {incr first $per_gate_tap} {
-    set members [lrange $gates $first [expr {$first + $per_gate_tap - 1}]]
-    lappend taps [list [mean [lmap sink $members {lindex $sink 1}]] [mean [lmap sink $members {lindex $sink 2}]] $members gate]
+# Clock gates stand in the hub's lines beside the taps
+foreach gate $gates {
+    lassign $gate iterm x y
+    lappend taps [list $x $y [list $gate] gate]
 }
+puts [format "trunk: %d clock gates at the level of the taps" [llength $gates]]
 
-# Hub drivers. The band taps of each side alternate between drivers, so
-# that each drives a line over the whole side and every band tap sees about
-# the same wire. Each east tap has a driver of its own, and the gate taps
-# share one.
+# Hub drivers. The taps and gates of each side of the band alternate
+# between drivers in order of height, so that each driver drives a line
+# over the whole side and every load sees about the same wire. Each channel
+# group has a driver of its own, which also drives the gates in that
+# channel.
 set drivers [dict create]
 set driver_of [dict create]
-set band_count [dict create]
+set east_rows {}
 set east_count 0
 set index 0
 foreach tap $taps {
     lassign $tap x y members kind
-    if {$kind eq "gate"} {
-        set key gates
-    } elseif {$x >= $band_east + $channel_depth} {
-        set key east_$east_count
+    if {$kind eq "group" && $x >= $band_east + $channel_depth} {
+        lappend east_rows [list east_$east_count $y]
         incr east_count
+    }
+}
+foreach tap $taps {
+    lassign $tap x y members kind
+    if {$x >= $band_east + $channel_depth && [llength $east_rows]} {
+        set key {}
+        set nearest 1e9
+        foreach row $east_rows {
+            if {abs([lindex $row 1] - $y) < $nearest} {
+                set nearest [expr {abs([lindex $row 1] - $y)}]
+                set key [lindex $row 0]
+            }
+        }
     } else {
         set side [expr {$y >= $hub_y ? "north" : "south"}]
-        dict incr band_count $side
-        set key band_${side}_[expr {[dict get $band_count $side] % $band_drivers}]
+        dict lappend band_order $side $index
+        set key {}
     }
-    dict lappend drivers $key $tap
     dict set driver_of $index $key
     incr index
+}
+foreach side {north south} {
+    if {![info exists band_order] || ![dict exists $band_order $side]} {
+        continue
+    }
+    set order [lsort -command {apply {{a b} {
+        expr {[lindex $::taps $a 1] < [lindex $::taps $b 1] ? -1 : 1}
+    }}} [dict get $band_order $side]]
+    set count 0
+    foreach index $order {
+        dict set driver_of $index band_${side}_[expr {$count % $band_drivers}]
+        incr count
+    }
+}
+for {set index 0} {$index < [llength $taps]} {incr index} {
+    dict lappend drivers [dict get $driver_of $index] [lindex $taps $index]
 }
 
 # Each SRAM clock pin has a tap of its own beside the tap of its group, on
@@ -285,14 +339,14 @@ proc new_clock_net {name} {
     return $net
 }
 
-# Roots: the port drives four root buffers side by side, for the north and
-# south band drivers, the east drivers and the clock gates, so that no
-# trunk carries more than its wire and a few inputs
+# Roots: the port drives three root buffers side by side, for the north and
+# south band drivers and the east drivers, so that no trunk carries more
+# than its wire and a few inputs
 foreach sink $sinks {
     [lindex $sink 0] disconnect
 }
 set trunk_nets {}
-foreach name {north south east gates} offset {-12.0 -4.0 4.0 12.0} {
+foreach name {north south east} offset {-8.0 0.0 8.0} {
     set root [new_buffer clock_root_$name [expr {$root_x + $offset}] $root_y]
     [$root findITerm A] connect $clock_net
     set net [new_clock_net clknet_trunk_$name]
@@ -303,35 +357,35 @@ foreach name {north south east gates} offset {-12.0 -4.0 4.0 12.0} {
 
 # The band drivers stand at the hub. An east driver of a channel north of
 # the hub stands on its trunk level with the channel, which keeps its line
-# short, and the gate taps' driver stands beside the gates at the end of
-# their own trunk, since the gate itself is a stage of their branch.
+# short.
 set tree_nets {}
 set collapse_nets {}
 set index 0
 dict for {key members} $drivers {
-    if {$key eq "gates"} {
-        set x [mean [lmap tap $members {lindex $tap 0}]]
-        set y [mean [lmap tap $members {lindex $tap 1}]]
-        set hub [new_buffer clock_hub_gates $x $y]
-        [$hub findITerm A] connect $trunk(gates)
-        set hub_net [new_clock_net clknet_hub_gates]
-        [$hub findITerm X] connect $hub_net
-        lappend trunk_nets $hub_net
-    } else {
-        regexp {^(?:band_)?(north|south|east)} $key -> side
-        set y $hub_y
-        if {$side eq "east"} {
-            set y [expr {min($root_y, max($hub_y, [lindex $members 0 1]))}]
-        }
-        set hub [new_buffer clock_hub_$key $hub_x $y]
-        [$hub findITerm A] connect $trunk($side)
-        set hub_net [new_clock_net clknet_hub_$key]
-        [$hub findITerm X] connect $hub_net
-        lappend trunk_nets $hub_net
+    regexp {^(?:band_)?(north|south|east)} $key -> side
+    set y $hub_y
+    if {$side eq "east"} {
+        set y [expr {min($root_y, max($hub_y, [lindex $members 0 1]))}]
     }
+    set hub [new_buffer clock_hub_$key $hub_x $y]
+    [$hub findITerm A] connect $trunk($side)
+    set hub_net [new_clock_net clknet_hub_$key]
+    [$hub findITerm X] connect $hub_net
+    lappend trunk_nets $hub_net
     foreach tap $members {
         lassign $tap x y group kind
-        set prefix [dict get {group clock_tap gate clock_gate_tap macro clock_macro_tap} $kind]
+        if {$kind eq "gate"} {
+            set iterm [lindex $group 0 0]
+            $iterm connect $hub_net
+            set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+            if {[llength [$gated_net getITerms]] == 2} {
+                lappend collapse_nets [$gated_net getName]
+            }
+            puts [format "trunk: gate      on %-16s at (%7.1f, %7.1f) %s" $key $x $y [[$iterm getInst] getName]]
+            incr index
+            continue
+        }
+        set prefix [dict get {group clock_tap macro clock_macro_tap} $kind]
         set buffer [new_buffer ${prefix}_$index $x $y]
         [$buffer findITerm A] connect $hub_net
         set tap_net [new_clock_net clknet_[string range $prefix 6 end]_$index]
@@ -340,7 +394,6 @@ dict for {key members} $drivers {
             [lindex $sink 0] connect $tap_net
         }
         switch $kind {
-            gate  { lappend trunk_nets $tap_net }
             group { lappend tree_nets [$tap_net getName]; lappend collapse_nets [$tap_net getName] }
             macro { lappend tree_nets [$tap_net getName] }
         }
@@ -359,7 +412,7 @@ foreach net $trunk_nets {
     set_dont_touch [get_nets [$net getName]]
 }
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(root|hub|gate_tap)_} [$inst getName]]} {
+    if {[regexp {^clock_(root|hub)_} [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
     }
 }

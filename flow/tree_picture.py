@@ -30,9 +30,11 @@ def read_layout(def_file):
     text = pathlib.Path(def_file).read_text()
     units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     places = {}
-    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+sky130_fd_sc_hd__\S+\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED)\s+\(\s*(\d+)\s+(\d+)\s*\)",
-                                 text, re.M):
+    for name, master, x, y in re.findall(r"^\s*-\s+(\S+)\s+sky130_fd_sc_hd__(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED)\s+\(\s*(\d+)\s+(\d+)\s*\)",
+                                         text, re.M):
         places[name] = (int(x) / units, int(y) / units)
+        if master.startswith("sdlclkp"):
+            GATES.add(name)
     nets = {}
     section = text[text.index("\nNETS "):]
     for name, body in re.findall(r"^\s*-\s+(clknet_(?:trunk|hub)_\S+)(.*?);", section, re.M | re.S):
@@ -40,9 +42,14 @@ def read_layout(def_file):
     return places, nets
 
 
+GATES = set()
+
+
 def kind_of(name):
+    if name in GATES:
+        return "gate"
     for pattern, kind in ((r"^clock_root_", "root"), (r"^clock_hub_", "hub"), (r"^clock_macro_tap_", "macro"),
-                          (r"^clock_gate_tap_", "gate"), (r"^clock_delay_", "delay"), (r"^clock_tap_", "tap")):
+                          (r"^clock_delay_", "delay"), (r"^clock_tap_", "tap")):
         if re.match(pattern, name):
             return kind
     return None
