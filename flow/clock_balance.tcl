@@ -23,6 +23,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set skew_target  0.22
 set window       0.12
 set least_delay  0.25
+set least_resize 0.03
+
+# Weaker cells of each stage, strongest first. Taking one of them slows a
+# tap or gate by less than a buffer would, and adds no cell.
+set weaker {
+    sky130_fd_sc_hd__clkbuf_16 {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+    sky130_fd_sc_hd__sdlclkp_4 {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+}
 
 # -----------------------------------------------------------------------------
 # Arrivals
@@ -80,6 +88,40 @@ proc tap_of {inst} {
     return -
 }
 
+# Clock pins of the sinks below each tap or gate
+proc stage_pins {} {
+    set pins [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_sram* $master]} {
+            set names {clk0 clk1}
+        } elseif {[string match *__sdf* $master]} {
+            set names {CLK}
+        } else {
+            continue
+        }
+        foreach name $names {
+            set driver [[[$inst findITerm $name] getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set tap [tap_of [$driver getInst]]
+            if {$tap ne "-"} {
+                dict lappend pins $tap [get_pins "[string map {\\ \\\\} [$inst getName]]/$name"]
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
 proc report_arrivals {label leaves} {
     set arrivals {}
     dict for {leaf times} $leaves {
@@ -99,6 +141,13 @@ proc report_arrivals {label leaves} {
 read_spef -corner slow $::env(BALANCE_SPEF)
 set leaves [leaf_arrivals]
 lassign [report_arrivals "round $::env(BALANCE_ROUND)" $leaves] latest skew
+
+# Early branches are brought up to the 98th percentile of the sinks, not to
+# the latest one, so that a few late sinks do not send every other branch
+# a step later
+set ordered [lsort -real [concat {*}[dict values $leaves]]]
+set latest  [lindex $ordered [expr {int(0.98 * ([llength $ordered] - 1))}]]
+puts [format "balance reference %.3f ns" $latest]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -117,6 +166,47 @@ if {$skew > $skew_target && $::env(BALANCE_INSERT)} {
     # one that the step would take past the latest sink, is left.
     set changed {}
     set prefix clock_delay_$::env(BALANCE_ROUND)
+
+    # Taps and gates that come early by less than a buffer's delay take the
+    # weakest cell that does not carry them past their target, measured by
+    # the timer on the round's parasitics
+    set resized 0
+    set pins_of [stage_pins]
+    dict for {tap pins} $pins_of {
+        set inst [$block findInst $tap]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $weaker $master]} {
+            continue
+        }
+        set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+        set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set delay [expr {min($latest - $window - $mean, $latest - [tcl::mathfunc::max {*}$times])}]
+        if {$delay < $least_resize || $delay >= $least_delay} {
+            continue
+        }
+        set sample [lrange $pins 0 7]
+        set before [mean_arrival $sample]
+        set chosen $master
+        foreach candidate [dict get $weaker $master] {
+            replace_cell [get_cells [string map {\\ \\\\} $tap]] $candidate
+            if {[mean_arrival $sample] - $before > $delay} {
+                break
+            }
+            set chosen $candidate
+        }
+        replace_cell [get_cells [string map {\\ \\\\} $tap]] $chosen
+        if {$chosen ne $master} {
+            incr resized
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                    lappend changed [[$iterm getNet] getName]
+                }
+            }
+        }
+    }
+    puts "clock stages resized: $resized"
+
+    set leaves [leaf_arrivals]
     set tap_times [dict create]
     dict for {leaf times} $leaves {
         set tap [tap_of [$block findInst $leaf]]

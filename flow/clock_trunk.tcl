@@ -11,8 +11,9 @@ set db       [ord::get_db]
 set dbu      [$block getDbUnitsPerMicron]
 set strong   sky130_fd_sc_hd__clkbuf_16
 
-set band_taps     30
-set band_drivers  10
+set band_taps     60
+set line_loads    6
+set spine_split   3
 set east_gap      150.0
 set channel_depth 100.0
 
@@ -152,11 +153,15 @@ foreach sink $sinks {
     }
 }
 
+# Each slab holds two taps' registers and is cut in two at its middle in
+# x, so that no tap's registers spread over the band's whole width
 set groups {}
 set band [lsort -real -index 2 $band]
-set per_slab [expr {int(ceil([llength $band] / double($band_taps)))}]
+set per_slab [expr {2 * int(ceil([llength $band] / double($band_taps)))}]
 for {set first 0} {$first < [llength $band]} {incr first $per_slab} {
-    lappend groups [lrange $band $first [expr {$first + $per_slab - 1}]]
+    set slab [lsort -real -index 1 [lrange $band $first [expr {$first + $per_slab - 1}]]]
+    set half [expr {[llength $slab] / 2}]
+    lappend groups [lrange $slab 0 [expr {$half - 1}]] [lrange $slab $half end]
 }
 
 set east [lsort -real -index 2 $east]
@@ -256,11 +261,12 @@ foreach gate $gates {
 }
 puts [format "trunk: %d clock gates at the level of the taps" [llength $gates]]
 
-# Hub drivers. The taps and gates of each side of the band alternate
-# between drivers in order of height, so that each driver drives a line
-# over the whole side and every load sees about the same wire. Each channel
-# group has a driver of its own, which also drives the gates in that
-# channel.
+# Drivers. The taps and gates of each side of the band are cut in order of
+# height into lines of about six, and each line's driver stands at the
+# middle of its loads, so that every line is short and carries the same
+# load. Lines that span a whole side carried 0.5 pF and came 0.6 ns apart
+# (run 51). Each channel group has a driver of its own, which also drives
+# the gates in that channel.
 set drivers [dict create]
 set driver_of [dict create]
 set east_rows {}
@@ -299,11 +305,22 @@ foreach side {north south} {
     set order [lsort -command {apply {{a b} {
         expr {[lindex $::taps $a 1] < [lindex $::taps $b 1] ? -1 : 1}
     }}} [dict get $band_order $side]]
+    set lines [expr {max(1, round([llength $order] / double($line_loads)))}]
     set count 0
     foreach index $order {
-        dict set driver_of $index band_${side}_[expr {$count % $band_drivers}]
+        dict set driver_of $index band_${side}_[expr {$count * $lines / [llength $order]}]
         incr count
     }
+}
+# The channel loads are cut in order of height into lines of about six too
+set east_order [lsort -command {apply {{a b} {
+    expr {[lindex $::taps $a 1] < [lindex $::taps $b 1] ? -1 : 1}
+}}} [lmap index [dict keys $driver_of] { if {[string match east_* [dict get $driver_of $index]]} { set index } else continue }]]
+set lines [expr {max(1, round([llength $east_order] / double($line_loads)))}]
+set count 0
+foreach index $east_order {
+    dict set driver_of $index east_[expr {$count * $lines / [llength $east_order]}]
+    incr count
 }
 for {set index 0} {$index < [llength $taps]} {incr index} {
     dict lappend drivers [dict get $driver_of $index] [lindex $taps $index]
@@ -355,20 +372,48 @@ foreach name {north south east} offset {-8.0 0.0 8.0} {
     set trunk($name) $net
 }
 
-# The band drivers stand at the hub. An east driver of a channel north of
-# the hub stands on its trunk level with the channel, which keeps its line
-# short.
+# Each side's root drives its spine buffers at the hub, so that both sides
+# see the trunk from the port to the hub, and each spine carries every
+# third of the side's drivers.
+set spine_nets [dict create]
+foreach side {north south} offset {-4.0 4.0} {
+    for {set part 0} {$part < $spine_split} {incr part} {
+        set spine [new_buffer clock_hub_spine_${side}_$part [expr {$hub_x + $offset + 8.0 * $part}] $hub_y]
+        [$spine findITerm A] connect $trunk($side)
+        set net [new_clock_net clknet_hub_spine_${side}_$part]
+        [$spine findITerm X] connect $net
+        lappend trunk_nets $net
+        dict lappend spine_nets $side $net
+    }
+}
+
+# A band driver stands at the hub's x, level with its loads. A channel
+# driver stands at the middle of its loads and is fed by a buffer on the
+# east trunk, level with the channel where it lies north of the hub, which
+# gives the channels the band's number of stages.
 set tree_nets {}
-set collapse_nets {}
 set index 0
 dict for {key members} $drivers {
     regexp {^(?:band_)?(north|south|east)} $key -> side
-    set y $hub_y
+    set x $hub_x
+    set y [mean [lmap tap $members {lindex $tap 1}]]
     if {$side eq "east"} {
-        set y [expr {min($root_y, max($hub_y, [lindex $members 0 1]))}]
+        set x [mean [lmap tap $members {lindex $tap 0}]]
     }
-    set hub [new_buffer clock_hub_$key $hub_x $y]
-    [$hub findITerm A] connect $trunk($side)
+    set hub [new_buffer clock_hub_$key $x $y]
+    if {[dict exists $spine_nets $side]} {
+        set nets [dict get $spine_nets $side]
+        regexp {_(\d+)$} $key -> line
+        [$hub findITerm A] connect [lindex $nets [expr {$line % [llength $nets]}]]
+    } else {
+        set feed_y [expr {min($root_y, max($hub_y, $y))}]
+        set feed [new_buffer clock_hub_${key}_feed $hub_x $feed_y]
+        [$feed findITerm A] connect $trunk($side)
+        set feed_net [new_clock_net clknet_hub_${key}_feed]
+        [$feed findITerm X] connect $feed_net
+        lappend trunk_nets $feed_net
+        [$hub findITerm A] connect $feed_net
+    }
     set hub_net [new_clock_net clknet_hub_$key]
     [$hub findITerm X] connect $hub_net
     lappend trunk_nets $hub_net
@@ -377,10 +422,7 @@ dict for {key members} $drivers {
         if {$kind eq "gate"} {
             set iterm [lindex $group 0 0]
             $iterm connect $hub_net
-            set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
-            if {[llength [$gated_net getITerms]] == 2} {
-                lappend collapse_nets [$gated_net getName]
-            }
+
             puts [format "trunk: gate      on %-16s at (%7.1f, %7.1f) %s" $key $x $y [[$iterm getInst] getName]]
             incr index
             continue
@@ -394,7 +436,7 @@ dict for {key members} $drivers {
             [lindex $sink 0] connect $tap_net
         }
         switch $kind {
-            group { lappend tree_nets [$tap_net getName]; lappend collapse_nets [$tap_net getName] }
+            group { lappend tree_nets [$tap_net getName] }
             macro { lappend tree_nets [$tap_net getName] }
         }
         puts [format "trunk: %-5s tap %2d on %-16s at (%7.1f, %7.1f) with %5d sinks" $kind $index $key $x $y [llength $group]]

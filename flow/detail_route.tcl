@@ -70,11 +70,15 @@ check_antennas -report_file $reports/antennas_global.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement
 
-# The repair's repeaters can leave slow edges on the long nets ahead of them
+# The repair's repeaters can leave slow edges on the long nets ahead of them,
+# and a hold buffer placed at the far end of a long net drove 620 um with
+# 2.2 ns of slew (run 52), so slew is repaired once more after hold
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0.5 -skip_last_gasp
+repair_timing -hold -hold_margin 0.02
+repair_design -slew_margin 10
 repair_timing -hold -hold_margin 0.02
 detailed_placement
 global_route -end_incremental
