@@ -599,3 +599,187 @@ are given in the following table.
      - minor
      - Corrected.
      - none
+
+8 Findings on Release 1.1
+=========================
+
+Release 1.1 was read against its run records, sign-off excerpts and
+pictures. The findings and what followed are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - Each hub driver drives a line of about 1,300 um with 5 to 8 taps
+       along it, so a tap's arrival depends on its place on the line: the
+       54 band taps spread from 2.94 to 3.31 ns before balance, and 8,012
+       of 12,967 sinks come more than 0.25 ns before the latest.
+     - major
+     - Lines of about six loads, each driven from the middle of its loads,
+       and spine buffers at the hub (specification, section 8.1). The
+       band's lines now meet within 0.2 ns, and after balance the bulk of
+       the sinks lies within 0.36 ns. The skew of 0.612 ns, 124 balance
+       buffers and the 3.34 ns latency stay open: the gates add a stage
+       to two thirds of the registers.
+     - runs 51 and 52; pending list
+   * - F2
+     - Nearly every register and SRAM clock pin sees every edge, while
+       most state loads on a small share of cycles; clock power 38.86 mW
+       and power 248.13 mW miss their goals.
+     - major
+     - 212 clock gates from the power table of run 50 (specification,
+       section 2.4).
+     - runs 50 and 52; sign-off power
+   * - F3
+     - The release run's clean clone stood where the lock could not be
+       compared, so sign-off's lock check was N/A in both release runs.
+     - major
+     - The next release run is made from a clean clone beside a copy of
+       the locked files, so that the lock check runs.
+     - not yet run
+   * - F4
+     - B0's scan shift and reset runs were made by hand after the release
+       run, outside ``make signoff``.
+     - minor
+     - ``b0-scan-sim``, ``b0-reset-sim`` and ``b0-gate-sim`` and their
+       failing cases are B0 checks of ``make signoff``.
+     - ``make b0-checks`` on release 1.1's B0 netlist: all pass
+
+9 Review of the Clock-Gating Plan
+================================
+
+The gating plan of the specification, section 2.4, was reviewed from the
+specification and the requirements alone, before the RTL was changed. The
+review worked through the resets, the register port, the SRAM timing, scan,
+the enable budgets, hold between gated and free registers and B0. Its
+findings and what was done are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Disposition
+     - Cover
+   * - G1
+     - The horizon counters are the only gated registers with a
+       synchronous clear.
+     - safe
+     - ``core_alive`` opens their gates in reset and in the first cycle
+       after it, as in release 1.1.
+     - bench runs reset_core and horizon; gate-sim
+   * - G2
+     - The first transfer after each reset.
+     - safe
+     - Every enable is a function of reset flops at the first edge; the
+       cursor and lag gates are open in the reload cycle.
+     - bench runs reset_core, reset_cfg and reset_min in both simulators
+   * - G3
+     - ``rst_core_n`` asserted near an edge can give a runt on a gated
+       clock.
+     - safe
+     - The gated registers are in reset; SRAM contents are not cleared by
+       reset (section 2.2).
+     - by reasoning only
+   * - G4
+     - Register-port accesses feed enables; if they came from ``clk_cfg``
+       registers the gating checks would be untimed.
+     - risk
+     - Checked in the RTL: the enables take the core's own copies of the
+       held address and data (``access_addr``, ``access_wdata``), which
+       are ``clk_core`` registers.
+     - sign-off crossings (run 52)
+   * - G5
+     - SRAM request and capture alignment under gating.
+     - safe
+     - The SRAM gate takes the select at the edge that registers the
+       request; the capture gate takes the read flag of the cycle before.
+     - bench runs store, order and latency in both simulators
+   * - G6
+     - A select must now reach the gate's latch 0.7 to 1.2 ns before the
+       macro clock, and the gate drives the macro pin.
+     - risk
+     - Timed by sign-off as clock-gating checks; the gate stands at its
+       pin with the tree builder's buffer taken out.
+     - sign-off slack and clock slew (run 52)
+   * - G7
+     - The saving in the macros rests on their typical-only view.
+     - risk
+     - Macro figures are marked as estimates; the models keep their read
+       data while the clock is held.
+     - bench run store
+   * - G8
+     - With the test enable on ``test_mode``, capture cannot observe the
+       enable logic.
+     - defect
+     - Fixed before the RTL: every gate's test enable is ``scan_en``.
+     - sign-off equivalence and the shift mode's timing (run 52)
+   * - G9
+     - Scan shift and gating checks in the shift mode.
+     - safe
+     - ``scan_en`` is held at 1 in the shift mode, so every gate is open.
+     - scan-sim through nine chains (run 52)
+   * - G10
+     - The occupancy enable takes the release's take, decided in its own
+       cycle, which may not fit the enable's budget.
+     - risk
+     - Timed as gating checks; setup is met at ss in the routed layout.
+     - sign-off slack (run 52)
+   * - G11
+     - The cursor enable must keep the in-flight rule of section 5.4.
+     - safe
+     - The enable is the RTL's own advance condition, in-flight term
+       included, so the function is unchanged.
+     - bench runs wrap and latency; fault patches case1 and case4
+   * - G12
+     - Section 8.1 was planned for 40 gates on their own trunk.
+     - defect
+     - The gates are now stages at the level of the taps; section 8.1
+       gives the new tree and its measured figures.
+     - runs 51 and 52
+   * - G13
+     - Hold between gated and free registers, which share the tree only
+       down to a hub.
+     - risk
+     - Timed by sign-off in both modes at every corner, with the hold
+       buffers counted.
+     - sign-off slack (run 52)
+   * - G14
+     - B0 with the tree frozen: gate slew and gating setup must close in
+       A0.
+     - risk
+     - B0 repairs hold at ff with 60 ps and setup at ss, gating checks
+       included.
+     - not yet run on the gated A0
+   * - G15
+     - Read literally, "no enable of its own" loses the other entries of a
+       group.
+     - defect
+     - Reworded: the enable is the OR of the group's events, and each
+       entry's next value keeps the others.
+     - bench runs order and store
+   * - G16
+     - An enable could miss an event that changes its registers.
+     - safe
+     - Each enable is the condition under which the RTL of release 1.1
+       changed the register.
+     - bench runs in both simulators; sign-off mutants
+   * - G17
+     - A scrub of a never-written flow entry reads unknown data, which
+       would make a flow-valid gate's enable unknown.
+     - risk
+     - Fixed: a scrub opens a gate only to clear a valid entry.
+     - gate-sim on the netlist
+   * - G18
+     - The capture gate of ``u_flow`` port 1 saves nothing.
+     - safe
+     - Neither that port's clock nor its capture registers are gated.
+     - run 50 table

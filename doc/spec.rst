@@ -733,113 +733,73 @@ of the table cover up to 3.3 ns on each branch and are kept.
 8.1 Clock Tree
 --------------
 
-The ``clk_core`` tree is built from the sinks and the floorplan. Its sinks
-are 12,967 registers, 1,280 of them behind 40 clock gates, the 40 gates
-themselves and the 24 SRAM clock pins. Of the registers, 12,658 stand in the
-logic band and 309 in the channels east of it. Their centre of weight lies
-at (359, 1,453) um. The clock port stands on the north edge at x = 454.7 um,
-96 um east of that centre, which the trunk takes up in one jog, so the pin
-keeps its place in the north group.
+The ``clk_core`` tree is built from the sinks and the floorplan. Of the
+12,967 ``clk_core`` registers, 8,659 stand behind the 212 clock gates of
+section 2.4, so the tree's own loads are 4,308 free registers, the 212
+gates and the one SRAM clock pin without a gate (``u_flow`` port 1). The
+clock port stands on the north edge at x = 454.7 um. The logic band runs
+from y = 33 to 2,915 um, and the hub stands halfway up it, so that the
+branches north and south of the hub are equally long.
 
-The tree has three stages of ``clkbuf_16`` above the levels that the tree
-builder makes, as given in the following table. Every place is computed
-from the sinks, the macros and the port, which the script finds by query.
+The tree has the stages of the following table above the levels that the
+tree builder makes. Every place is computed from the sinks, the macros and
+the port, which the script finds by query. The gates are stages at the
+level of the taps, each moved to the centre of weight of the pins that it
+clocks.
 
 =====  ==========================  =====  =========================================
 Stage  Cells                       Count  Place and load
 =====  ==========================  =====  =========================================
-Root   ``clkbuf_16``               4      under the port, 8 um apart; each drives a
-                                          trunk to the hub, or to the gates
-Hub    ``clkbuf_16``               19     at the centre of weight; 12 drive the band
-                                          taps, 6 the channel taps, one stands
-                                          beside the gates and drives their taps
-Tap    ``clkbuf_16``               86     54 band taps of 212 registers each, 6
-                                          channel taps, 2 gate taps of 20 gates
-                                          and one tap for each SRAM clock pin
-Tree   ``clkbuf_4`` to ``_16``     about  below each tap and gate, leaves aimed
-                                   900    at 0.20 ns of slew at ss
+Root   ``clkbuf_16``               3      under the port; north and south each
+                                          drive a trunk of about 1,450 um to the
+                                          hub, east the channel feeds
+Spine  ``clkbuf_16``               6      three a side at the hub, each driving
+                                          every third line driver of its side
+Line   ``clkbuf_16``               about  one for each six taps and gates, at the
+                                   48     middle of its loads; a channel line is
+                                          fed by a buffer on the east trunk
+Tap    ``clkbuf_16``, gates        about  60 band taps of about 72 registers,
+                                   280    channel taps, the 212 gates and one tap
+                                          for the free SRAM pin
+Tree   ``clkbuf_4`` to ``_16``     about  a root buffer and leaves below each tap
+                                   1,600  and gate, leaves aimed at 0.20 ns of
+                                          slew at ss
 =====  ==========================  =====  =========================================
 
-The band is cut into 54 slabs of equal register count from south to north,
-and each slab has its tap at its registers' centre of weight. The taps of
-one side of the hub alternate between six drivers, so that each driver
-drives a line over the whole side, about 1,300 um long, and every band tap
-sees about the same wire and load. Each group of channel registers, found
-by the gaps between them, has its own driver. The clock gates hang on their
-own trunk and driver, because the gate is a stage of their branch, which
-thus has as many stages as a band branch.
+The taps and gates of each side of the band are cut in order of height
+into lines of about six, and each line's driver stands at the hub's x and
+at the middle of its loads. The free registers of the band are cut into
+slabs of equal count, and each slab in two by x, so that no tap's
+registers spread over the band's width. Lines that spanned a whole side
+carried about 0.5 pF and their loads came up to 0.6 ns apart, and
+drivers fed straight from the roots came 0.6 ns apart between the halves,
+because a south driver sees 1,450 um more trunk (run 51). The spine
+buffers at the hub give both halves the same trunk.
 
-Each SRAM clock pin has a tap of its own beside the tap of the group that
-holds most of the registers that capture that port's read data, and on the
-same driver. A write-only port joins the nearest group. A macro's clock
-pins then share the trunk with their capture registers, while the tree
-builder's branch to the far corner of a macro does not hold back the
-group's registers.
+The tree builder builds a tree below each tap and behind each gate and
+starts each with a root buffer of its own, which stays. A clock gate is a
+slower stage than a ``clkbuf_16`` tap, and without the root buffers the
+gated registers came 0.56 ns after the free ones (run 51).
 
-The tree builder builds a tree below each tap and behind each gate, and
-starts each with a root buffer of its own. Behind a tap that buffer is one
-stage too many, since the tap has the drive to take its place, so it is
-removed and its loads hang on the tap directly. Behind a clock gate it
-stays, because the gated branches run on a light trunk and lines of their
-own and came 0.4 ns early without it (run 45).
-
-The leaves are mostly ``clkbuf_16``, each driving 14 to 25 registers, and
-take most of the clock network's power. Lighter leaves were tried (run 47):
-without ``clkbuf_16`` and with a slew aim of 0.30 ns the clock network
-took 3.5 mW less, but the mean insertion came 0.10 ns later and the worst
-tree pin reached 0.739 ns, so the leaves stay as the tree builder picks
-them.
-
-The root and hub nets are routed on met3 and met4 with a rule of twice the
-width and twice the spacing (0.60 um wide, 0.60 um apart on met3 and met4),
-which halves their resistance. Their capacitance is 0.16 fF/um in the slow
-extraction. With the same places, a rule of single width and double spacing
-gave 0.04 ns more insertion and 0.06 ns more slew.
-
-The arrivals at the slow corner, measured on the routed tree with the
-kit's extraction (run 46), are given in the following table, with the
-port's driver and the 5% late derate included.
-
-==========================  ==========  ==========  ==============================
-Point                       Arrival     Slew        Load of the stage
-==========================  ==========  ==========  ==============================
-Root input                  0.24 ns     0.32 ns     four roots and 30 um on the
-                                                    port's net
-Driver input                1.02 ns     0.59 ns     a trunk of about 1,500 um,
-                                                    0.29 to 0.32 pF
-Tap input                   1.65-1.93   0.41-0.69   a line of about 1,300 um and
-                            ns          ns          5 to 8 taps
-Leaf input                  2.4-2.6 ns  0.25-0.36   up to 15 leaves
-Register clock pin          2.83-3.31   0.10-0.17   up to 32 registers
-                            ns          ns
-==========================  ==========  ==========  ==============================
-
-The mean insertion is 3.04 ns with the late derate and 2.90 ns without it,
-which is the figure that sign-off gives as its clock latency. The trunks
-and lines carry about 0.3 pF, which a ``clkbuf_16`` drives with 0.41 to
-0.69 ns of slew at ss, under the 0.75 ns limit and over the 0.50 ns aim. A
-fifth stage on the trunk would bring every slew under 0.5 ns, but would
-add about 0.3 ns of insertion and take the mean over the 3.0 ns goal of
-the sign-off configuration, so the tree keeps its stages and misses the
-aim.
-
-The other corners scale with the cells. Sign-off's clock latency is
-1.60 ns at tt and 1.06 ns at ff, 55% and 37% of the 2.90 ns at ss, so the
-spread between the corners that the chip's tree must absorb falls from
-3.10 ns to 1.84 ns.
+The root, spine and line nets are routed on met3 and met4 with a rule of
+twice the width and twice the spacing, which halves their resistance.
 
 The skew that remains is balanced by ECO on the routed design. Each round
-of that stage reads the arrival at every ``clk_core`` register and SRAM
-clock pin from the kit's extraction at the slow corner, and puts a
-``clkbuf_16`` behind each tap whose sinks come on average more than
-0.37 ns before the latest sink, where 0.25 ns of delay take none of them
-past it. The buffer takes over the tap's loads and adds about 0.3 ns, and
-the hub's lines stay as they are. The stage routes the change and stops
-at 0.22 ns of skew, when no tap qualifies, or after three rounds. The
-target is at most 50 buffers and 0.25 ns of skew. Run 46 needed 61 buffers
-in three rounds and ended at 0.48 ns, because a step under 0.3 ns needs a
-cell that the hub's slow edges do not allow, and the 54 band taps spread by
-0.37 ns before balance. Both stand in the pending list.
+reads the arrival at every ``clk_core`` register and SRAM clock pin from
+the kit's extraction at the slow corner. A tap or gate whose sinks come
+early by 0.03 to 0.25 ns against the 98th percentile of all sinks takes
+the weakest cell of its kind (``clkbuf_8`` to ``_2``, ``sdlclkp_2`` or
+``_1``) that does not carry it past that reference, as the timer measures
+it, and one early by more takes a ``clkbuf_16`` behind it. The reference
+is the 98th percentile, not the latest sink, so that a few late sinks do
+not send every other branch a step later. A resized cell adds no cell to
+the tree.
+
+No tree of run 51 met the 3.0 ns goal of the clock latency together with a
+narrow spread. The trees whose halves meet have a mean insertion of 3.3 to
+3.5 ns by the estimates, because the gates add a stage to the branches
+that hold two thirds of the registers. The figures of the built tree are
+given in section 9.1 and the README.
 
 8.2 Parasitics
 --------------

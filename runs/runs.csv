@@ -50,3 +50,5 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 48,93724,sign-off,,,,+1.021,0.000,17583,placed design of runs 34 to 47 against adjusted capacity; 1 in channels; routed with no router violation,0,1019325,39.3,run48_release_1_1.rst,release 1.1 from a clean checkout of 04710ff by make signoff in one go (8377 s): A0 repeats run 46; SIGNOFF OPEN on die area; clock power and power; 28 passed (lock N/A outside the project folder)
 49,93724,sign-off (B0),,,,+0.723,0.000,,B0 ECO on run 48's database; 1045 nets routed again,0,1019575,39.3,run48_release_1_1.rst,B0 of release 1.1: 75 cells added (78 with 3 router diodes); 44 resized; 2 moved; hold +0.057 ns at 60 ps; data slew 0.847 ns; SIGNOFF OPEN on die area alone; 28 passed
 50,93724,power table,,,,,,,,,,,run50_power_table.rst,"register and SRAM power of run 48 by group: link tiles 7,160 registers and 52.2 mW with leaves; occupancy loads on about 1.3% of cycles per link, cursor and lag on 20 to 40%; SRAM clock power follows edges, ports selected on 0.3 to 47% of cycles"
+51,88676,clock tree,,,,,,,,,,,run51_gated_tree.rst,"16 clk_core trees around the 212 clock gates at the tree stage: compact lines with spine buffers bring the band's halves within 0.2 ns; no tree meets 3.0 ns mean insertion with a narrow spread"
+52,88676,sign-off,,,,+0.703,0.000,15702,placed design of the gated RTL against adjusted capacity,0,,,run52_gated_layouts.rst,"first routed layouts of the gated RTL: power 153.8 mW (goal 223.0 passes), clock network 32.4 mW, latency 3.34 ns, own skew 0.612 ns with 124 balance buffers and 227 resized stages (tree e24)"
