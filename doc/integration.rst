@@ -13,10 +13,10 @@ The chip holds two instances of ``yurt_dls``, one for each direction of the
 emulated WAN, and each stands beside the buffer manager with its west edge
 facing it. Both instances are the same hard block: one flat level in
 sky130hd with 12 SRAM macros, closed at 104.17 MHz at ss, 1.60 V, 100 C.
-Every figure below belongs to the routed A0 layout of release 1.1 (run 48)
-unless another run is named. Runs 34, 42 and 48 share the placement; run 48
-has the designed ``clk_core`` tree of the specification, section 8.1, and
-its balance buffers. B0 differs from A0 only as section 10 gives.
+Every figure below belongs to the routed A0 layout of release 1.2 (run 53)
+unless another run is named. Release 1.2 gates most of the block's clocks
+(specification, section 2.4) and builds its ``clk_core`` tree around the
+gates (section 8.1); the outline, macros and pins are those of 1.0. B0 differs from A0 only as section 10 gives.
 
 The main figures of the block are given in the following table.
 
@@ -30,10 +30,10 @@ Signal pins                 259, of which 156 on the west edge and 103 on the
                             north edge
 Clocks                      ``clk_core`` 9.600 ns, ``clk_cfg`` 20.000 ns,
                             asynchronous
-Power                       248.1 mW in the sustained workload at tt, 1.80 V,
-                            of which 123.9 mW in the macros and 38.9 mW in
+Power                       153.8 mW in the sustained workload at tt, 1.80 V,
+                            of which 69.7 mW in the macros and 32.4 mW in
                             the clock network
-Static IR drop              0.31% on each rail, 10% of the 3% budget
+Static IR drop              0.23% on each rail, 8% of the 3% budget
 ==========================  ===================================================
 
 2 Outline and Orientation
@@ -171,7 +171,7 @@ orientation the ends change sides and the centres keep their y.
 ------------------
 
 The static drop was computed by sign-off at the power of the sustained
-workload (248.1 mW at tt, 1.80 V, with 5 mW in each SRAM macro as the
+workload (153.8 mW at tt, 1.80 V, with 5 mW in each SRAM macro as the
 specification sets in section 8), with ideal supplies at both ends of
 every met5 strap. The feed points stand 1 um inside each end, 214 for
 ``VDD`` and 216 for ``VSS``, and are written by the flow from the
@@ -182,13 +182,13 @@ The drop of each rail is given in the following table.
 =======  =========  =========  ===================  ==================================
 Rail     Drop       Share      Of the 3% budget     Worst place
 =======  =========  =========  ===================  ==================================
-``VDD``  5.51 mV    0.31%      10%                  ``u_link`` macro, (848.93, 2,219.71)
-``VSS``  5.42 mV    0.30%      10%                  ``u_link`` macro, (848.93, 2,219.71)
+``VDD``  4.08 mV    0.23%      8%                   ``u_link`` macro, (848.93, 2,219.71)
+``VSS``  4.03 mV    0.22%      7%                   ``u_link`` macro, (848.93, 2,219.71)
 =======  =========  =========  ===================  ==================================
 
 The block and chip drops add, so the chip's grid may drop at most 2.70%
 (48.6 mV at 1.80 V) on each rail from its supply to the strap ends of each
-instance. The block draws about 138 mA on each rail in the workload.
+instance. The block draws about 85 mA on each rail in the workload.
 
 5 Clocks
 ========
@@ -198,41 +198,41 @@ instance. The block draws about 138 mA on each rail in the workload.
 
 Each clock enters on the north edge and reaches its sinks through its own
 tree. ``clk_core`` has 12,967 sinks, which are 12,943 register clock pins
-and the 24 clock pins of the 12 SRAM macros. ``clk_cfg`` has 88 register
-clock pins. No clock is generated or divided inside the block, and the
-clock gates sit inside the trees.
+and the 24 clock pins of the 12 SRAM macros; 8,636 of the registers and 23
+of the SRAM pins stand behind the block's 212 clock gates (section 5.3).
+``clk_cfg`` has 88 register clock pins. No clock is generated or divided
+inside the block.
 
 The insertion delay from the clock pin to the sinks at each corner is given
 in the following table. The figures are late arrivals, with the 5% late
-derate, timed with sign-off's own parasitics of the A0 layout of run 48
-(maximum RC at ss, nominal at tt, minimum at ff), which the SPEF views
-carry (``make clock-checks``). Both modes give the same figures, because
-test mode changes no cell on a clock path.
+derate, timed with sign-off's own parasitics of the A0 layout of release
+1.2 (run 53; maximum RC at ss, nominal at tt, minimum at ff), which the
+SPEF views carry (``make clock-checks``). Both modes give the same
+figures, because the shift mode opens every gate and changes no cell on a
+clock path.
 
 ==============  ==========  ========  ==========  ==========  ==========  ==========
 Corner          Clock       RC        Sinks       Mean (ns)   Earliest    Latest
 ==============  ==========  ========  ==========  ==========  ==========  ==========
-ss_100C_1v60    clk_core    max       12,967      3.041       2.830       3.311
-ss_100C_1v60    clk_cfg     max       88          1.158       1.154       1.164
-tt_025C_1v80    clk_core    nom       12,967      1.677       1.561       1.837
-tt_025C_1v80    clk_cfg     nom       88          0.654       0.652       0.657
-ff_n40C_1v95    clk_core    min       12,967      1.113       1.045       1.221
-ff_n40C_1v95    clk_cfg     min       88          0.444       0.443       0.446
+ss_100C_1v60    clk_core    max       12,967      3.507       3.333       3.944
+ss_100C_1v60    clk_cfg     max       88          1.157       1.153       1.163
+tt_025C_1v80    clk_core    nom       12,967      1.932       1.839       2.204
+tt_025C_1v80    clk_cfg     nom       88          0.652       0.649       0.656
+ff_n40C_1v95    clk_core    min       12,967      1.280       1.220       1.459
+ff_n40C_1v95    clk_cfg     min       88          0.442       0.439       0.446
 ==============  ==========  ========  ==========  ==========  ==========  ==========
 
-Sign-off gives the mean ``clk_core`` arrival without derate as 2.896 ns at
-ss, 1.597 ns at tt and 1.060 ns at ff (run 48), against 4.917 ns at ss and
-1.820 ns at ff in release 1.0 (run 42). The chip's tree thus absorbs
-1.84 ns between the corners on each port path, where it absorbed 3.10 ns.
+Sign-off gives the mean ``clk_core`` arrival without derate as 3.340 ns at
+ss, 1.840 ns at tt and 1.220 ns at ff (run 53), against 2.896, 1.597 and
+1.060 ns in release 1.1 (run 48). The chip's tree thus absorbs 2.12 ns
+between the corners on each port path, where it absorbed 1.84 ns in 1.1.
 The figures include the ``buf_2`` that the constraints place at each input
-as the chip's driver, which brings the clock to the four root buffers at
-about 0.24 ns at ss (specification, section 8.1). The chip's own driver
-replaces it.
+as the chip's driver. The chip's own driver replaces it.
 
-The ``clk_core`` sinks spread over 0.481 ns at ss, 0.276 ns at tt and
-0.175 ns at ff, against the 0.25 ns target at ss, which stands in the
-block's pending list. The earliest sinks are registers of the register
-block and the latest are capture registers of a bucket macro.
+The ``clk_core`` sinks spread over 0.612 ns at ss, 0.365 ns at tt and
+0.239 ns at ff, against the 0.25 ns target at ss, which stands in the
+block's pending list. The earliest sinks are link-tile registers outside
+the gates and the latest are read capture registers of a bucket macro.
 
 5.2 Extraction
 --------------
@@ -240,11 +240,22 @@ block and the latest are capture registers of a bucket macro.
 Every routed layout of the flow is extracted with sign-off's extractor,
 the kit's rules and the kit's cut resistances, and the flow's slow SPEF of
 the final A0 layout equals sign-off's ss SPEF but for its header (run 48).
-The flow's worst setup slack at the end of the balance stage, +1.020 ns,
-equals sign-off's +1.021 ns within 1 ps. Release 1.0 extracted with the
+In release 1.2 the flow's worst setup slack at the end of the balance
+stage, +0.701 ns, is within 2 ps of sign-off's +0.703 ns (run 53). Release 1.0 extracted with the
 platform's rules, which read the wire resistance 27% to 28% low and via3
 about twelve times low (run 44). The SPEF views are sign-off's, so the
 chip's timing of the block agrees with the block's sign-off.
+
+5.3 Clock gating
+----------------
+
+The block gates its own clocks with 212 latch-based gates
+(``sdlclkp_4``), whose enables are decoded from ``clk_core`` registers
+(specification, section 2.4). Their test enable is ``scan_en``: while
+``scan_en`` is high every gate is open, so a shift clocks every register
+and SRAM pin, and in capture each gate follows its enable. The gates'
+setup and hold are timed by sign-off as clock-gating checks in both
+modes at every corner. The chip needs no constraint of its own for them.
 
 6 Port Budgets
 ==============
@@ -457,9 +468,11 @@ The following points are not covered by the figures above, or stand open.
 
 - The SRAMs have typical views only, so every figure on a path through a
   macro, the clock arrival at its clock pins included, is an estimate. In
-  DRC and LVS the macros are black boxes.
-- The ``clk_core`` sinks spread over 0.481 ns at ss against the 0.25 ns
-  target, and the tree's worst pin has 0.687 ns of slew at ss against the
+  DRC and LVS the macros are black boxes. Their power is the kit's
+  Liberty energy per clock edge, which the gates now take on 3% to 47% of
+  the cycles, plus the 5 mW a macro that sign-off adds: an estimate too.
+- The ``clk_core`` sinks spread over 0.612 ns at ss against the 0.25 ns
+  target, and the tree's worst pin has 0.693 ns of slew at ss against the
   0.50 ns aim, under the 0.75 ns limit (section 5.1). Both stand open in
   the block's pending list. The layout tool's own extractor still reads
   the long clock nets with about half of sign-off's coupling, so the flow

@@ -174,7 +174,7 @@ Gate                                              Count  Registers or pin       
                                                                                  ``core_alive`` low
 ================================================  =====  ======================  ======================================
 
-The gates hold about 8,640 of the 12,967 ``clk_core`` registers behind 212
+The gates hold 8,636 of the 12,943 ``clk_core`` registers behind 212
 gates, and 23 of the 24 SRAM clock pins. The registers that stay free are the
 pipeline and control flops that load in most cycles or are too few to pay
 for a gate.
@@ -734,9 +734,10 @@ of the table cover up to 3.3 ns on each branch and are kept.
 --------------
 
 The ``clk_core`` tree is built from the sinks and the floorplan. Of the
-12,967 ``clk_core`` registers, 8,659 stand behind the 212 clock gates of
-section 2.4, so the tree's own loads are 4,308 free registers, the 212
-gates and the one SRAM clock pin without a gate (``u_flow`` port 1). The
+12,967 ``clk_core`` sinks, 8,636 registers and 23 SRAM clock pins stand
+behind the 212 clock gates of section 2.4, so the tree's own loads are
+4,307 free registers, the 212 gates and the one SRAM clock pin without a
+gate (``u_flow`` port 1). The
 clock port stands on the north edge at x = 454.7 um. The logic band runs
 from y = 33 to 2,915 um, and the hub stands halfway up it, so that the
 branches north and south of the hub are equally long.

@@ -10,7 +10,8 @@ Run 51: Clock Trees around the Clock Gates
 =======
 
 The gated RTL (specification, section 2.4) puts 8,659 of the 12,967
-``clk_core`` registers and 23 SRAM clock pins behind 212 clock gates. The
+``clk_core`` sinks, 8,636 registers and 23 SRAM clock pins, behind 212
+clock gates. The
 tree of release 1.1 had one trunk and two taps for its 40 gates, and its
 taps spread by 0.37 ns along lines of about 1,300 um (finding F1). Each
 trial below rebuilt only the tree stage, from the same stitched placement
