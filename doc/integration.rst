@@ -272,24 +272,24 @@ output before it.
 
 The functional budgets are given in the following table. The inside budget
 is the period less the outside delay (specification, section 8). The slack
-is the worst of the group, measured on the A0 layout of run 48 with
+is the worst of the group, measured on the A0 layout of run 53 with
 sign-off's parasitics, setup at ss and hold at ff (``make port-slacks``).
 
 ========================================================  ==========  ========  ========  =======  =========  =========
 Ports                                                     Clock       Input     Output    Inside   Setup      Hold
                                                                       max (ns)  max (ns)  (ns)     slack      slack
 ========================================================  ==========  ========  ========  =======  =========  =========
-``desc_in_valid``, ``desc_in_data``                       clk_core    3.9                 5.7      3.029      0.094
-``desc_in_ready``                                         clk_core              3.9       5.7      3.228      0.504
-``rel_out_ready``                                         clk_core    4.3                 5.3      1.230      0.240
-``rel_out_valid``, ``rel_out_data``                       clk_core              4.3       5.3      1.254      0.482
-``tod``                                                   clk_core    4.8                 4.8      1.984      0.156
-``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``   clk_cfg     9.0                 11.0     8.394      0.077
-``cfg_ack``, ``cfg_rdata``                                clk_cfg               9.0       11.0     8.912      0.310
+``desc_in_valid``, ``desc_in_data``                       clk_core    3.9                 5.7      2.406      0.151
+``desc_in_ready``                                         clk_core              3.9       5.7      1.695      1.121
+``rel_out_ready``                                         clk_core    4.3                 5.3      1.089      0.269
+``rel_out_valid``, ``rel_out_data``                       clk_core              4.3       5.3      1.354      0.491
+``tod``                                                   clk_core    4.8                 4.8      1.832      0.187
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``   clk_cfg     9.0                 11.0     8.464      0.076
+``cfg_ack``, ``cfg_rdata``                                clk_cfg               9.0       11.0     8.906      0.317
 ========================================================  ==========  ========  ========  =======  =========  =========
 
 The resets are asynchronous. Their paths from the port are bounded by
-9.6 ns, without a hold check, and had 9.048 ns of slack at ss (run 48), at
+9.6 ns, without a hold check, and had 9.204 ns of slack at ss (run 53), at
 the gate that joins ``rst_core_n`` to its synchronizer's output. ``test_mode``, ``scan_en`` and ``scan_in`` are held low in
 functional mode and carry no functional path. The budgets of the shift
 mode are in section 9.
@@ -362,7 +362,7 @@ Every register is a muxed-D scan flop, in nine chains stitched by placement.
 No chain crosses a clock domain, and no chain inverts its data. Each scan
 output passes an AND gate with ``scan_en``, so it is low in functional mode.
 
-The chains are given in the following table, counted on the run-34 layout, whose chains runs 42 and 48 keep.
+The chains are given in the following table, counted on the run-53 layout.
 
 ========  ==========  ==========  ===============  ================
 Chain     Clock       Flops       Input            Output
@@ -394,9 +394,9 @@ Clock of ``scan_in[0..7]``     ``clk_core``
 Clock of ``scan_in[8]``        ``clk_cfg``
 =============================  ================================================
 
-On the run-48 database with sign-off's parasitics, the scan inputs had at
-least 26.088 ns of setup slack at ss and 0.186 ns of hold slack at ff, and
-the scan outputs 24.113 ns and 0.519 ns (``make port-slacks``).
+On the run-53 database with sign-off's parasitics, the scan inputs had at
+least 24.342 ns of setup slack at ss and 0.179 ns of hold slack at ff, and
+the scan outputs 22.762 ns and 0.479 ns (``make port-slacks``).
 
 10 Revision B0
 ==============
