@@ -640,9 +640,9 @@ pictures. The findings and what followed are given in the following table.
      - The release run's clean clone stood where the lock could not be
        compared, so sign-off's lock check was N/A in both release runs.
      - major
-     - The next release run is made from a clean clone beside a copy of
-       the locked files, so that the lock check runs.
-     - not yet run
+     - The release run is made from a clean clone beside a copy of the
+       locked files, so that the lock check runs.
+     - lock check passed in runs 53 and 54
    * - F4
      - B0's scan shift and reset runs were made by hand after the release
        run, outside ``make signoff``.
@@ -696,7 +696,7 @@ findings and what was done are given in the following table.
      - Checked in the RTL: the enables take the core's own copies of the
        held address and data (``access_addr``, ``access_wdata``), which
        are ``clk_core`` registers.
-     - sign-off crossings (run 52)
+     - sign-off crossings (runs 52 and 53)
    * - G5
      - SRAM request and capture alignment under gating.
      - safe
@@ -709,7 +709,7 @@ findings and what was done are given in the following table.
      - risk
      - Timed by sign-off as clock-gating checks; the gate stands at its
        pin with the tree builder's buffer taken out.
-     - sign-off slack and clock slew (run 52)
+     - sign-off slack and clock slew (runs 52 and 53)
    * - G7
      - The saving in the macros rests on their typical-only view.
      - risk
@@ -721,18 +721,18 @@ findings and what was done are given in the following table.
        enable logic.
      - defect
      - Fixed before the RTL: every gate's test enable is ``scan_en``.
-     - sign-off equivalence and the shift mode's timing (run 52)
+     - sign-off equivalence and the shift mode's timing (runs 52 and 53)
    * - G9
      - Scan shift and gating checks in the shift mode.
      - safe
      - ``scan_en`` is held at 1 in the shift mode, so every gate is open.
-     - scan-sim through nine chains (run 52)
+     - scan-sim through nine chains (run 53)
    * - G10
      - The occupancy enable takes the release's take, decided in its own
        cycle, which may not fit the enable's budget.
      - risk
      - Timed as gating checks; setup is met at ss in the routed layout.
-     - sign-off slack (run 52)
+     - sign-off slack (runs 52 and 53)
    * - G11
      - The cursor enable must keep the in-flight rule of section 5.4.
      - safe
@@ -744,14 +744,14 @@ findings and what was done are given in the following table.
      - defect
      - The gates are now stages at the level of the taps; section 8.1
        gives the new tree and its measured figures.
-     - runs 51 and 52
+     - runs 51 to 53
    * - G13
      - Hold between gated and free registers, which share the tree only
        down to a hub.
      - risk
      - Timed by sign-off in both modes at every corner, with the hold
        buffers counted.
-     - sign-off slack (run 52)
+     - sign-off slack (runs 52 and 53)
    * - G14
      - B0 with the tree frozen: gate slew and gating setup must close in
        A0.
@@ -777,9 +777,19 @@ findings and what was done are given in the following table.
        would make a flow-valid gate's enable unknown.
      - risk
      - Fixed: a scrub opens a gate only to clear a valid entry.
-     - gate-sim on the netlist
+     - gate-sim on the netlists of A0 and B0 (runs 53 and 54)
    * - G18
      - The capture gate of ``u_flow`` port 1 saves nothing.
      - safe
      - Neither that port's clock nor its capture registers are gated.
      - run 50 table
+
+Sign-off's mutants on the gated RTL (run 53) were caught at 26 of 30 over
+all modules and 18 of 20 in control logic. The survivors over all modules
+are the four of release 1.1. Of the control survivors, ``offset_age``
+stuck at 1 survived in 1.1 too, and ``u_order.scrub_read`` stuck at 0 is
+new to the sample: a scrub that never reads never clears a flow entry,
+which only a run past 2^31 ns can show. That is the fault of the patch
+``r3_scrub_never_clears``, which the long scrub run (``make scrub-sim``)
+catches; the mutant itself was not run through it. Neither survivor lies
+in the gating logic.
