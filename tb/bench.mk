@@ -114,16 +114,16 @@ MUTANT_PROOFS  := now_bit flow_read lag_positive flow_read_early
 # Top, design files and expected verdict of each proof. The change of each
 # is tests/cases/mutant_<proof>.patch, and the last two are known to differ.
 PROOF_TOP_now_bit            := dls_link_scan
-PROOF_FILES_now_bit          := rtl/dls_link_scan.sv
+PROOF_FILES_now_bit          := rtl/dls_clock_gate.sv rtl/dls_link_scan.sv
 PROOF_EXPECT_now_bit         := equivalent
 PROOF_TOP_flow_read          := flow_read_proof
-PROOF_FILES_flow_read        := rtl/dls_order.sv rtl/dls_sram_512x32.sv tests/cases/flow_read_proof.sv
+PROOF_FILES_flow_read        := rtl/dls_clock_gate.sv rtl/dls_order.sv rtl/dls_sram_512x32.sv tests/cases/flow_read_proof.sv
 PROOF_EXPECT_flow_read       := equivalent
 PROOF_TOP_lag_positive       := dls_link_scan
-PROOF_FILES_lag_positive     := rtl/dls_link_scan.sv
+PROOF_FILES_lag_positive     := rtl/dls_clock_gate.sv rtl/dls_link_scan.sv
 PROOF_EXPECT_lag_positive    := different
 PROOF_TOP_flow_read_early    := flow_read_proof
-PROOF_FILES_flow_read_early  := rtl/dls_order.sv rtl/dls_sram_512x32.sv tests/cases/flow_read_proof.sv
+PROOF_FILES_flow_read_early  := rtl/dls_clock_gate.sv rtl/dls_order.sv rtl/dls_sram_512x32.sv tests/cases/flow_read_proof.sv
 PROOF_EXPECT_flow_read_early := different
 
 .PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))

@@ -42,6 +42,7 @@ module flow_read_proof (
   dls_order u_order (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .now               (now),
     .delay_valid       (delay_valid),
     .delay_ready       (delay_ready),
@@ -72,8 +73,12 @@ module flow_read_proof (
     .flow_port1_rdata  (flow_port1_rdata)
   );
 
-  dls_sram_512x32 u_flow (
+  dls_sram_512x32 #(
+    .PORT0_READS (1'b0),
+    .PORT1_GATED (1'b0)
+  ) u_flow (
     .clk          (clk),
+    .scan_en      (1'b0),
     .port0_enable (flow_port0_enable),
     .port0_write  (flow_port0_write),
     .port0_mask   (flow_port0_mask),
