@@ -652,7 +652,7 @@ pictures. The findings and what followed are given in the following table.
      - ``make b0-checks`` on release 1.1's B0 netlist: all pass
 
 9 Review of the Clock-Gating Plan
-================================
+=================================
 
 The gating plan of the specification, section 2.4, was reviewed from the
 specification and the requirements alone, before the RTL was changed. The
@@ -758,7 +758,8 @@ findings and what was done are given in the following table.
      - risk
      - B0 repairs hold at ff with 60 ps and setup at ss, gating checks
        included.
-     - not yet run on the gated A0
+     - B0 sign-off, setup and hold with the gating checks in both modes
+       at every corner (run 54)
    * - G15
      - Read literally, "no enable of its own" loses the other entries of a
        group.
