@@ -23,13 +23,34 @@ proof_liberty   = $(subst $(proof_space),$(proof_comma)$(proof_space),$(strip $(
 proof_reference = $(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(PROOF_LIBERTY),--lib $(lib)) \
     --findings $(3).findings -o $(3) $(2) >$(4) 2>&1
 
-# $(call proof_synthesis,TOP,FILES,OUTPUT,LOG): a gate netlist of the copy
+# $(call proof_synthesis,TOP,FILES,OUTPUT,LOG): a gate netlist of the copy,
+# with its inner stages in OUTPUT.stages to guide the netlist's proof
 proof_synthesis = $(SYNTHESIS_TOOL) --top $(1) $(foreach lib,$(PROOF_LIBERTY),--lib $(lib)) \
-    --threads $(PROOF_THREADS) --same-polarity -o $(3) $(2) >$(4) 2>&1
+    --threads $(PROOF_THREADS) --same-polarity --stages $(3).stages -o $(3) $(2) >$(4) 2>&1
 
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
+
+# $(call netlist_job,JOB,TOP,REFERENCE,NETLIST,REPORT) writes a job that
+# proves a netlist equal to its own RTL as the flow's proof does: each
+# power-up of the netlist acts as one of the RTL, guided by the stages of
+# its synthesis.
+netlist_job = printf '%s\n' \
+    "input_paths:" \
+    "  - ['$(3)', '$(3).boxes']" \
+    "  - ['$(4)', '$(3).boxes']" \
+    "verilog_design1_top: '$(2)'" \
+    "verilog_design2_top: '$(2)'" \
+    "liberty_files: [$(proof_liberty)]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: ['clk']" \
+    "hints: ['$(4).stages']" \
+    "report_json: '$(5)'" \
+    "budget_wall_s: $(PROOF_WALL_S)" \
+    "threads: $(PROOF_THREADS)" >$(1)
 
 # $(call proof_job,JOB,TOP,REFERENCE,NETLIST,REPORT) writes a job that
 # compares both designs after one cycle of rst_n, with registers free, so
