@@ -387,7 +387,8 @@ SIGNOFF_B0_OUT  := $(BUILD)/signoff/b0
 SIGNOFF_ARGS    ?=
 OWN_CHECKS      := scan-sim scan-sim-fails reset-sim reset-sim-fails gate-sim gate-sim-fails \
                    clock-checks clock-checks-fails \
-                   utilization utilization-fails views views-check-fails scrub-sim scrub-sim-fails mutant-proofs
+                   utilization utilization-fails views views-check-fails scrub-sim scrub-sim-fails mutant-proofs \
+                   mutant-miter mutant-miter-fails
 SIGNOFF_STEPS    = signoff-a0 $(OWN_CHECKS) b0 signoff-b0 $(B0_OWN_CHECKS) views-b0
 
 # $(call signoff_step,CONFIG,OUT,LOG)

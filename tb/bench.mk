@@ -155,7 +155,7 @@ mutant-proof-$(1):
 	       $(call proof_synthesis,$(PROOF_TOP_$(1)),$(addprefix changed/,$(PROOF_FILES_$(1))),inputs/changed_net.v,synthesis.log); }; then \
 	  printf '%-16s FAIL  (reference or netlist not written, see %s)\n' $(1) $$$$folder; exit 1; \
 	fi; \
-	$(call proof_job,netlist.yaml,$(PROOF_TOP_$(1)),inputs/changed.v,inputs/changed_net.v,netlist.json); \
+	$(call netlist_job,netlist.yaml,$(PROOF_TOP_$(1)),inputs/changed.v,inputs/changed_net.v,netlist.json); \
 	$(call proof_job,proof.yaml,$(PROOF_TOP_$(1)),inputs/golden.v,inputs/changed_net.v,proof.json); \
 	$(call proof_run,netlist.yaml,netlist.log); \
 	netlist=$$$$?; \
@@ -178,3 +178,31 @@ mutant-proofs:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-proof-$$proof || failed=1; \
 	done; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Induction proof of the flow_read survivor
+# -----------------------------------------------------------------------------
+
+# The equivalence checker leaves the flow_read proof undecided, so both
+# flow-read mutants are also proved on a miter of the two RTL copies by
+# k-induction, with the shared registers paired.
+MITER_DIR   ?= build/verif/mutant_miter
+MITER_FILES := $(PROOF_FILES_flow_read)
+
+.PHONY: mutant-miter mutant-miter-fails
+
+mutant-miter:
+	@failed=0; \
+	python3 tb/mutant_miter.py --folder $(MITER_DIR)/flow_read --patch tests/cases/mutant_flow_read.patch \
+	    --expect equivalent $(MITER_FILES); status=$$?; \
+	if [ $$status -eq 0 ]; then echo "flow_read        PASS  equivalent"; else echo "flow_read        FAIL  (exit $$status)"; failed=1; fi; \
+	python3 tb/mutant_miter.py --folder $(MITER_DIR)/flow_read_early --patch tests/cases/mutant_flow_read_early.patch \
+	    --expect different --depth 30 $(MITER_FILES); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "flow_read_early  PASS  different, as expected"; else echo "flow_read_early  FAIL  (exit $$status)"; failed=1; fi; \
+	exit $$failed
+
+mutant-miter-fails:
+	@python3 tb/mutant_miter.py --folder $(MITER_DIR)/flow_read_even --patch tests/cases/mutant_flow_read_even.patch \
+	    --expect equivalent $(MITER_FILES); status=$$?; \
+	if [ $$status -eq 0 ]; then echo "flow_read_even   FAIL  proved equivalent"; exit 1; fi; \
+	echo "flow_read_even   PASS  not proved, as expected (exit $$status)"
