@@ -226,7 +226,7 @@ was frozen. Each is given with the run or check that covers it.
      - The interface bounds that release (section 4.3), and the latency
        run holds a cursor at slots 58 to 63 on every link and fails on
        three idle cycles of a due bucket.
-     - bench run latency; fault patch wrapped_search_valid; sign-off mutants 26 of 30; ``make mutant-proofs`` for two survivors proved equivalent
+     - bench run latency; fault patch wrapped_search_valid; sign-off mutants 26 of 30; ``make mutant-proofs`` for two survivors, ``now_bit`` proved equivalent; ``flow_read`` undecided by the equivalence checker since the clock gates, and proved equivalent by k-induction in ``make mutant-miter`` (run 55)
    * - L5
      - A flow-table scrub that never clears would pass every bench run,
        so the cover of R3 was incomplete.
@@ -794,3 +794,19 @@ which only a run past 2^31 ns can show. That is the fault of the patch
 ``r3_scrub_never_clears``, which the long scrub run (``make scrub-sim``)
 catches; the mutant itself was not run through it. Neither survivor lies
 in the gating logic.
+
+The ``flow_read`` survivor (the ``u_flow`` port 1 capture
+enable stuck at 1) is equal to the RTL only because nothing reads the
+capture register in the cycles in which it takes other data. Since the
+flow-valid groups are gated, the equivalence checker leaves that proof
+undecided under every setting tried, so the mutant is also proved on a
+miter of the two RTL copies by k-induction (``make mutant-miter``). Both
+copies power up alike but for the capture register, its load enable and
+the stage's entry time, and their outputs and SRAM pins must agree from the
+first cycle after one reset cycle. The proof pairs the other registers and
+asks for equal capture data only in a scrub check or in the read slot of an
+ordered descriptor, and equal entry times only while an ordered descriptor
+is staged. These invariants are proved, not assumed. The same miter shows
+the ``flow_read_early`` mutant different at an output, and the proof does
+not pass on a capture enable that skips odd entries
+(``mutant-miter-fails``).
