@@ -54,3 +54,5 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 52,88676,sign-off,,,,+0.703,0.000,15702,placed design of the gated RTL against adjusted capacity,0,,,run52_gated_layouts.rst,"first routed layouts of the gated RTL: power 153.8 mW (goal 223.0 passes), clock network 32.4 mW, latency 3.34 ns, own skew 0.612 ns with 124 balance buffers and 227 resized stages (tree e24)"
 53,88676,sign-off,,,,+0.703,0.000,15702,placed design of the gated RTL against adjusted capacity; 16 in channels,0,1006767,38.8,run53_release_1_2.rst,"release 1.2 from a clean clone of 31a605a beside the locked files (lock passes): A0 SIGNOFF OPEN on die area, clock power 32.43 mW and clock latency 3.340 ns; power 153.78 mW passes 223.0; 29 passed"
 54,88676,sign-off (B0),,,,+0.611,0.000,,B0 ECO on run 53's database; 540 nets routed again,0,,,run53_release_1_2.rst,"B0 of release 1.2: 252 cells added (254 by the ECO's count), 36 resized, 1 moved; hold +0.056 ns at 60 ps; hold buffers 0.321%; SIGNOFF OPEN on die area alone; 29 passed; lock passes"
+55,88676,sign-off,,,,+0.703,0.000,15702,placed design of the gated RTL against adjusted capacity; 16 in channels,0,1006767,38.8,run55_release_1_2_rerun.rst,"release 1.2 run again from a clean clone of 09ce1ee beside the locked files (lock passes): A0 DEF equal to run 53's; SIGNOFF OPEN on die area, clock power and clock latency; flow_read survivor proved by k-induction, the checker's job undecided; 11,232 s"
+56,88676,sign-off (B0),,,,+0.611,0.000,,B0 ECO on run 55's database,0,,,run55_release_1_2_rerun.rst,"B0 of the second release run: DEF equal to run 54's; 254 cells added, 36 resized, 1 moved; hold +0.056 ns at 60 ps; SIGNOFF OPEN on die area alone; lock passes"
