@@ -24,6 +24,7 @@ set skew_target  0.22
 set window       0.12
 set least_delay  0.25
 set least_resize 0.03
+set reference_share 0.95
 
 # Weaker cells of each stage, strongest first. Taking one of them slows a
 # tap or gate by less than a buffer would, and adds no cell.
@@ -142,11 +143,12 @@ read_spef -corner slow $::env(BALANCE_SPEF)
 set leaves [leaf_arrivals]
 lassign [report_arrivals "round $::env(BALANCE_ROUND)" $leaves] latest skew
 
-# Early branches are brought up to the 98th percentile of the sinks, not to
+# Early branches are brought up to the 95th percentile of the sinks, not to
 # the latest one, so that a few late sinks do not send every other branch
-# a step later
+# a step later. The 98th percentile raised the mean insertion by 0.11 ns
+# (run 57), which the clock latency goal does not leave.
 set ordered [lsort -real [concat {*}[dict values $leaves]]]
-set latest  [lindex $ordered [expr {int(0.98 * ([llength $ordered] - 1))}]]
+set latest  [lindex $ordered [expr {int($reference_share * ([llength $ordered] - 1))}]]
 puts [format "balance reference %.3f ns" $latest]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

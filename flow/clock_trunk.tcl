@@ -10,12 +10,16 @@ set block    [ord::get_db_block]
 set db       [ord::get_db]
 set dbu      [$block getDbUnitsPerMicron]
 set strong   sky130_fd_sc_hd__clkbuf_16
+set inverter sky130_fd_sc_hd__clkinv_16
+set light    sky130_fd_sc_hd__clkinv_8
 
 set band_taps     60
 set line_loads    6
 set spine_split   3
 set east_gap      150.0
 set channel_depth 100.0
+set east_split_above 3
+set gate_split_above 40
 
 proc microns {value} {
     return [expr {double($value) / $::dbu}]
@@ -24,6 +28,60 @@ proc microns {value} {
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+
+# -----------------------------------------------------------------------------
+# Gate copies
+# -----------------------------------------------------------------------------
+
+# A gate that clocks more registers than one leaf cell drives at the slew
+# aim gets a copy, and each of the two drives the registers of one half of
+# the group, cut by x. The copy shares the original's clock, enable and test
+# enable, so both open in the same cycles, and the tree below each is one
+# level shallower.
+proc load_x {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    return $x
+}
+set copies 0
+foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gclk getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [list $iterm [load_x $iterm]]
+        }
+    }
+    if {[llength $loads] <= $gate_split_above} {
+        continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy"]
+    $copy setLocation {*}[$inst getLocation]
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal]} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    set net [odb::dbNet_create $block "[$gclk getName]_copy"]
+    [$copy findITerm GCLK] connect $net
+    set loads [lsort -real -index 1 $loads]
+    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    incr copies
+}
+puts [format "trunk: %d clock gates copied" $copies]
 
 # -----------------------------------------------------------------------------
 # Sinks
@@ -335,12 +393,38 @@ foreach placed $placed_pins {
     dict lappend drivers [dict get $driver_of $best] [list $x $y [list $pin] macro]
 }
 
+# A channel line of more than three loads spans up to 1,000 um of its
+# channel and carried 0.2 to 0.35 pF, so it is cut in two by x, and both
+# halves keep the feed of the whole line
+set feed_of [dict create]
+foreach key [dict keys $drivers] {
+    if {![regexp {^east_\d+$} $key]} {
+        continue
+    }
+    set members [dict get $drivers $key]
+    dict set feed_of $key [list $key [mean [lmap tap $members {lindex $tap 1}]]]
+    if {[llength $members] <= $east_split_above} {
+        continue
+    }
+    set members [lsort -real -index 0 $members]
+    set half [expr {[llength $members] / 2}]
+    dict unset drivers $key
+    dict unset feed_of $key
+    foreach part {0 1} slice [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] {
+        dict set drivers ${key}_$part $slice
+        dict set feed_of ${key}_$part [list $key [mean [lmap tap $members {lindex $tap 1}]]]
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Cells and nets
 # -----------------------------------------------------------------------------
 
-proc new_buffer {name x y} {
-    set master [$::db findMaster $::strong]
+proc new_buffer {name x y {cell {}}} {
+    if {$cell eq {}} {
+        set cell $::strong
+    }
+    set master [$::db findMaster $cell]
     set inst [odb::dbInst_create $::block $master $name]
     $inst setOrient R0
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
@@ -356,41 +440,52 @@ proc new_clock_net {name} {
     return $net
 }
 
-# Roots: the port drives three root buffers side by side, for the north and
-# south band drivers and the east drivers, so that no trunk carries more
-# than its wire and a few inputs
+# Roots: the port drives one inverter, which drives three trunk inverters
+# side by side, for the north and south band drivers and the east drivers,
+# so that no trunk carries more than its wire and a few inputs. Every path
+# from the port to a tap or gate passes four inverters (port, trunk, spine
+# or feed, line), so the taps see the port's edge. An inverter drives the
+# 0.3 to 0.45 pF of a trunk or spine in about half the time of a clkbuf_16
+# (run 57).
 foreach sink $sinks {
     [lindex $sink 0] disconnect
 }
 set trunk_nets {}
-foreach name {north south east} offset {-8.0 0.0 8.0} {
-    set root [new_buffer clock_root_$name [expr {$root_x + $offset}] $root_y]
-    [$root findITerm A] connect $clock_net
+set port_root [new_buffer clock_root_port $root_x $root_y $::light]
+[$port_root findITerm A] connect $clock_net
+set root_net [new_clock_net clknet_root]
+[$port_root findITerm Y] connect $root_net
+lappend trunk_nets $root_net
+foreach name {north south east} offset {-12.0 0.0 12.0} {
+    set root [new_buffer clock_root_$name [expr {$root_x + $offset}] [expr {$root_y - 10.0}] $::inverter]
+    [$root findITerm A] connect $root_net
     set net [new_clock_net clknet_trunk_$name]
-    [$root findITerm X] connect $net
+    [$root findITerm Y] connect $net
     lappend trunk_nets $net
     set trunk($name) $net
 }
 
-# Each side's root drives its spine buffers at the hub, so that both sides
-# see the trunk from the port to the hub, and each spine carries every
+# Each side's trunk drives its spine inverters at the hub, so that both
+# sides see the trunk from the port to the hub, and each spine carries every
 # third of the side's drivers.
 set spine_nets [dict create]
 foreach side {north south} offset {-4.0 4.0} {
     for {set part 0} {$part < $spine_split} {incr part} {
-        set spine [new_buffer clock_hub_spine_${side}_$part [expr {$hub_x + $offset + 8.0 * $part}] $hub_y]
+        set spine [new_buffer clock_hub_spine_${side}_$part [expr {$hub_x + $offset + 10.0 * $part}] $hub_y $::inverter]
         [$spine findITerm A] connect $trunk($side)
         set net [new_clock_net clknet_hub_spine_${side}_$part]
-        [$spine findITerm X] connect $net
+        [$spine findITerm Y] connect $net
         lappend trunk_nets $net
         dict lappend spine_nets $side $net
     }
 }
 
 # A band driver stands at the hub's x, level with its loads. A channel
-# driver stands at the middle of its loads and is fed by a buffer on the
+# driver stands at the middle of its loads and is fed by an inverter on the
 # east trunk, level with the channel where it lies north of the hub, which
-# gives the channels the band's number of stages.
+# gives the channels the band's number of stages. Band drivers are
+# clkinv_8, whose input loads the spine less; channel drivers carry longer
+# lines and are clkinv_16.
 set tree_nets {}
 set index 0
 dict for {key members} $drivers {
@@ -400,22 +495,25 @@ dict for {key members} $drivers {
     if {$side eq "east"} {
         set x [mean [lmap tap $members {lindex $tap 0}]]
     }
-    set hub [new_buffer clock_hub_$key $x $y]
+    set hub [new_buffer clock_hub_$key $x $y [expr {$side eq "east" ? $::inverter : $::light}]]
     if {[dict exists $spine_nets $side]} {
         set nets [dict get $spine_nets $side]
         regexp {_(\d+)$} $key -> line
         [$hub findITerm A] connect [lindex $nets [expr {$line % [llength $nets]}]]
     } else {
-        set feed_y [expr {min($root_y, max($hub_y, $y))}]
-        set feed [new_buffer clock_hub_${key}_feed $hub_x $feed_y]
-        [$feed findITerm A] connect $trunk($side)
-        set feed_net [new_clock_net clknet_hub_${key}_feed]
-        [$feed findITerm X] connect $feed_net
-        lappend trunk_nets $feed_net
-        [$hub findITerm A] connect $feed_net
+        lassign [dict get $feed_of $key] line line_y
+        if {![info exists feed_nets($line)]} {
+            set feed_y [expr {min($root_y, max($hub_y, $line_y))}]
+            set feed [new_buffer clock_hub_${line}_feed $hub_x $feed_y $::inverter]
+            [$feed findITerm A] connect $trunk($side)
+            set feed_nets($line) [new_clock_net clknet_hub_${line}_feed]
+            [$feed findITerm Y] connect $feed_nets($line)
+            lappend trunk_nets $feed_nets($line)
+        }
+        [$hub findITerm A] connect $feed_nets($line)
     }
     set hub_net [new_clock_net clknet_hub_$key]
-    [$hub findITerm X] connect $hub_net
+    [$hub findITerm Y] connect $hub_net
     lappend trunk_nets $hub_net
     foreach tap $members {
         lassign $tap x y group kind
