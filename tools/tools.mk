@@ -35,11 +35,12 @@ run_layout = $(LAYOUT_TOOL) -exit $(1) >$(2) 2>&1
 # environment: repair buffers the nets of ports under case analysis
 # (scan_en), the global route keeps to the real tracks, and the tree builder
 # holds the clock skew target, spends no skew on purpose, and aims the
-# leaves at 0.20 ns of slew at the slow corner, which keeps the typical
-# corner's clock pins under 150 ps
+# leaves at 0.22 ns of slew at the slow corner, which the specification,
+# section 8.1, derives from the 150 ps limit on the typical corner's clock
+# pins (0.20 ns gave 119.6 ps, 0.30 ns gave 191.7 ps)
 export REPAIR_OPTIONS := -case_ports
 export ROUTE_OPTIONS  := -keep_to_tracks
-export TREE_OPTIONS   := -max_skew 0.25 -may_skew 0 -useful_skew 0 -max_slew 0.20
+export TREE_OPTIONS   := -max_skew 0.25 -may_skew 0 -useful_skew 0 -max_slew 0.22
 
 # The detailed router stops with its violations left, and the stage goes on
 # to fill and save, once the file stop_route appears in the stage folder
