@@ -53,6 +53,7 @@ ROUTE_DIR   := $(FLOW_BUILD)/route
 TREE_DIR    := $(FLOW_BUILD)/clock_tree
 DETAIL_DIR  := $(FLOW_BUILD)/detail_route
 BALANCE_DIR := $(FLOW_BUILD)/balance
+HOLD_DIR    := $(FLOW_BUILD)/hold
 FINAL_DIR   := $(FLOW_BUILD)/final
 EQUIV_DIR   := $(FLOW_BUILD)/equivalence
 EARLY_LOG   := $(FLOW_BUILD)/early.log
@@ -63,7 +64,7 @@ export KIT_RULES   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130
 export VIEW_LEFS   = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 export MACRO_LEF   = $(MACRO_LEFS)
 
-.PHONY: all synth floorplan scan place stitch route clock-tree detail-route balance final pictures early equivalence check signoff \
+.PHONY: all synth floorplan scan place stitch route clock-tree detail-route balance hold final pictures early equivalence check signoff \
         check-floorplan check-floorplan-fails check-gds-fails power-sources tool-check ci ci-flow clean-flow FORCE
 
 all: route pictures check
@@ -211,12 +212,40 @@ $(BALANCE_DIR)/final.odb: $(STAMP_DIR)/balance.sha
 	done; \
 	cp $$input $@
 
+# Hold repair by ECO on the balanced layout. The balance can move a branch
+# later after the flow's hold repair, and a register on it lose hold from
+# an input port. The balanced layout is extracted with sign-off's engine at
+# both corners, hold is repaired at ff where a path misses, only the added
+# cells' nets are routed again, and the result is extracted at the slow
+# corner for the route checks.
+$(eval $(call content_stamp,hold,$(BALANCE_DIR)/final.odb flow/hold_eco.tcl flow/final.tcl flow/extraction.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)))
+
+$(HOLD_DIR)/final.odb: $(STAMP_DIR)/hold.sha
+	@mkdir -p $(HOLD_DIR)/start
+	cp $(BALANCE_DIR)/route_drc.rpt $(HOLD_DIR)/route_drc.rpt
+	INPUT_DB=$(BALANCE_DIR)/final.odb OUTPUT_DEF=$(HOLD_DIR)/start/$(TOP).def OUTPUT_NETLIST=$(HOLD_DIR)/start/$(TOP).v \
+	    $(call run_layout,flow/final.tcl,$(HOLD_DIR)/start/final_def.log)
+	VIEW_DEF=$(HOLD_DIR)/start/$(TOP).def VIEW_DIR=$(HOLD_DIR)/start \
+	    openroad -no_splash -no_init -exit flow/extraction.tcl >$(HOLD_DIR)/start/extraction.log 2>&1 \
+	    || { tail $(HOLD_DIR)/start/extraction.log; echo "extraction of the balanced layout failed"; exit 1; }
+	FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$(BALANCE_DIR)/final.odb STAGE_DIR=$(HOLD_DIR) \
+	    HOLD_SPEF_DIR=$(HOLD_DIR)/start OUTPUT_DB=$(HOLD_DIR)/repaired.odb \
+	    $(call run_layout,flow/hold_eco.tcl,$(HOLD_DIR)/hold_eco.log)
+	grep -E '^(balanced hold slack|hold nets routed again|hold cells added)' $(HOLD_DIR)/hold_eco.log
+	INPUT_DB=$(HOLD_DIR)/repaired.odb OUTPUT_DEF=$(HOLD_DIR)/$(TOP).def OUTPUT_NETLIST=$(HOLD_DIR)/$(TOP).v \
+	    $(call run_layout,flow/final.tcl,$(HOLD_DIR)/final_def.log)
+	VIEW_DEF=$(HOLD_DIR)/$(TOP).def VIEW_DIR=$(HOLD_DIR) EXTRACT_CORNERS=slow \
+	    openroad -no_splash -no_init -exit flow/extraction.tcl >$(HOLD_DIR)/extraction.log 2>&1 \
+	    || { tail $(HOLD_DIR)/extraction.log; echo "extraction of the repaired layout failed"; exit 1; }
+	mv $(HOLD_DIR)/slow.spef $(HOLD_DIR)/repaired.spef
+	mv $(HOLD_DIR)/repaired.odb $@
+
 # The routed DEF and its stream with the kit's cell and SRAM layouts, which
 # signoff reads
 CELL_GDS  := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS := $(SRAMS:%=$(KIT)/sky130_sram_macros/gds/%.gds)
 
-$(FINAL_DIR)/$(TOP).def: $(BALANCE_DIR)/final.odb flow/final.tcl
+$(FINAL_DIR)/$(TOP).def: $(HOLD_DIR)/final.odb flow/final.tcl
 	@mkdir -p $(FINAL_DIR)
 	INPUT_DB=$< OUTPUT_DEF=$@ OUTPUT_NETLIST=$(FINAL_DIR)/$(TOP).v \
 	    $(call run_layout,flow/final.tcl,$(FINAL_DIR)/final_def.log) || { rm -f $@; exit 1; }
@@ -253,6 +282,7 @@ route:     $(ROUTE_DIR)/routed.odb
 clock-tree: $(TREE_DIR)/clock_tree.odb
 detail-route: $(DETAIL_DIR)/final.odb
 balance:   $(BALANCE_DIR)/final.odb
+hold:      $(HOLD_DIR)/final.odb
 
 # -----------------------------------------------------------------------------
 # Pictures
