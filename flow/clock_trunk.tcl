@@ -483,9 +483,10 @@ foreach side {north south} offset {-4.0 4.0} {
 # A band driver stands at the hub's x, level with its loads. A channel
 # driver stands at the middle of its loads and is fed by an inverter on the
 # east trunk, level with the channel where it lies north of the hub, which
-# gives the channels the band's number of stages. Band drivers are
-# clkinv_8, whose input loads the spine less; channel drivers carry longer
-# lines and are clkinv_16.
+# gives the channels the band's number of stages. Every line driver is a
+# clkinv_8, whose input loads the spine or feed half as much as a
+# clkinv_16's: with clkinv_16 channel drivers the inputs of two of them
+# came to 0.74 and 0.75 ns of slew at ss, at the 0.75 ns limit (run 57).
 set tree_nets {}
 set index 0
 dict for {key members} $drivers {
@@ -495,7 +496,7 @@ dict for {key members} $drivers {
     if {$side eq "east"} {
         set x [mean [lmap tap $members {lindex $tap 0}]]
     }
-    set hub [new_buffer clock_hub_$key $x $y [expr {$side eq "east" ? $::inverter : $::light}]]
+    set hub [new_buffer clock_hub_$key $x $y $::light]
     if {[dict exists $spine_nets $side]} {
         set nets [dict get $spine_nets $side]
         regexp {_(\d+)$} $key -> line
