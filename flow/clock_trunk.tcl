@@ -19,7 +19,6 @@ set spine_split   3
 set east_gap      150.0
 set channel_depth 100.0
 set east_split_above 3
-set gate_split_above 40
 
 proc microns {value} {
     return [expr {double($value) / $::dbu}]
@@ -28,60 +27,6 @@ proc microns {value} {
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
-
-# -----------------------------------------------------------------------------
-# Gate copies
-# -----------------------------------------------------------------------------
-
-# A gate that clocks more registers than one leaf cell drives at the slew
-# aim gets a copy, and each of the two drives the registers of one half of
-# the group, cut by x. The copy shares the original's clock, enable and test
-# enable, so both open in the same cycles, and the tree below each is one
-# level shallower.
-proc load_x {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-    return $x
-}
-set copies 0
-foreach inst [$block getInsts] {
-    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set gclk [[$inst findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$gclk getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads [list $iterm [load_x $iterm]]
-        }
-    }
-    if {[llength $loads] <= $gate_split_above} {
-        continue
-    }
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy"]
-    $copy setLocation {*}[$inst getLocation]
-    $copy setOrient [$inst getOrient]
-    $copy setPlacementStatus PLACED
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isInputSignal]} {
-            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
-        }
-    }
-    set net [odb::dbNet_create $block "[$gclk getName]_copy"]
-    [$copy findITerm GCLK] connect $net
-    set loads [lsort -real -index 1 $loads]
-    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    incr copies
-}
-puts [format "trunk: %d clock gates copied" $copies]
 
 # -----------------------------------------------------------------------------
 # Sinks
