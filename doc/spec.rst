@@ -181,12 +181,12 @@ for a gate.
 
 Timing. A gate is a stage of the ``clk_core`` tree (section 8.1), so its
 clock input is earlier than its registers' clock pins by the tree below
-it: at ss about 0.5 ns for a register group, and the gate's own delay of
-about 0.3 ns for an SRAM clock pin, which the gate drives directly. The
-enable must reach the latch by its setup, 0.4 to 0.9 ns at ss for the
-slews of the tree, before that clock. An enable therefore has about 1.4 ns
-less than the 7.37 ns register budget of section 8, or about 5.9 ns of
-logic and wire. Every enable is a decode of flops of the cycle: the
+it: at ss 0.8 to 1.2 ns for a register group, the gate's own delay
+included (run 57), and the gate's own delay of about 0.3 ns for an SRAM
+clock pin, which the gate drives directly. The enable must reach the latch
+by its setup, 0.4 to 0.9 ns at ss for the slews of the tree, before that
+clock. An enable therefore has up to about 2.1 ns less than the 7.37 ns
+register budget of section 8, or about 5.3 ns of logic and wire. Every enable is a decode of flops of the cycle: the
 occupancy enable is the enqueue's place phase and link and the release's
 take, the cursor enable is the tile's own 64-to-1 occupancy look-up at the
 cursor, the lag enable its crossing and advance flags with a 28-bit limit
@@ -725,9 +725,10 @@ Budget for logic and wire                    7.37
 Launch and capture share the trunk of the ``clk_core`` tree, on which
 reconvergence pessimism removal cancels the derate, so the derate counts
 only on the branches below the point that two registers share. In the tree
-of section 8.1 the registers of one line share the port, a root, its trunk
-and the line's driver, and registers of different lines share the port
-alone, so up to about 3.0 ns of each branch carry the derate. The 0.33 ns
+of section 8.1 the registers of one line share the port, a trunk
+inverter, its trunk, a spine inverter and the line's driver, and
+registers of different lines share the port and the port's inverter at
+least, so up to about 3.0 ns of each branch carry the derate. The 0.33 ns
 of the table cover up to 3.3 ns on each branch and are kept.
 
 8.1 Clock Tree
@@ -736,7 +737,7 @@ of the table cover up to 3.3 ns on each branch and are kept.
 The ``clk_core`` tree is built from the sinks and the floorplan. Of the
 12,967 ``clk_core`` sinks, 8,636 registers and 23 SRAM clock pins stand
 behind the 212 clock gates of section 2.4, so the tree's own loads are
-4,307 free registers, the 212 gates and the one SRAM clock pin without a
+4,307 free registers, the gates and the one SRAM clock pin without a
 gate (``u_flow`` port 1). The
 clock port stands on the north edge at x = 454.7 um. The logic band runs
 from y = 33 to 2,915 um, and the hub stands halfway up it, so that the
@@ -751,21 +752,32 @@ clocks.
 =====  ==========================  =====  =========================================
 Stage  Cells                       Count  Place and load
 =====  ==========================  =====  =========================================
-Root   ``clkbuf_16``               3      under the port; north and south each
-                                          drive a trunk of about 1,450 um to the
-                                          hub, east the channel feeds
-Spine  ``clkbuf_16``               6      three a side at the hub, each driving
-                                          every third line driver of its side
-Line   ``clkbuf_16``               about  one for each six taps and gates, at the
-                                   48     middle of its loads; a channel line is
-                                          fed by a buffer on the east trunk
+Port   ``clkinv_8``                1      under the port, driving the three
+                                          trunk inverters beside it
+Trunk  ``clkinv_16``               3      north and south each drive a trunk of
+                                          about 1,450 um to the hub, east the
+                                          channel feeds
+Spine  ``clkinv_16``               12     three a side at the hub, each driving
+                                          every third band line; one feed for
+                                          each channel group on the east trunk
+Line   ``clkinv_8``                about  one for each six taps and gates, at the
+                                   52     middle of its loads; a channel line of
+                                          more than three loads is cut in two
 Tap    ``clkbuf_16``, gates        about  60 band taps of about 72 registers,
-                                   280    channel taps, the 212 gates and one tap
-                                          for the free SRAM pin
-Tree   ``clkbuf_4`` to ``_16``     about  a root buffer and leaves below each tap
-                                   1,600  and gate, leaves aimed at 0.20 ns of
-                                          slew at ss
+                                   280    channel taps, the 212 gates and one
+                                          tap for the free SRAM pin
+Tree   ``clkbuf_4`` to ``_16``     about  leaves below each tap, and a root
+                                   1,500  buffer and leaves behind each gate,
+                                          aimed at 0.22 ns of slew at ss
 =====  ==========================  =====  =========================================
+
+Above the taps every path has four inverters, so the taps and gates see
+the port's edge. An inverting stage drives a load of 0.3 to 0.45 pF at ss
+with about half the delay of a ``clkbuf_16``: with buffers in every stage
+the port, spine and line stages took 0.61, 0.76 and 0.61 ns, with output
+slews of 0.53 to 0.69 ns, and the lines' outputs came 2.38 ns after the
+port (run 55); the inverters bring the taps' inputs 0.3 ns earlier by the
+estimates (run 57).
 
 The taps and gates of each side of the band are cut in order of height
 into lines of about six, and each line's driver stands at the hub's x and
@@ -775,32 +787,56 @@ registers spread over the band's width. Lines that spanned a whole side
 carried about 0.5 pF and their loads came up to 0.6 ns apart, and
 drivers fed straight from the roots came 0.6 ns apart between the halves,
 because a south driver sees 1,450 um more trunk (run 51). The spine
-buffers at the hub give both halves the same trunk.
+inverters at the hub give both halves the same trunk. A channel line of
+five or six loads spans up to 1,000 um of its channel and carried 0.2 to
+0.35 pF, so it is cut in two by x, and both halves hang on the channel's
+feed. Every line driver is a ``clkinv_8``, whose input loads its spine or
+feed half as much as a ``clkinv_16``'s: with ``clkinv_16`` channel drivers
+two of their inputs came to 0.74 and 0.75 ns of slew at ss (run 57).
+
+Copies of the gates of more than 40 registers (each link tile's cursor
+and occupancy gates, of 70 and 64), each sharing its gate's clock, enable
+and test enable and driving half of the group, were tried and taken out:
+at the 0.22 ns leaf aim they saved no level of leaves (a mean insertion of
+2.913 ns with them and 2.912 ns without, by the estimates), and the
+equivalence checker found no answer on the routed netlist that held them
+(run 57).
 
 The tree builder builds a tree below each tap and behind each gate and
-starts each with a root buffer of its own, which stays. A clock gate is a
-slower stage than a ``clkbuf_16`` tap, and without the root buffers the
-gated registers came 0.56 ns after the free ones (run 51).
+starts each with a root buffer of its own. Behind a gate it stays, since
+the gate is a weaker and slower stage than a ``clkbuf_16`` (without it the
+gated registers came 0.56 ns after the free ones, run 51). Behind a tap it
+is taken out and its leaves hang on the tap, which is a ``clkbuf_16`` at
+the centre of its registers, so that free and gated registers have the
+same number of stages below the line.
 
-The root, spine and line nets are routed on met3 and met4 with a rule of
+The leaves' slew aim at ss is derived from the 150 ps limit on clock pins
+at tt. An aim of 0.20 ns gave 119.6 ps at the worst clock pin at tt with
+sign-off's parasitics (run 55), and 0.30 ns gave 191.7 ps, with 4,376 pins
+over the limit (run 57); between the two the worst pin grows by about
+7.2 ps for each 10 ps of aim, so 0.22 ns gives about 134 ps and leaves 16
+ps of the limit. The 0.75 ns limit and the 0.50 ns aim on tree pins bind
+the stages above the leaves, not the leaves.
+
+The trunk, spine and line nets are routed on met3 and met4 with a rule of
 twice the width and twice the spacing, which halves their resistance.
 
 The skew that remains is balanced by ECO on the routed design. Each round
 reads the arrival at every ``clk_core`` register and SRAM clock pin from
 the kit's extraction at the slow corner. A tap or gate whose sinks come
-early by 0.03 to 0.25 ns against the 98th percentile of all sinks takes
+early by 0.03 to 0.25 ns against the 95th percentile of all sinks takes
 the weakest cell of its kind (``clkbuf_8`` to ``_2``, ``sdlclkp_2`` or
 ``_1``) that does not carry it past that reference, as the timer measures
 it, and one early by more takes a ``clkbuf_16`` behind it. The reference
-is the 98th percentile, not the latest sink, so that a few late sinks do
-not send every other branch a step later. A resized cell adds no cell to
-the tree.
+is the 95th percentile, not the latest sink, so that a few late sinks do
+not send every other branch a step later; the 98th percentile raised the
+mean insertion by 0.11 ns (run 57), more than the clock latency goal left.
+A resized cell adds no cell to the tree.
 
-No tree of run 51 met the 3.0 ns goal of the clock latency together with a
-narrow spread. The trees whose halves meet have a mean insertion of 3.3 to
-3.5 ns by the estimates, because the gates add a stage to the branches
-that hold two thirds of the registers. The figures of the built tree are
-given in section 9.1 and the README.
+The figures of the built tree are given in the README and the run records.
+The sinks' spread after balance stays above the 0.25 ns of section 8: the
+SRAM capture registers of the channel lines and the groups of about 30
+registers that take a second level of leaves form its late tail.
 
 8.2 Parasitics
 --------------
