@@ -42,7 +42,7 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 40,93736,detailed route (failed),,,,-2.013,-53.699,74975,adjusted capacity 63.8% used; 2018 against the real tracks,16014,,44.8,run35_outline_attempts.rst,60 um column gap; router ended with 16014 violations and extraction refused the layout
 41,93736,global route,0.000,0.000,,,,17928,run 34's placement rebuilt; 0 against the real tracks (34.5% used),not run,,,run35_outline_attempts.rst,run 34's layout rebuilt from the first outline; DEF identical to run 34
 42,93724,sign-off,,,,+0.605,0.000,17928,placed design of run 34; balance rounds extracted by sign-off,0,986912,38.0,run42_signoff_balance.rst,clock tree balanced on sign-off's extraction (452 buffers; skew 0.222 ns); whole sign-off recorded: 29 passed; open: die-area goal
-43,93724,sign-off (B0),,,,+0.614,0.000,,B0 ECO on run 42's database; 2646 nets routed again,0,988350,38.1,run43_b0_eco.rst,B0 by ECO: 335 cells added, 183 resized, 8 moved; hold +0.057 ns at 60 ps; data slew 0.852 ns; whole sign-off recorded: 29 passed; die-area goal open
+43,93724,sign-off (B0),,,,+0.614,0.000,,B0 ECO on run 42's database; 2646 nets routed again,0,988350,38.1,run43_b0_eco.rst,"B0 by ECO: 335 cells added, 183 resized, 8 moved; hold +0.057 ns at 60 ps; data slew 0.852 ns; whole sign-off recorded: 29 passed; die-area goal open"
 44,93724,extraction comparison,,,,+0.605,0.000,,run 42's routed layout extracted three ways,,,,run44_extraction.rst,flow extraction traced against sign-off's: platform rules and cut resistances and the layout tool's extractor; every routed layout now extracted with sign-off's extractor and the kit's rules
 45,93724,detailed route,,,,,,,three designed clk_core trees on run 42's stitched placement,,,,run45_clock_tree.rst,designed trees compared at ss on the kit's extraction: mean 3.254/3.055/3.012 ns; skew before balance 0.635/1.206/0.960 ns; worst tree-pin slew 0.782/0.720/0.686 ns; third kept
 46,93724,sign-off,,,,+1.021,0.000,,placed design of run 42; balance rounds on the flow's kit extraction,0,1019325,39.3,run46_designed_tree_signoff.rst,designed tree 3 signed off: clock latency 2.896 ns; clock power 38.86 mW; power 248.13 mW; own skew 0.481 ns with 61 balance buffers; A0 only
@@ -56,3 +56,4 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 54,88676,sign-off (B0),,,,+0.611,0.000,,B0 ECO on run 53's database; 540 nets routed again,0,,,run53_release_1_2.rst,"B0 of release 1.2: 252 cells added (254 by the ECO's count), 36 resized, 1 moved; hold +0.056 ns at 60 ps; hold buffers 0.321%; SIGNOFF OPEN on die area alone; 29 passed; lock passes"
 55,88676,sign-off,,,,+0.703,0.000,15702,placed design of the gated RTL against adjusted capacity; 16 in channels,0,1006767,38.8,run55_release_1_2_rerun.rst,"release 1.2 run again from a clean clone of 09ce1ee beside the locked files (lock passes): A0 DEF equal to run 53's; SIGNOFF OPEN on die area, clock power and clock latency; flow_read survivor proved by k-induction, the checker's job undecided; 11,232 s"
 56,88676,sign-off (B0),,,,+0.611,0.000,,B0 ECO on run 55's database,0,,,run55_release_1_2_rerun.rst,"B0 of the second release run: DEF equal to run 54's; 254 cells added, 36 resized, 1 moved; hold +0.056 ns at 60 ps; SIGNOFF OPEN on die area alone; lock passes"
+57,88676,sign-off (parts),,,,+0.612,0.000,,tree trials at the tree stage; four trees routed in the working copy,0,1006508,38.8,run57_inverter_tree.rst,"inverter stages above the taps, channel lines cut in two, tree roots out behind taps, leaves aimed at 0.22 ns from the tt slew limit, balance to the 95th percentile, hold stage after the balance: clock latency 2.950 ns (goal met), clock power 30.94 mW, tt clock-pin slew 148.3 ps; gate copies tried and taken out"
