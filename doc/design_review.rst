@@ -810,3 +810,100 @@ is staged. These invariants are proved, not assumed. The same miter shows
 the ``flow_read_early`` mutant different at an output, and the proof does
 not pass on a capture enable that skips odd entries
 (``mutant-miter-fails``).
+
+10 Findings on the Release 1.2 Tree
+===================================
+
+The first tree of release 1.2 (runs 52 to 56) was read stage by stage
+from the arrivals of its own clock check at ss, and the trials of run 57
+were read against the clock latency goal, the clock-pin slew limit at tt
+and hold. The findings and what followed are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - The root, spine and line ``clkbuf_16`` cells each drove 0.3 pF or
+       more with 0.5 to 0.7 ns of output slew, and took 2.19 ns from the
+       port to the lines' outputs; the clock latency of 3.340 ns missed
+       the 3.0 ns goal that release 1.1 met.
+     - major
+     - Inverter stages at the port, on the trunks, spines, feeds and
+       lines (specification, section 8.1).
+     - run 57; sign-off clock latency 2.950 ns
+   * - T2
+     - An odd count of inverters on a path would clock its registers on
+       the other edge.
+     - major
+     - Every path from the port to a tap or gate has four inverters, by
+       the script's construction.
+     - sign-off's equivalence check, which compares each register's
+       clock source and edge, passed (run 57)
+   * - T3
+     - A channel line of five or six loads spans up to 1,000 um and
+       carried 0.2 to 0.35 pF, which made the channels' gates the late
+       tail.
+     - minor
+     - Lines of more than three loads are cut in two by x on one feed.
+     - run 57, trial i3
+   * - T4
+     - The cursor and occupancy gates of each link tile (70 and 64
+       registers) took two levels of leaves, one more than most gates.
+     - minor
+     - Copies of each gate of more than 40 registers, sharing its clock,
+       enable and test enable, saved a level at a 0.30 ns leaf aim, but
+       none at 0.22 ns, and the equivalence checker found no answer on
+       the routed netlist with them in 600 s; they were taken out.
+     - run 57, trials k5, m2 and m4; ``make equivalence``
+   * - T5
+     - Behind each tap the tree builder's root buffer was one stage more
+       than behind a gate, so the free registers came apart from the
+       gated ones.
+     - minor
+     - The root buffer behind a tap is taken out and its leaves hang on
+       the tap.
+     - run 57, trial k8
+   * - T6
+     - A leaf aim of 0.30 ns at ss saved 2.3 mW of clock power but gave
+       191.7 ps at tt, with 4,376 clock pins over the 150 ps limit.
+     - major
+     - The aim of 0.22 ns is derived from the 150 ps limit between the
+       aims of 0.20 and 0.30 ns.
+     - sign-off clocks check, 148.3 ps in the tree without gate copies
+       (run 57)
+   * - T7
+     - Balancing to the 98th percentile raised the mean insertion by
+       0.11 ns.
+     - minor
+     - The balance's reference is the 95th percentile.
+     - run 57; sign-off clock latency
+   * - T8
+     - The balance delays branches after the flow's hold repair; a
+       register on a delayed branch lost 8 ps of hold at ff from an input
+       port, whose budget counts from the mean arrival.
+     - major
+     - A hold stage after the balance repairs hold at ff on sign-off's
+       extraction of both corners and routes only the added cells' nets.
+     - sign-off slack check, hold +0.076 ns (run 57); ``make
+       check-route``
+   * - T9
+     - Two channel line drivers (``clkinv_16``) loaded their feeds so
+       that their inputs came to 0.736 and 0.751 ns of slew at ss, the
+       second over the 0.75 ns clock limit.
+     - major
+     - Every line driver is a ``clkinv_8``.
+     - own clock check, worst tree pin 0.713 ns (run 57)
+   * - T10
+     - The clock network still takes 30.94 mW against 28.0 mW: at the
+       slew aim that the tt limit leaves, the leaves are nearly as many
+       as before.
+     - major
+     - None found within the limits; the item stays in the pending list.
+     - pending list
