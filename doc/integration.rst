@@ -13,10 +13,10 @@ The chip holds two instances of ``yurt_dls``, one for each direction of the
 emulated WAN, and each stands beside the buffer manager with its west edge
 facing it. Both instances are the same hard block: one flat level in
 sky130hd with 12 SRAM macros, closed at 104.17 MHz at ss, 1.60 V, 100 C.
-Every figure below belongs to the routed A0 layout of release 1.2 (run 53)
+Every figure below belongs to the routed A0 layout of release 1.2 (run 58)
 unless another run is named. Release 1.2 gates most of the block's clocks
 (specification, section 2.4) and builds its ``clk_core`` tree around the
-gates (section 8.1); the outline, macros and pins are those of 1.0. B0 differs from A0 only as section 10 gives.
+gates, with inverter stages above the taps (section 8.1); the outline, macros and pins are those of 1.0. B0 differs from A0 only as section 10 gives.
 
 The main figures of the block are given in the following table.
 
@@ -30,8 +30,8 @@ Signal pins                 259, of which 156 on the west edge and 103 on the
                             north edge
 Clocks                      ``clk_core`` 9.600 ns, ``clk_cfg`` 20.000 ns,
                             asynchronous
-Power                       153.8 mW in the sustained workload at tt, 1.80 V,
-                            of which 69.7 mW in the macros and 32.4 mW in
+Power                       152.1 mW in the sustained workload at tt, 1.80 V,
+                            of which 69.7 mW in the macros and 30.9 mW in
                             the clock network
 Static IR drop              0.23% on each rail, 8% of the 3% budget
 ==========================  ===================================================
@@ -171,7 +171,7 @@ orientation the ends change sides and the centres keep their y.
 ------------------
 
 The static drop was computed by sign-off at the power of the sustained
-workload (153.8 mW at tt, 1.80 V, with 5 mW in each SRAM macro as the
+workload (152.1 mW at tt, 1.80 V, with 5 mW in each SRAM macro as the
 specification sets in section 8), with ideal supplies at both ends of
 every met5 strap. The feed points stand 1 um inside each end, 214 for
 ``VDD`` and 216 for ``VSS``, and are written by the flow from the
@@ -182,8 +182,8 @@ The drop of each rail is given in the following table.
 =======  =========  =========  ===================  ==================================
 Rail     Drop       Share      Of the 3% budget     Worst place
 =======  =========  =========  ===================  ==================================
-``VDD``  4.08 mV    0.23%      8%                   ``u_link`` macro, (848.93, 2,219.71)
-``VSS``  4.03 mV    0.22%      7%                   ``u_link`` macro, (848.93, 2,219.71)
+``VDD``  4.05 mV    0.23%      8%                   ``u_link`` macro, (848.93, 2,219.71)
+``VSS``  4.00 mV    0.22%      7%                   ``u_link`` macro, (848.93, 2,219.71)
 =======  =========  =========  ===================  ==================================
 
 The block and chip drops add, so the chip's grid may drop at most 2.70%
@@ -206,7 +206,7 @@ inside the block.
 The insertion delay from the clock pin to the sinks at each corner is given
 in the following table. The figures are late arrivals, with the 5% late
 derate, timed with sign-off's own parasitics of the A0 layout of release
-1.2 (run 53; maximum RC at ss, nominal at tt, minimum at ff), which the
+1.2 (run 58; maximum RC at ss, nominal at tt, minimum at ff), which the
 SPEF views carry (``make clock-checks``). Both modes give the same
 figures, because the shift mode opens every gate and changes no cell on a
 clock path.
@@ -214,25 +214,27 @@ clock path.
 ==============  ==========  ========  ==========  ==========  ==========  ==========
 Corner          Clock       RC        Sinks       Mean (ns)   Earliest    Latest
 ==============  ==========  ========  ==========  ==========  ==========  ==========
-ss_100C_1v60    clk_core    max       12,967      3.507       3.333       3.944
-ss_100C_1v60    clk_cfg     max       88          1.157       1.153       1.163
-tt_025C_1v80    clk_core    nom       12,967      1.932       1.839       2.204
-tt_025C_1v80    clk_cfg     nom       88          0.652       0.649       0.656
-ff_n40C_1v95    clk_core    min       12,967      1.280       1.220       1.459
-ff_n40C_1v95    clk_cfg     min       88          0.442       0.439       0.446
+ss_100C_1v60    clk_core    max       12,967      3.097       2.909       3.481
+ss_100C_1v60    clk_cfg     max       88          1.157       1.152       1.162
+tt_025C_1v80    clk_core    nom       12,967      1.750       1.651       2.024
+tt_025C_1v80    clk_cfg     nom       88          0.651       0.647       0.654
+ff_n40C_1v95    clk_core    min       12,967      1.189       1.116       1.389
+ff_n40C_1v95    clk_cfg     min       88          0.442       0.438       0.445
 ==============  ==========  ========  ==========  ==========  ==========  ==========
 
-Sign-off gives the mean ``clk_core`` arrival without derate as 3.340 ns at
-ss, 1.840 ns at tt and 1.220 ns at ff (run 53), against 2.896, 1.597 and
-1.060 ns in release 1.1 (run 48). The chip's tree thus absorbs 2.12 ns
+Sign-off gives the mean ``clk_core`` arrival without derate as 2.950 ns at
+ss, 1.666 ns at tt and 1.133 ns at ff (run 58), against 3.340, 1.840 and
+1.220 ns in the first tree of release 1.2 (run 55) and 2.896, 1.597 and
+1.060 ns in release 1.1 (run 48). The chip's tree thus absorbs 1.82 ns
 between the corners on each port path, where it absorbed 1.84 ns in 1.1.
 The figures include the ``buf_2`` that the constraints place at each input
 as the chip's driver. The chip's own driver replaces it.
 
-The ``clk_core`` sinks spread over 0.612 ns at ss, 0.365 ns at tt and
-0.239 ns at ff, against the 0.25 ns target at ss, which stands in the
-block's pending list. The earliest sinks are link-tile registers outside
-the gates and the latest are read capture registers of a bucket macro.
+The ``clk_core`` sinks spread over 0.572 ns at ss, 0.373 ns at tt and
+0.273 ns at ff, against the 0.25 ns target at ss, which stands in the
+block's pending list. The earliest sink is a register of the ``u_next_1``
+read port outside the gates and the latest are read capture registers of
+a bucket macro.
 
 5.2 Extraction
 --------------
@@ -240,8 +242,9 @@ the gates and the latest are read capture registers of a bucket macro.
 Every routed layout of the flow is extracted with sign-off's extractor,
 the kit's rules and the kit's cut resistances, and the flow's slow SPEF of
 the final A0 layout equals sign-off's ss SPEF but for its header (run 48).
-In release 1.2 the flow's worst setup slack at the end of the balance
-stage, +0.701 ns, is within 2 ps of sign-off's +0.703 ns (run 53). Release 1.0 extracted with the
+In release 1.2 the route check's worst setup slack on the flow's
+extraction of the final layout, +0.575 ns, is 37 ps under sign-off's
++0.612 ns (runs 57 and 58). Release 1.0 extracted with the
 platform's rules, which read the wire resistance 27% to 28% low and via3
 about twelve times low (run 44). The SPEF views are sign-off's, so the
 chip's timing of the block agrees with the block's sign-off.
@@ -272,24 +275,25 @@ output before it.
 
 The functional budgets are given in the following table. The inside budget
 is the period less the outside delay (specification, section 8). The slack
-is the worst of the group, measured on the A0 layout of run 53 with
-sign-off's parasitics, setup at ss and hold at ff (``make port-slacks``).
+is the worst of the group, measured on the A0 layout of run 58 with
+sign-off's parasitics, setup at ss and hold at ff (``make port-slacks``,
+run in the working copy on the same DEF, run 57).
 
 ========================================================  ==========  ========  ========  =======  =========  =========
 Ports                                                     Clock       Input     Output    Inside   Setup      Hold
                                                                       max (ns)  max (ns)  (ns)     slack      slack
 ========================================================  ==========  ========  ========  =======  =========  =========
-``desc_in_valid``, ``desc_in_data``                       clk_core    3.9                 5.7      2.406      0.151
-``desc_in_ready``                                         clk_core              3.9       5.7      1.695      1.121
-``rel_out_ready``                                         clk_core    4.3                 5.3      1.089      0.269
-``rel_out_valid``, ``rel_out_data``                       clk_core              4.3       5.3      1.354      0.491
-``tod``                                                   clk_core    4.8                 4.8      1.832      0.187
-``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``   clk_cfg     9.0                 11.0     8.464      0.076
-``cfg_ack``, ``cfg_rdata``                                clk_cfg               9.0       11.0     8.906      0.317
+``desc_in_valid``, ``desc_in_data``                       clk_core    3.9                 5.7      2.949      0.161
+``desc_in_ready``                                         clk_core              3.9       5.7      2.262      0.906
+``rel_out_ready``                                         clk_core    4.3                 5.3      1.011      0.298
+``rel_out_valid``, ``rel_out_data``                       clk_core              4.3       5.3      0.849      0.517
+``tod``                                                   clk_core    4.8                 4.8      2.216      0.156
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``   clk_cfg     9.0                 11.0     8.468      0.076
+``cfg_ack``, ``cfg_rdata``                                clk_cfg               9.0       11.0     8.852      0.316
 ========================================================  ==========  ========  ========  =======  =========  =========
 
 The resets are asynchronous. Their paths from the port are bounded by
-9.6 ns, without a hold check, and had 9.204 ns of slack at ss (run 53), at
+9.6 ns, without a hold check, and had 8.981 ns of slack at ss (run 58), at
 the gate that joins ``rst_core_n`` to its synchronizer's output. ``test_mode``, ``scan_en`` and ``scan_in`` are held low in
 functional mode and carry no functional path. The budgets of the shift
 mode are in section 9.
@@ -394,9 +398,9 @@ Clock of ``scan_in[0..7]``     ``clk_core``
 Clock of ``scan_in[8]``        ``clk_cfg``
 =============================  ================================================
 
-On the run-53 database with sign-off's parasitics, the scan inputs had at
-least 24.342 ns of setup slack at ss and 0.179 ns of hold slack at ff, and
-the scan outputs 22.762 ns and 0.479 ns (``make port-slacks``).
+On the run-58 layout with sign-off's parasitics, the scan inputs had at
+least 25.666 ns of setup slack at ss and 0.183 ns of hold slack at ff, and
+the scan outputs 24.055 ns and 0.470 ns (``make port-slacks``, run 57).
 
 10 Revision B0
 ==============
@@ -435,7 +439,7 @@ B0's come with its sign-off.
 ----------
 
 Each revision has one folder of views, built by ``make views`` for A0
-(``build/views/a0``, from the balanced A0 database) and by ``make
+(``build/views/a0``, from the A0 database after the hold stage) and by ``make
 views-b0`` for B0 (``build/views/b0``, from the B0 ECO database). The file
 names are the same in both folders, so the folder and the Liberty library
 name tell the revision. Each folder ends with ``check_views.txt`` once its
