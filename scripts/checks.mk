@@ -15,7 +15,7 @@ CLOCK_CHECK      := $(PYTHON) scripts/check_clocks.py --top $(TOP) --sdc-dir con
                     --cell-liberty-dir $(CELL_LIBERTY_DIR) --macro-liberty $(MACRO_LIBS) --spef $(FINAL_SPEF)
 UTILIZATION      := $(PYTHON) scripts/check_utilization.py --lef $(MACRO_LEFS) $(CELL_LEF)
 
-.PHONY: clock-checks clock-checks-fails utilization utilization-fails port-slacks power-table
+.PHONY: clock-checks clock-checks-fails utilization utilization-fails port-slacks power-table power-units
 
 # The final layout is an input here and not a prerequisite, so that a check
 # never starts the flow. A missing input fails the check.
@@ -118,6 +118,12 @@ port-slacks: $(MACRO_LIBS)
 # Reads the instance power and the workload's activity that sign-off's run
 # of A0 leaves, and the routed DEF for the leaves that drive each register
 POWER_RUN ?= $(BUILD)/signoff/full
+
+# Power by unit and part of the final layout, from sign-off's instance table
+power-units:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/power_units.py --table A0 $(POWER_RUN)/power/instances.tsv >$(CHECK_DIR)/power_units.txt
+	@cat $(CHECK_DIR)/power_units.txt
 
 power-table:
 	@mkdir -p $(CHECK_DIR)
