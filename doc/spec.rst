@@ -965,14 +965,15 @@ limit is counted over the placed cells of the A0 database at the start of
 the ECO, 102,541 in run 42. Macros and tap cells are fixed, and fill is
 placed again, so they are not counted. Three percent of the placed cells
 is 3,076 cells. In release 1.1 the A0 database has 105,436 placed cells
-(run 48), 3% of which is 3,163, and in release 1.2 it has 101,890 (run
-53), 3% of which is 3,056. Sign-off's goal keeps the 3,076 of release 1.0,
+(run 48), 3% of which is 3,163, and in release 1.2 it has 100,485 (run
+58), 3% of which is 3,014. Sign-off's goal keeps the 3,076 of release 1.0,
 and the ECO's own count holds to 3% of its start; release 1.2's B0 moved
-one cell. Every cell that the ECO keeps is locked while the added
+four cells. Every cell that the ECO keeps is locked while the added
 and resized cells are legalized, so only a resized cell of A0 can move.
 
-A hold buffer is a cell that a hold repair added. Those of the A0 flow are
-found by the repair's names (``hold`` and a number), and the ECO lists the
+A hold buffer is a cell that a hold repair added. Those of the A0 flow,
+its hold stage after the balance included, are found by the repair's
+names (``hold`` and a number), and the ECO lists the
 cells that its own hold repair adds. Their area is taken against the
 standard-cell area of B0 as it is defined for utilization (section 7.3).
 
