@@ -57,3 +57,5 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 55,88676,sign-off,,,,+0.703,0.000,15702,placed design of the gated RTL against adjusted capacity; 16 in channels,0,1006767,38.8,run55_release_1_2_rerun.rst,"release 1.2 run again from a clean clone of 09ce1ee beside the locked files (lock passes): A0 DEF equal to run 53's; SIGNOFF OPEN on die area, clock power and clock latency; flow_read survivor proved by k-induction, the checker's job undecided; 11,232 s"
 56,88676,sign-off (B0),,,,+0.611,0.000,,B0 ECO on run 55's database,0,,,run55_release_1_2_rerun.rst,"B0 of the second release run: DEF equal to run 54's; 254 cells added, 36 resized, 1 moved; hold +0.056 ns at 60 ps; SIGNOFF OPEN on die area alone; lock passes"
 57,88676,sign-off (parts),,,,+0.612,0.000,,tree trials at the tree stage; four trees routed in the working copy,0,1006508,38.8,run57_inverter_tree.rst,"inverter stages above the taps, channel lines cut in two, tree roots out behind taps, leaves aimed at 0.22 ns from the tt slew limit, balance to the 95th percentile, hold stage after the balance: clock latency 2.950 ns (goal met), clock power 30.94 mW, tt clock-pin slew 148.3 ps; gate copies tried and taken out"
+58,88676,sign-off,,,,+0.612,0.000,15702,placed design against adjusted capacity; 16 in channels,0,1006508,38.8,run58_release_1_2_tree.rst,"release 1.2 with the inverter tree, from a clean clone of 9a8b430 beside the locked files (lock passes): A0 SIGNOFF OPEN on die area and clock power 30.94 mW; clock latency 2.950 ns meets 3.0; power 152.13 mW; A0 DEF equal to run 57's; 29 passed; 10,276 s"
+59,88676,sign-off (B0),,,,+0.630,0.000,,B0 ECO on run 58's database; 323 nets routed again,0,1007023,,run58_release_1_2_tree.rst,"B0 of release 1.2 with the inverter tree: 130 cells added, 59 resized, 4 moved; hold +0.056 ns at 60 ps; hold buffers 0.514%; SIGNOFF OPEN on die area alone; 29 passed; lock passes"

@@ -1,33 +1,33 @@
 name,figure,value
 yurt_dls,bench_enqueue_mpps,26.042
 yurt_dls,bench_release_mpps,26.046
-yurt_dls,cell_area_um2,962613
+yurt_dls,cell_area_um2,962354
 yurt_dls,core_area_um2,6.12757e+06
 yurt_dls,die_area_um2,6.23505e+06
 yurt_dls,die_aspect_ratio,1.40047
-yurt_dls,excepted_endpoints,19152
+yurt_dls,excepted_endpoints,19150
 yurt_dls,exceptions,17
-yurt_dls,hold_slack_ns,0.075737
+yurt_dls,hold_slack_ns,0.075646
 yurt_dls,max_delays_ns,9.6
 yurt_dls,period_ns,9.6
-yurt_dls,power_mw,153.775
-yurt_dls,setup_slack_ns,0.702638
+yurt_dls,power_mw,152.131
+yurt_dls,setup_slack_ns,0.611903
 yurt_dls,synth_cells,88676
-yurt_dls,timed_endpoints,72510
-yurt_dls,wire_length_um,6.9366e+06
+yurt_dls,timed_endpoints,72509
+yurt_dls,wire_length_um,6.88611e+06
 yurt_dls_b0,bench_enqueue_mpps,26.042
 yurt_dls_b0,bench_release_mpps,26.046
-yurt_dls_b0,cell_area_um2,963555
+yurt_dls_b0,cell_area_um2,962870
 yurt_dls_b0,core_area_um2,6.12757e+06
 yurt_dls_b0,die_area_um2,6.23505e+06
 yurt_dls_b0,die_aspect_ratio,1.40047
-yurt_dls_b0,excepted_endpoints,19152
+yurt_dls_b0,excepted_endpoints,19150
 yurt_dls_b0,exceptions,17
-yurt_dls_b0,hold_slack_ns,0.055737
+yurt_dls_b0,hold_slack_ns,0.055646
 yurt_dls_b0,max_delays_ns,9.6
 yurt_dls_b0,period_ns,9.6
-yurt_dls_b0,power_mw,153.797
-yurt_dls_b0,setup_slack_ns,0.610942
+yurt_dls_b0,power_mw,152.142
+yurt_dls_b0,setup_slack_ns,0.630012
 yurt_dls_b0,synth_cells,88676
-yurt_dls_b0,timed_endpoints,72510
-yurt_dls_b0,wire_length_um,6.93562e+06
+yurt_dls_b0,timed_endpoints,72509
+yurt_dls_b0,wire_length_um,6.88374e+06
