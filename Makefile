@@ -65,7 +65,7 @@ export VIEW_LEFS   = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 export MACRO_LEF   = $(MACRO_LEFS)
 
 .PHONY: all synth floorplan scan place stitch route clock-tree detail-route balance hold final pictures early equivalence check signoff \
-        check-floorplan check-floorplan-fails check-gds-fails power-sources tool-check ci ci-flow clean-flow FORCE
+        check-floorplan check-floorplan-fails check-gds-fails power-sources tool-check ci ci-flow clean-flow concept FORCE
 
 all: route pictures check
 
@@ -126,11 +126,12 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # Floorplan, scan swap, placement, stitch and global route
 # -----------------------------------------------------------------------------
 
-$(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/floorplan.tcl flow/setup.tcl flow/layer_rc.tcl flow/pdn.tcl $(FUNC_SDC) $(MACRO_LEFS) $(MACRO_LIBS)))
+$(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/concept_floorplan.py flow/floorplan.tcl flow/setup.tcl flow/layer_rc.tcl flow/pdn.tcl $(FUNC_SDC) $(MACRO_LEFS) $(MACRO_LIBS)))
 
 $(FLOOR_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	@mkdir -p $(FLOOR_DIR)
-	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --lef $(MACRO_LEFS) --output $(FLOOR_DIR)/places.tcl
+	$(PYTHON) $(if $(CONCEPT),flow/concept_floorplan.py --concept $(CONCEPT),flow/floorplan.py) \
+	    --netlist $(NETLIST) --lef $(MACRO_LEFS) --output $(FLOOR_DIR)/places.tcl
 	NETLIST=$(NETLIST) STAGE_DIR=$(FLOOR_DIR) $(call run_layout,flow/floorplan.tcl,$(FLOOR_DIR)/floorplan.log)
 
 $(eval $(call content_stamp,scan,$(FLOOR_DIR)/floorplan.odb flow/scan_swap.tcl flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC)))
@@ -389,6 +390,22 @@ ci:
 	cat $(BUILD)/ci_steps.txt; \
 	echo "$$(grep -c ' pass ' $(BUILD)/ci_steps.txt) passed, $$(grep -c ' FAIL ' $(BUILD)/ci_steps.txt) failed"; \
 	exit $$failed
+
+# Macro arrangements at 5.30 mm2, each from the frozen netlist through
+# global route in a folder of its own, with its route demand by net class
+CONCEPT_BUILD = $(BUILD)/concepts/$(CONCEPT)
+
+concept: $(SYNTH_DIR)/$(TOP).v
+	@test -n "$(CONCEPT)" || { echo "concept: name one with CONCEPT="; exit 1; }
+	$(MAKE) FLOW_BUILD=$(CONCEPT_BUILD) NETLIST=$(abspath $(SYNTH_DIR)/$(TOP).v) CONCEPT=$(CONCEPT) \
+	    $(CONCEPT_BUILD)/route/routed.odb
+	$(PYTHON) scripts/route_demand.py --def $(CONCEPT_BUILD)/stitch/placed.def \
+	    --guide $(CONCEPT_BUILD)/route/routed.guide --lef $(MACRO_LEFS) >$(CONCEPT_BUILD)/route_demand.txt
+	$(PYTHON) flow/congestion_map.py --report $(CONCEPT_BUILD)/route/congestion_placed.rpt \
+	    --def $(CONCEPT_BUILD)/stitch/placed.def --lef $(MACRO_LEFS) \
+	    --output $(CONCEPT_BUILD)/congestion.png --summary $(CONCEPT_BUILD)/congestion_map.txt
+	@grep -A9 GRT-0096 $(CONCEPT_BUILD)/route/global_route.log | grep '^Total'
+	@grep -E '^(wns|tns)' $(CONCEPT_BUILD)/route/global_route.log
 
 ci-flow:
 	@mkdir -p $(FLOW_BUILD)

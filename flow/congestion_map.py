@@ -33,9 +33,11 @@ def read_macros(def_file, lef_files):
         for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", pathlib.Path(path).read_text(), re.S):
             sizes[name] = (float(width), float(height))
     boxes = []
-    for master, x, y in re.findall(r"^\s*-\s+\S+\s+(\S+)\s+\+\s+FIXED\s+\(\s*(\d+)\s+(\d+)\s*\)", text, re.M):
+    for master, x, y, orientation in re.findall(r"^\s*-\s+\S+\s+(\S+)\s+\+\s+FIXED\s+\(\s*(\d+)\s+(\d+)\s*\)\s+(\S+)", text, re.M):
         if master in sizes:
             width, height = sizes[master]
+            if orientation in ("W", "E", "FW", "FE"):
+                width, height = height, width
             boxes.append((int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height))
     return die, boxes
 

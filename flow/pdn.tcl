@@ -21,9 +21,16 @@ add_pdn_stripe  -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# SRAM rings, reached by the met5 straps
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {sky130_sram_.*} \
-    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+# SRAM rings, reached by the met5 straps. A rotated macro's ring has its met4
+# sides parallel to the straps, which miss them, so an arrangement with
+# rotated macros names the others in upright_macros
+if {[info exists upright_macros]} {
+    define_pdn_grid -name sram -voltage_domains CORE -macro -instances $upright_macros \
+        -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+} else {
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells {sky130_sram_.*} \
+        -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+}
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen

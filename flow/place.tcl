@@ -24,6 +24,7 @@ set keep_out   [ord::microns_to_dbu 10]
 set first_row  [lindex [$block getRows] 0]
 set row_height [[$first_row getSite] getHeight]
 set row_origin [lindex [$first_row getOrigin] 1]
+set site_width [[$first_row getSite] getWidth]
 
 proc place_beside {inst x y} {
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
@@ -48,7 +49,19 @@ foreach macro [$block getInsts] {
         }
         set pin [$iterm getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        if {[$pin yMax] >= [$outline yMax]} {
+        set near_x $x
+        set far_x  $x
+        if {[$pin xMin] <= [$outline xMin] || [$pin xMax] >= [$outline xMax]} {
+            # A rotated macro's read data leaves its west or east face: the
+            # multiplexer stands in the pin's row beyond the keep-out
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set near_row [expr {$row_origin + (($y - $row_origin) / $row_height) * $row_height}]
+            set far_row  $near_row
+            set side [expr {[$pin xMin] <= [$outline xMin] ? -1 : 1}]
+            set edge [expr {$side < 0 ? [$outline xMin] : [$outline xMax]}]
+            set near_x [expr {$edge + $side * ($keep_out + 6 * $site_width)}]
+            set far_x  [expr {$near_x + $side * 24 * $site_width}]
+        } elseif {[$pin yMax] >= [$outline yMax]} {
             set rows_out [expr {([$outline yMax] + $keep_out - $row_origin + $row_height - 1) / $row_height}]
             set near_row [expr {$row_origin + $rows_out * $row_height}]
             set far_row  [expr {$near_row + $row_height}]
@@ -62,7 +75,7 @@ foreach macro [$block getInsts] {
                 continue
             }
             set multiplexer [$load getInst]
-            if {[place_beside $multiplexer $x $near_row]} {
+            if {[place_beside $multiplexer $near_x $near_row]} {
                 lappend captured $multiplexer
             }
             set output [$multiplexer getFirstOutput]
@@ -71,7 +84,7 @@ foreach macro [$block getInsts] {
             }
             foreach next [[$output getNet] getITerms] {
                 if {[$next isInputSignal] && [[$next getMTerm] getName] eq "D"
-                    && [place_beside [$next getInst] $x $far_row]} {
+                    && [place_beside [$next getInst] $far_x $far_row]} {
                     lappend captured [$next getInst]
                 }
             }
@@ -95,7 +108,12 @@ puts "capture registers and their multiplexers placed beside the SRAM pins: [lle
 # legalization would move them into the channel rows.
 source $::env(FLOOR_DIR)/places.tcl
 set blockages [place_blockages]
-global_placement -density 0.50 -overflow 0.05
+# An arrangement at 5.30 mm2 fills its rows to about 60%, above this target,
+# and gives its own
+if {![info exists place_density]} {
+    set place_density 0.50
+}
+global_placement -density $place_density -overflow 0.05
 
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
