@@ -59,3 +59,7 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 57,88676,sign-off (parts),,,,+0.612,0.000,,tree trials at the tree stage; four trees routed in the working copy,0,1006508,38.8,run57_inverter_tree.rst,"inverter stages above the taps, channel lines cut in two, tree roots out behind taps, leaves aimed at 0.22 ns from the tt slew limit, balance to the 95th percentile, hold stage after the balance: clock latency 2.950 ns (goal met), clock power 30.94 mW, tt clock-pin slew 148.3 ps; gate copies tried and taken out"
 58,88676,sign-off,,,,+0.612,0.000,15702,placed design against adjusted capacity; 16 in channels,0,1006508,38.8,run58_release_1_2_tree.rst,"release 1.2 with the inverter tree, from a clean clone of 9a8b430 beside the locked files (lock passes): A0 SIGNOFF OPEN on die area and clock power 30.94 mW; clock latency 2.950 ns meets 3.0; power 152.13 mW; A0 DEF equal to run 57's; 29 passed; 10,276 s"
 59,88676,sign-off (B0),,,,+0.630,0.000,,B0 ECO on run 58's database; 323 nets routed again,0,1007023,,run58_release_1_2_tree.rst,"B0 of release 1.2 with the inverter tree: 130 cells added, 59 resized, 4 moved; hold +0.056 ns at 60 ps; hold buffers 0.514%; SIGNOFF OPEN on die area alone; 29 passed; lock passes"
+60,88676,global route,,,,-0.776,-137.038,12877,release 1.2's route stage before repair (15702 after); 52.5% of 1.816 M adjusted tracks; route demand by net class and cuts; run 37's arrangement rebuilt: 110183 (76.5%),not run,,38.8,run60_route_demand.rst,route demand of release 1.2 measured by net class and across the band's and channels' cuts
+61,88676,global route,,,,-3.574,-78.820,148578,adjusted capacity; 81.4% used; 38339 against the real tracks; 1945 x 2723 um,not run,,60.9,run61_rotated_row.rst,rotated row: four rows at R0 or MX and one row of three rotated bucket macros with no macro in the band (utilization from release 1.2's cell area)
+62,88676,global route,,,,-2.175,-1769.858,260751,adjusted capacity; 91.9% used; 109526 against the real tracks; 1945 x 2723 um,not run,,63.1,run62_columns.rst,columns: nine rotated macros in three columns with logic columns between them (utilization from release 1.2's cell area)
+63,88676,global route,,,,-19.838,-1028.390,89464,adjusted capacity; 71.5% used; 10185 against the real tracks; 1945 x 2723 um; with u_link moved: 131367,not run,,61.8,run63_frame.rst,frame: a logic region framed by rotated macros with the small macros as islands; demand 5% below release 1.2's (utilization from release 1.2's cell area)
