@@ -907,3 +907,175 @@ table.
      - major
      - None found within the limits; the item stays in the pending list.
      - pending list
+
+11 Review of the Arrangements at 5.30 mm2
+=========================================
+
+Section 7.5 of the specification was reviewed from the specification and
+the requirements only, before runs 61 to 63 were recorded. Builds of the
+same arrangements had been run while the section was derived, and the
+recorded runs rebuild them from the committed generator. The reviewer's
+track counts take the adjusted capacity as about two thirds of the real
+tracks. The findings, what followed and the run that covers each are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - A1
+     - The limit of 5.30 mm2 was derived from the core less the macros and
+       their keep-outs, but utilization is taken over the rows, so every
+       arrangement fills its rows to 61% to 63%. The rows reach 55% at
+       about 5.42 mm2.
+     - major
+     - Accepted. Section 7.5 says so, and the pending list gives it with
+       the die area. The limit is not relaxed.
+     - runs 61 to 63, rows and utilization
+   * - A2
+     - The pass criterion was not derived and left out setup as a figure,
+       utilization, IR drop, the tree and B0, and the runs' results were
+       not given.
+     - major
+     - Section 7.5 states the criterion from the released layout's
+       overflow after repair and setup of -0.48 ns, defers IR drop, the
+       tree and B0 to an arrangement that passes the route, and gives the
+       results in a table.
+     - specification, section 7.5
+   * - A3
+     - At 1.26 M tracks the long nets must fall by about half even if the
+       local nets shrink with the denser placement, and no arrangement
+       showed its long-net demand.
+     - major
+     - Measured by class on each arrangement's own placement and route.
+       The frame cut the nets between two tiles by 25% and the demand in
+       total by 5%, far from the half needed.
+     - runs 61 to 63
+   * - A4
+     - The met5 pitch is the chip's, so the block cannot change it to land
+       on rotated rings, and with the rotated rings out of the grid no IR
+       drop exists.
+     - major
+     - Accepted. A rotated macro would need met5 straps of the block's own
+       over its ring sides, joined to the chip's. Not built, since no
+       arrangement passed the route, and no IR drop was run.
+     - not covered
+   * - A5
+     - The wire budgets of the pick, the enqueue broadcast and the sampler
+       cannot be checked from the plan, and section 8.3 gave the
+       broadcast a cycle where the occupancy gate enable has about 5.3 ns.
+     - major
+     - Section 8.3 now lists the enable's 5.3 ns beside the broadcast's
+       cycle. The wire budgets were not derived, since every arrangement
+       failed the route first. The route stage's setup stands in.
+     - runs 61 to 63, setup
+   * - A6
+     - A cut across the rotated row's band holds 1,386 to 1,595 tracks for
+       up to 2,010 crossings.
+     - major
+     - Confirmed by the build, whose band overflows. The figures in
+       section 7.5 are corrected.
+     - run 61
+   * - A7
+     - The channel under the rotated row's north row takes about 233 nets,
+       against about 187 in the released channel at its limit.
+     - major
+     - Not fixed. Every channel of the build overflows across its width,
+       and the arrangement was dropped.
+     - run 61
+   * - A8
+     - Even at a pitch of 27.56 um the rings of macros at R90 and R270 side
+       by side, or stacked 30 um apart, do not all land.
+     - minor
+     - Accepted with A4.
+     - not covered
+   * - A9
+     - A rotated bucket macro turns one port to the core's east edge, where
+       a read port's capture registers may stand far from its pins.
+     - minor
+     - The builds place the capture registers of a west or east face in the
+       pin's row beyond the keep-out, which the 50 to 60 um east gaps hold.
+       The read path was not timed in detail.
+     - not covered
+   * - A10
+     - The columns reach the band through two 30 um gaps and one channel,
+       about 265 adjusted tracks for about 260 macro nets before any logic.
+     - major
+     - Confirmed by the build, which overflows most of the three.
+     - run 62
+   * - A11
+     - Section 8.1 has no clock stage that reaches the logic columns.
+     - major
+     - Not taken up, since the columns were dropped at the route.
+     - not covered
+   * - A12
+     - The frame has no channel under its north row, and ``u_link`` stands
+       under the gap between ``u_profile`` and ``u_flow``.
+     - major
+     - A second build added a 40 um channel and moved ``u_link`` into the
+       middle of the region. It split the region and overflowed more
+       (131,367 tracks against 89,464).
+     - run 63
+   * - A13
+     - The frame's corridor under the north pins opens into the region
+       through 58.7 um beside ``u_next_0``.
+     - major
+     - The channel of A12 also opens the corridor along the north row. The
+       frame failed at the gaps' mouths first.
+     - run 63
+   * - A14
+     - The clock's distance to the farthest group does not grow, but
+       section 8.1 describes the released outline only and gave no latency
+       goal.
+     - minor
+     - Section 8.1 now states the goal of 3.0 ns. A tree is derived only
+       for an arrangement that passes the route.
+     - specification, section 8.1
+   * - A15
+     - The room that B0 needs for hold buffers beside the macros is not
+       shown.
+     - minor
+     - Not judged, since no arrangement passed the route.
+     - not covered
+   * - A16
+     - The frame bunches the west pins at 1.8 um, which moves the places
+       where the buffer manager meets the block, and no arrangement gives
+       the scan order.
+     - minor
+     - Accepted. The pin places would need the chip's agreement. The
+       chains were stitched by location in every build.
+     - runs 61 to 63, stitch stage
+   * - A17
+     - No arrangement has a slot for a thirteenth macro.
+     - minor
+     - Section 7.5 says that the arrangements hold the twelve macros of 40
+       links.
+     - specification, section 7.5
+   * - A18
+     - Rotated placement of these SRAMs is not shown to pass pin access,
+       DRC and LVS.
+     - minor
+     - Section 7.5 says that it was not taken through detailed routing,
+       DRC or LVS. The orientation target stays R0 or MX, since no
+       arrangement was adopted.
+     - not covered
+   * - A19
+     - Arithmetic slips: the core height, the tracks of a 60 um channel,
+       the area left by the macros, and missing macro sizes.
+     - minor
+     - Corrected in section 7.5, which now gives the core as 2,701 um of
+       whole rows and the area left by the macros, takes the channel
+       figures from run 60's cuts, and gives the macro sizes in a table.
+     - specification, section 7.5
+   * - A20
+     - In the frame, ``u_next_0`` stands against the west edge, so its
+       address pins face the die's edge 10 um away. Found in the build.
+     - minor
+     - A macro whose face carries pins needs a channel between it and the
+       die's edge. Not rebuilt, since the frame failed on its gaps.
+     - run 63

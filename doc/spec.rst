@@ -676,16 +676,11 @@ at least 455 um wide and placed R0 or MX, must stand in a band at most
 the band's two ends or between the band and a channel.
 
 Three such arrangements at 1,945 by 2,723 um were placed and routed
-globally (runs 35 to 37). The macros close met1 to met4 over nearly all of
-their area, so every route runs in the 39% of the core that they leave.
-The placed netlist needs about 1.0 M gcell-edge tracks, 79% of the 1.27 M
-that this area holds once the capacity for pin access is held back, and
-with the detours around the narrow passes the routes used 85% or more and
-overflowed by 140,587 tracks or more. The best of them, enlarged to 2,040
-by 2,856 um (5.83 mm2, 45% utilization), used 64%, missed setup by 2.0 ns
-after antenna repair, and ended detailed routing with 16,014 violations
-(runs 38 to 40). The layout therefore keeps the first outline, and the
-die area and utilization stay open (finding R12).
+globally (runs 35 to 37), and three more that use rotated macros and no
+full-height band (runs 61 to 63, section 7.5). None of them routes, because
+the routes that this netlist needs do not fit the tracks that the macros
+leave at 5.30 mm2 (section 7.5). The layout therefore keeps the first
+outline, and the die area and utilization stay open (finding R12).
 
 7.4 Logic band, pins and power
 ------------------------------
@@ -698,6 +693,149 @@ met5 is left to the chip's power straps. The power grid has met1 rails,
 met4 straps over the logic and met5 straps across the whole block, which
 carry the chip's straps and reach the macros' rings. IR drop is judged with
 the supply fed only at the west and east ends of each met5 strap.
+
+7.5 Arrangements at 5.30 mm2
+----------------------------
+
+The outline of 5.30 mm2 is 1,945 by 2,723 um. Its core, 1,925 um wide and
+2,701 um of whole rows tall, holds the macros' 3.158 mm2 and leaves
+2.04 mm2, of which about 1.6 mm2 can hold rows once the keep-outs and the
+gaps between macros are taken off. The macros close met1 to met4, so every
+route of the block runs there. The sizes of the macros are given in the
+following table, with the 32x512 macro's also rotated.
+
+=====================================  ===========  ===========
+Macro                                  Width (um)   Height (um)
+=====================================  ===========  ===========
+32x512 (nine), R0 or MX                683.10       416.54
+32x512, rotated by 90 degrees          416.54       683.10
+8x1024 (``u_next_0``, ``u_next_1``)    455.30       446.46
+32x256 (``u_link``)                    479.78       397.50
+=====================================  ===========  ===========
+
+Route demand. The route demand of the released layout was measured by net
+class on its placement and global route (run 60). The following table gives
+the main classes, in gcell-edge tracks of the global route.
+
+==========================================  ============  =====
+Class                                       Tracks        Share
+==========================================  ============  =====
+Link tiles, nets within one tile            248,300       26%
+Nets between units, other than below        136,800       14%
+Nets that reach three tiles or more         115,900       12%
+Register block, own nets                    79,000        8%
+Nets between two tiles                      69,500        7%
+Macro port nets (all twelve macros)         40,700        4%
+Clock, before the tree                      25,700        3%
+Other units' own nets                       238,300       25%
+Total                                       954,200
+==========================================  ============  =====
+
+The released layout finishes detailed routing from a global route that
+uses 52.5% of its adjusted capacity of 1.816 M tracks. At 1,945 by 2,723 um
+the adjusted capacity is 1.26 to 1.28 M tracks, so the same usage needs a
+demand of about 0.66 M tracks, 31% below the released layout's. The nets
+between units, the broadcasts to the tiles and the nets between tiles
+(about 34% of the demand) follow the arrangement, and so do the macro and
+clock nets (7%). The rest are local and shrink only with the distance
+between cells. If the local nets shrink with the cell pitch at the higher
+density, the long nets must still fall by about half, which needs a logic
+region close to square.
+
+Macro orientation. At R0 or MX only, no arrangement at this outline is
+free of a narrow pass (section 7.3), because no row holds three of the
+nine 32x512 macros (2,049 um) and five rows of two leave one 32x512 macro
+and the three smaller ones without a slot. Rotated by 90 degrees, a 32x512
+macro's data pins (met4) stand on its west and east faces and its address
+and control pins on its north and south faces, so rows of rotated macros
+need little room between them. Their power rings are the limit. The rings'
+met4 sides then run east and west, parallel to the met5 straps, and the
+VDD and VSS sides stand 675.24 um apart. With VDD and VSS straps
+alternating every 13.60 um, no macro place lets the straps reach both
+sides, and the strap pitch is the chip's to set. A rotated macro would
+need met5 straps of the block's own over its ring sides, joined to the
+chip's straps, which was not built. The arrangements below were judged
+with the rotated macros' rings left out of the grid, which does not change
+the signal routes, and rotated placement was not taken through detailed
+routing, DRC or LVS.
+
+Three arrangements were derived and built, each with the twelve macros of
+40 links (none has a slot for a thirteenth), the pins on their sides and in
+their order, and signals on met1 to met4.
+
+Rotated row (run 61). Four rows of macros at R0 or MX, from north to south
+``u_link`` with ``u_next_0`` and ``u_next_1``, ``u_profile`` (MX) with
+``u_flow``, ``u_desc_0`` with ``u_desc_1`` and ``u_bucket_0`` with
+``u_bucket_1``, and at the south a row of ``u_bucket_2`` to ``u_bucket_4``
+rotated (R270, R90, R270) with 80 um between them, so that no macro stands
+in the band. The channels are 60 um, the strips 40 um at the north and
+33 um at the south. The band is 425 to 489 um wide, and a cut across it
+holds 1,386 to 1,595 met2 and met4 tracks, where the released band's six
+cuts carry 1,350 to 2,010 crossings (run 60). The band is therefore
+expected to overflow unless the denser placement shortens its nets.
+
+Columns (run 62). The nine 32x512 macros rotated in three columns of
+three, 30 um apart in a column, with logic columns of 150 um between the
+macro columns and 60 um east of the last, so that every data face looks
+onto logic. The band is 305 um wide. ``u_link``, ``u_next_0`` and
+``u_next_1`` form a row at R0 along the south strip. The logic columns
+hold about 0.55 mm2 of rows, and their only passes to the band are the
+30 um gaps between the stacked macros (132 tracks each) and the channel
+above the south row.
+
+Frame (run 63). A logic region of 1,222 by 1,243 um touches the west edge
+and is framed by rotated macros: ``u_profile``, ``u_flow`` and ``u_desc_0``
+along the north edge, ``u_bucket_1`` to ``u_bucket_4`` along the south edge,
+with 50 um gaps (162 tracks each for two faces of about 45 nets), and
+``u_desc_1`` and ``u_bucket_0`` at R0 and MX on the east, whose channels
+open into the region. ``u_next_0`` and ``u_next_1`` stand in the region's
+north-west and south-west corners against the west edge and ``u_link`` in
+its north. The west pins stand between the two next-pointer macros at a
+pitch of 1.8 um, and the north pins over a corridor of 514 um west of the
+north row at a pitch of 3.5 um. Of the three, this arrangement places the
+logic most compactly.
+
+The rows left by each arrangement and the utilization that release 1.2's
+1,006,508 um2 of cells would give are listed in the following table.
+
+================  ==============  ===========
+Arrangement       Rows (um2)      Utilization
+================  ==============  ===========
+Rotated row       1,651,698       60.9%
+Columns           1,594,865       63.1%
+Frame             1,628,554       61.8%
+================  ==============  ===========
+
+Every arrangement fills its rows above 55%, because the limit of 5.30 mm2
+was derived from the core less the macros and their keep-outs, not from
+the rows. The rows reach 55% at about 5.42 mm2.
+
+An arrangement passes when its global route has no overflow against the
+real tracks, and no more over the adjusted capacity than the released
+layout's 15,702 tracks after repair, none of them in a pass, with setup at
+ss no worse than -0.48 ns. IR drop, the tree and B0 are judged only for an
+arrangement that passes.
+
+Result. None passed, as the following table shows (runs 61 to 63). The
+overflow is that of the adjusted global route before repair.
+
+================  ==========  =========  ==========  ===========  ==========
+Arrangement       Demand (M)  Usage      Over, adj.  Over, real   Setup (ns)
+================  ==========  =========  ==========  ===========  ==========
+Released          0.954       52.5%      12,877      0            -0.776
+Run 37's          0.962       76.5%      110,183     9,754        -1.991
+Rotated row       1.030       81.4%      148,578     38,339       -3.574
+Columns           1.173       91.9%      260,751     109,526      -2.175
+Frame             0.906       71.5%      89,464      10,185       -19.838
+================  ==========  =========  ==========  ===========  ==========
+
+The frame came closest and is the only arrangement at this outline that
+cut the demand below the released layout's, by 5%, but it still needs
+71.5% of its capacity and overflows at the mouths of the gaps between
+rotated macros and across the logic region. Moving ``u_link`` clear of the
+north row's gaps split the region and made it worse (131,367 tracks). The
+routes that this netlist needs do not fit the tracks that the macros leave
+at 5.30 mm2, so the die area stays at 6.24 mm2.
 
 8 Timing Budgets
 ================
@@ -734,7 +872,9 @@ of the table cover up to 3.3 ns on each branch and are kept.
 8.1 Clock Tree
 --------------
 
-The ``clk_core`` tree is built from the sinks and the floorplan. Of the
+The ``clk_core`` tree is built from the sinks and the floorplan, with a
+mean insertion of at most 3.0 ns at ss, so that the chip's tree can reach
+the port early by that much. Of the
 12,967 ``clk_core`` sinks, 8,636 registers and 23 SRAM clock pins stand
 behind the 212 clock gates of section 2.4, so the tree's own loads are
 4,307 free registers, the gates and the one SRAM clock pin without a
@@ -908,6 +1048,7 @@ SRAM read data to capture register            half a cycle less the derated read
 ``rel_out_*`` last register to pin            9.6 - 4.3 = 5.3 ns
 ``tod`` pin to its register                   9.6 - 4.8 = 4.8 ns
 enqueue broadcast to 3,072 occupancy flops    one cycle, through a buffered tree
+occupancy gate enable from the place phase    about 5.3 ns (section 2.4)
 ============================================  ===================================
 
 The port budgets count from the mean arrival of the clock at the block's
