@@ -38,29 +38,31 @@ where the record gives 140,587.
 3 Demand by class
 =================
 
-The route demand of the two placements is listed in the following table,
-in thousands of gcell-edge tracks.
+The route demand of the released layout is listed by class in the following
+table, with the half-perimeter wire length of the nets, the length of
+their guides, and their usage in gcell-edge tracks. The last column gives
+the usage of run 37's arrangement.
 
-==========================================  ========  ========
-Class                                       Released  Run 37
-==========================================  ========  ========
-Link tiles, nets within one tile            248.3     255.6
-Nets between units, other than below        136.8     130.1
-Nets that reach three tiles or more         115.9     107.5
-Register block, own nets                    79.0      66.8
-Nets between two tiles                      69.5      70.9
-Macro port nets, all twelve macros          40.7      35.5
-Sampler, own nets                           28.5      34.1
-Clock, before the tree                      25.7      21.6
-Scanners into the pick                      17.1      10.8
-Enqueue broadcast to the tiles              13.9      11.3
-Scan chains                                 1.7       3.8
-Other units' own nets                       177.1     216.5
-Total                                       954.2     964.5
-Half-perimeter wire length (m)              5.76      5.45
-Adjusted capacity (M tracks)                1.816     1.258
-Usage of the adjusted capacity              52.5%     76.5%
-==========================================  ========  ========
+==========================================  ======  =========  ==========  ========  ========
+Class                                       Nets    HPWL (mm)  Route (mm)  Tracks    Run 37
+==========================================  ======  =========  ==========  ========  ========
+Link tiles, nets within one tile            45,295  1,508.7    1,713.0     248,264   255,572
+Nets between units, other than below        4,596   850.4      944.2       136,841   130,102
+Nets that reach three tiles or more         1,698   665.4      799.4       115,856   107,497
+Register block, own nets                    11,692  489.8      545.4       79,050    66,812
+Nets between two tiles                      3,307   408.9      479.4       69,473    70,876
+Sampler, own nets                           7,146   180.3      196.7       28,502    34,104
+Clock, before the tree                      406     74.0       177.5       25,728    21,568
+Scanners into the pick                      717     99.4       118.1       17,122    10,789
+Enqueue broadcast to the tiles              169     79.6       95.7        13,872    11,338
+Scan chains                                 52      11.2       11.5        1,667     3,813
+Macro port nets, all twelve macros          876     266.7      281.0       40,733    35,499
+Other units' own nets                       20,191  1,128.5    1,222.2     177,108   216,497
+Total                                       96,145  5,762.9    6,584.1     954,216   964,467
+==========================================  ======  =========  ==========  ========  ========
+
+The adjusted capacity is 1.816 M tracks on the released outline and 1.258
+M in run 37's arrangement, so the usage is 52.5% and 76.5%.
 
 The nets within one tile are the largest class and are local (33 um of
 half perimeter on average). The classes that follow the arrangement, the
@@ -69,14 +71,35 @@ nets between units, between tiles and to three tiles or more, make about
 tiles and the register block (1,338 by the vote), the tiles and the pick
 (837) and the tiles and ``dls_enqueue`` (569).
 
-4 Cuts of the released layout
-=============================
+The port nets of each macro are listed in the following table, with their
+capture registers and the logic of their wrappers.
 
-The cuts that an arrangement must cross are listed in the following table.
-Tracks are the real tracks of the cut's layers.
+================  ====  =========  ======  ================  ==============
+Macro             Nets  HPWL (mm)  Tracks  Run 37 HPWL (mm)  Run 37 tracks
+================  ====  =========  ======  ================  ==============
+``u_profile``     121   26.0       4,004   25.2              4,590
+``u_flow``        89    36.3       5,411   12.1              1,878
+``u_link``        119   25.8       4,051   10.3              1,655
+``u_desc_0``      56    10.9       1,694   18.1              2,989
+``u_desc_1``      80    34.9       5,215   18.8              3,012
+``u_next_0``      25    5.7        868     17.9              2,918
+``u_next_1``      34    14.4       2,415   22.0              3,549
+``u_bucket_0``    64    17.4       2,620   10.5              1,688
+``u_bucket_1``    68    24.4       3,714   26.2              4,110
+``u_bucket_2``    66    20.8       3,152   7.3               1,118
+``u_bucket_3``    71    23.3       3,526   24.1              4,033
+``u_bucket_4``    83    26.8       4,063   24.8              3,959
+================  ====  =========  ======  ================  ==============
+
+4 Cuts
+======
+
+The cuts that an arrangement must cross are listed in the following
+tables. Tracks are the real tracks of the cut's layers. The released
+layout's are given first.
 
 =====================================  =========  ======  ====
-Cut                                    Crossings  Tracks  Use
+Cut, released layout                   Crossings  Tracks  Use
 =====================================  =========  ======  ====
 Band to the strip above row 1          114        210     54%
 Band to channel 1 (below row 1)        141        273     52%
@@ -98,6 +121,33 @@ The band's north-south traffic, not the channels, comes closest to the
 tracks, and it grows to the south, where the link tiles stand. At rows 5
 and 6 the met2 crossings exceed the met2 tracks (1,498 and 1,580 on 1,420),
 which the router covers with met4.
+
+In run 37's arrangement, the channels of 60 um lie below rows 1 and 3, the
+wide channels of 184 um below rows 2 and 4, and the next-pointer macros
+stand in the band's north-west and south-west corners.
+
+========================================  =========  ======  ====
+Cut, run 37's arrangement                 Crossings  Tracks  Use
+========================================  =========  ======  ====
+Band to the strip above row 1             298        297     100%
+Band to channel 1 (60 um)                 123        262     47%
+Band to channel 2 (184 um)                850        813     105%
+Band to channel 3 (60 um)                 285        262     109%
+Band to channel 4 (184 um)                928        813     114%
+Band to the strip below row 5             105        274     38%
+Between the macro columns, all rows       3,273      11,914  27%
+Band, north-south, beside ``u_next_0``    613        739     83%
+Band, north-south, at row 2               1,762      1,591   111%
+Band, north-south, at row 3               2,244      1,591   141%
+Band, north-south, at row 4               1,880      1,591   118%
+Band, north-south, beside ``u_next_1``    59         75      79%
+========================================  =========  ======  ====
+
+The narrower band (488 um) carries as much north-south traffic as the
+released one, and the wide channels, which the placer fills with logic,
+carry six times the crossings of a released channel. Every main cut of run
+37's arrangement is over its real tracks, not only the passes beside the
+next-pointer macros.
 
 5 Result
 ========
