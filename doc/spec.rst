@@ -749,8 +749,9 @@ and the three smaller ones without a slot. Rotated by 90 degrees, a 32x512
 macro's data pins (met4) stand on its west and east faces and its address
 and control pins on its north and south faces, so rows of rotated macros
 need little room between them. Their power rings are the limit. The rings'
-met4 sides then run east and west, parallel to the met5 straps, and the
-VDD and VSS sides stand 675.24 um apart. With VDD and VSS straps
+met4 sides then run east and west, parallel to the met5 straps, each
+VDD side stands 3.40 um from a VSS side, and a VDD side and the VSS side
+across the macro stand 675.24 um apart. With VDD and VSS straps
 alternating every 13.60 um, no macro place lets the straps reach both
 sides, and the strap pitch is the chip's to set. A rotated macro would
 need met5 straps of the block's own over its ring sides, joined to the
