@@ -37,10 +37,8 @@ Overflow, real tracks (tracks)           0           38,339
 Setup at ss after repair (ns)            -0.776      -3.574
 =======================================  ==========  ===========
 
-::
-
-    [WARNING GRT-9012] 38% of the die asks for more than detailed routing
-    can fill, up to 378% near (469.2, 55.2) um.
+The router's own summary of the congestion is kept with the tools' log
+excerpts.
 
 3 Diagnosis
 ===========

@@ -36,10 +36,8 @@ Overflow, real tracks (tracks)           0           109,526
 Setup at ss after repair (ns)            -0.776      -2.175
 =======================================  ==========  ==========
 
-::
-
-    [WARNING GRT-9012] 53% of the die asks for more than detailed routing
-    can fill, up to 863% near (1269.6, 565.8) um.
+The router's own summary of the congestion is kept with the tools' log
+excerpts.
 
 3 Diagnosis
 ===========

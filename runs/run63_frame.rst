@@ -44,10 +44,8 @@ Overflow, real tracks (tracks)           0           10,185      42,082
 Setup at ss after repair (ns)            -0.776      -19.838     -9.278
 =======================================  ==========  ==========  ===============
 
-::
-
-    [WARNING GRT-9012] 22% of the die asks for more than detailed routing
-    can fill, up to 479% near (538.2, 676.2) um.
+The router's own summary of the congestion is kept with the tools' log
+excerpts.
 
 3 Diagnosis
 ===========
