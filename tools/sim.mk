@@ -20,7 +20,7 @@ sim-$(1):
 	@start=$$$$(date +%s.%N); \
 	$(POPPY) sim --top $(BENCH_TOP) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	  --seed $(SIM_SEED) $(SIM_OPTS_$(1)) $(CELL_MODELS) $(SRAM_MODELS) $(DESIGN_FILES) $(BENCH_FILES) \
-	  $(BENCH_ARGS_$(1)) $(BENCH_PERIOD) > $(SIM_DIR)/$(1).log 2>&1; \
+	  $(BENCH_ARGS_$(1)) $(BENCH_CASES) $(BENCH_PERIOD) > $(SIM_DIR)/$(1).log 2>&1; \
 	status=$$$$?; \
 	stop=$$$$(date +%s.%N); \
 	last=$$$$(grep -v '^\s*$$$$' $(SIM_DIR)/$(1).log | grep -F 'BENCH' | tail -1); \

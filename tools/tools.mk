@@ -18,6 +18,9 @@ tool_version = $(1) --version
 # $(call run_synthesis,LOG)
 run_synthesis = $(SYNTHESIS_TOOL) --run-record $(SYNTH_DIR)/run_record.json tools/synthesis.tcl >$(1) 2>&1
 
+# $(call run_cone_synthesis,LOG): an ECO's cone on the spare cell types
+run_cone_synthesis = $(SYNTHESIS_TOOL) tools/cone_synthesis.tcl >$(1) 2>&1
+
 # $(call write_reference,OUTPUT,LOG): the RTL as word-level cells, scan outputs removed
 write_reference = $(SYNTHESIS_TOOL) ref --top yurt_dls \
     $(foreach lib,$(SYNTH_LIBERTY),--lib $(lib)) \
