@@ -20,7 +20,7 @@ B0_FAULTS  := $(B0_DIR)/faults
 # Sign-off's own extraction of each B0 corner, which its run leaves
 B0_CLOCK_SPEF ?= $(BUILD)/signoff/b0/parasitics/{corner}.spef
 
-B0_OWN_CHECKS := b0-hold-buffers b0-hold-buffers-fails b0-macros b0-macros-fails \
+B0_OWN_CHECKS := b0-hold-buffers b0-hold-buffers-fails b0-spares b0-spares-fails b0-macros b0-macros-fails \
                  b0-clock-checks b0-clock-checks-fails \
                  b0-scan-sim b0-scan-sim-fails b0-reset-sim b0-reset-sim-fails \
                  b0-gate-sim b0-gate-sim-fails
@@ -42,7 +42,7 @@ $(B0_DIR)/$(TOP)_b0_%.sdc: constraints/$(TOP)_%.sdc scripts/b0_constraints.py
 # -----------------------------------------------------------------------------
 
 # The stage reruns when the content of its inputs changes, not their dates
-B0_INPUTS := $(B0_START) $(B0_SDC) flow/b0_eco.tcl flow/b0_moves.py flow/extraction.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk
+B0_INPUTS := $(B0_START) $(B0_SDC) flow/b0_eco.tcl flow/b0_moves.py flow/eco_reports.tcl flow/extraction.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk
 
 $(B0_DIR)/stamps/eco.sha: $(B0_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -60,8 +60,34 @@ $(B0_DIR)/b0.odb: $(B0_DIR)/stamps/eco.sha $(MACRO_LIBS) $(MACRO_LEFS)
 	    $(call run_layout,flow/b0_eco.tcl,$(B0_DIR)/b0_eco.log) || { rm -f $@; exit 1; }
 	@grep -E '^(clock tree held|start |round|b0 |b0_moves)' $(B0_DIR)/b0_eco.log
 
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Islands of spares in free sites after the repairs, one island for about
+# every 1,000 placed cells and more until every register is within 150 um
+# of one (specification, section 9.5)
+export SPARE_MIX     := inv_2:3 nand2_2:3 nor2_2:2 a21oi_2:1 o21ai_2:1 xor2_1:1 mux2_2:1 buf_4:1 sdfrtp_1:1
+export SPARE_DENSITY := 1000
+export SPARE_REACH   := 150
+
+SPARE_INPUTS := $(B0_DIR)/b0.odb $(B0_SDC) flow/b0_spares.tcl flow/spare_plan.py flow/eco_reports.tcl flow/extraction.tcl \
+                flow/setup.tcl flow/layer_rc.tcl tools/tools.mk
+
+$(B0_DIR)/stamps/spares.sha: $(SPARE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ cat $(SPARE_INPUTS); echo $(SPARE_MIX) $(SPARE_DENSITY) $(SPARE_REACH); } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B0_DIR)/b0_spares.odb: $(B0_DIR)/stamps/spares.sha
+	THREADS=$(B0_THREADS) PYTHON=$(PYTHON) FUNC_SDC=$(B0_DIR)/$(TOP)_b0_func.sdc \
+	    FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" KIT_RULES=$(B0_RCX_RULES) VIEW_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	    INPUT_DB=$(B0_DIR)/b0.odb STAGE_DIR=$(B0_DIR) \
+	    $(call run_layout,flow/b0_spares.tcl,$(B0_DIR)/b0_spares.log) || { rm -f $@; exit 1; }
+	@grep -E '^(islands|spare cells|share|spare area|worst reach|spares )' $(B0_DIR)/b0_spares.log
+
 # The routed DEF and netlist, and the move count against the start
-$(B0_DEF): $(B0_DIR)/b0.odb flow/final.tcl
+$(B0_DEF): $(B0_DIR)/b0_spares.odb flow/final.tcl
 	INPUT_DB=$< OUTPUT_DEF=$@ OUTPUT_NETLIST=$(B0_NETLIST) \
 	    $(call run_layout,flow/final.tcl,$(B0_DIR)/final_def.log) || { rm -f $@; exit 1; }
 	$(PYTHON) flow/b0_moves.py count --start $(B0_DIR)/start.def --final $@ \
@@ -116,6 +142,30 @@ b0-hold-buffers-fails: $(MACRO_LEFS)
 	@grep -E "^FAIL  hold buffers .* of the standard-cell area, limit under 2%" $(B0_FAULTS)/hold_heavy.log
 	@grep -F "FAIL  ECO hold cell hold_missing_0 is not in" $(B0_FAULTS)/hold_heavy.log
 	@echo "check_hold_buffers failed the layout with added hold cells, as it must"
+
+# Spare islands: mix, places, ties, the reach of every register and the share
+SPARE_CHECK := $(PYTHON) scripts/check_spares.py --lef $(CELL_LEF) $(MACRO_LEFS) --mix $(SPARE_MIX) --reach $(SPARE_REACH)
+
+b0-spares: $(MACRO_LEFS)
+	$(SPARE_CHECK) --def $(B0_DEF)
+
+# A copy of the B0 DEF loses one island's flip-flop, moves the island that
+# alone reaches the most registers by 400 um, puts one spare input on a net
+# of its own and leaves another open. Every fault is listed, since the
+# layout may have others.
+b0-spares-fails: $(MACRO_LEFS)
+	@mkdir -p $(B0_FAULTS)
+	$(PYTHON) tests/cases/b0_faults.py break-spares --input $(B0_DEF) --lef $(CELL_LEF) --reach $(SPARE_REACH) \
+	    --output $(B0_FAULTS)/spares_broken.def --names-output $(B0_FAULTS)/spares_broken.names
+	@if $(SPARE_CHECK) --def $(B0_FAULTS)/spares_broken.def --every-fault >$(B0_FAULTS)/spares_broken.log; then \
+	    echo "check_spares passed a layout with broken spare islands"; exit 1; fi
+	@grep -F "FAIL  island $$(sed -n 's/^stripped *//p' $(B0_FAULTS)/spares_broken.names) holds 0 sdfrtp_1 where the mix has 1" \
+	    $(B0_FAULTS)/spares_broken.log
+	@grep -F "FAIL  register $$(sed -n 's/^register *//p' $(B0_FAULTS)/spares_broken.names) is " $(B0_FAULTS)/spares_broken.log
+	@grep -F "FAIL  $$(sed -n 's/^open *//p' $(B0_FAULTS)/spares_broken.names) is on net spare_fault_open, not on spare_" \
+	    $(B0_FAULTS)/spares_broken.log
+	@grep -F "FAIL  $$(sed -n 's/^loose *//p' $(B0_FAULTS)/spares_broken.names) is unconnected, not on spare_" $(B0_FAULTS)/spares_broken.log
+	@echo "check_spares failed the broken spare islands, as it must"
 
 # Macros of B0 against those of A0: names, masters, places, orientations
 MACRO_CHECK := $(PYTHON) scripts/check_macros.py --start $(B0_START_DEF) --lef $(MACRO_LEFS)

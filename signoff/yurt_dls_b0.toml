@@ -34,8 +34,10 @@ sdc  = ["$b0/yurt_dls_b0_shift.sdc"]
 # -----------------------------------------------------------------------------
 
 [frozen]
-start = "$a0/yurt_dls.def"
-keep  = ["clock_tree", "pins", "pin_order", "outline", "logic"]
+start  = "$a0/yurt_dls.def"
+keep   = ["clock_tree", "pins", "pin_order", "outline", "logic"]
+except = ["spare_*_sdfrtp_1_0"]
+reason = "the spare flip-flops of B0's spare islands, with their clocks, resets and inputs tied low; they hold no state and are no sinks of the tree"
 
 # -----------------------------------------------------------------------------
 # Macros

@@ -14,6 +14,7 @@ GATE_ENABLES  := tb/gate_enables.py
 BREAK_CHAIN   := tests/cases/netlist_break_chain.py
 TIE_RESET     := tests/cases/netlist_tie_reset.py
 OPEN_ENABLE   := tests/cases/netlist_open_enable.py
+SCAN_FLOPS    := tb/scan_flops.py
 SCAN_CHAINS   := 9
 comma         := ,
 
@@ -49,7 +50,7 @@ netsim_chains = \
     printf '%-16s FAIL  (%s does not list %s chains)\n' $(1) $(STITCH_LOG) $(SCAN_CHAINS); exit 1; \
   fi; \
   chained=$$(sed 's/.*=//' $(2) | paste -sd+ | bc); \
-  scan_flops=$$(grep -cE '^ *sky130_fd_sc_hd__sdf' $(FINAL_NETLIST)); \
+  scan_flops=$$(python3 $(SCAN_FLOPS) $(FINAL_NETLIST)); \
   plain_flops=$$(grep -cE '^ *sky130_fd_sc_hd__(e?df|dl[xr])' $(FINAL_NETLIST)); \
   if [ "$$chained" != "$$scan_flops" ] || [ "$$plain_flops" != 0 ]; then \
     printf '%-16s FAIL  (%s flops in chains, %s scan and %s other flops or latches in the netlist)\n' \
