@@ -423,20 +423,22 @@ ci-flow:
 # -----------------------------------------------------------------------------
 
 # The whole sign-off of A0 and the checks that it does not make, then the B0
-# ECO, its whole sign-off and its own checks, each check beside the run that
-# shows it failing on a bad input. Every step runs, and the target fails at
+# ECO, its whole sign-off and its own checks, and the same for the B1 ECO,
+# each check beside the run that shows it failing on a bad input. Every step runs, and the target fails at
 # the end when any step failed. A sign-off step passes only on the verdict
 # SIGNOFF PASS, since the command also ends with 0 on an open item. The own
 # clock checks and the views read the parasitics of each sign-off run.
 SIGNOFF_THREADS ?= 14
 SIGNOFF_OUT     := $(BUILD)/signoff/full
 SIGNOFF_B0_OUT  := $(BUILD)/signoff/b0
+SIGNOFF_B1_OUT  := $(BUILD)/signoff/b1
 SIGNOFF_ARGS    ?=
 OWN_CHECKS      := scan-sim scan-sim-fails reset-sim reset-sim-fails gate-sim gate-sim-fails \
                    clock-checks clock-checks-fails \
                    utilization utilization-fails views views-check-fails scrub-sim scrub-sim-fails mutant-proofs \
                    mutant-miter mutant-miter-fails
-SIGNOFF_STEPS    = signoff-a0 $(OWN_CHECKS) b0 signoff-b0 $(B0_OWN_CHECKS) views-b0
+SIGNOFF_STEPS    = signoff-a0 $(OWN_CHECKS) b0 signoff-b0 $(B0_OWN_CHECKS) views-b0 \
+                   b1 signoff-b1 $(B1_OWN_CHECKS) views-b1
 
 # $(call signoff_step,CONFIG,OUT,LOG)
 signoff_step = signoff run $(1) -j $(SIGNOFF_THREADS) --out $(2) $(SIGNOFF_ARGS) >$(3) 2>&1; \
@@ -451,6 +453,7 @@ signoff: final
 	    case $$step in \
 	    signoff-a0) $(call signoff_step,signoff/$(TOP).toml,$(SIGNOFF_OUT),$(BUILD)/signoff/full.log) ;; \
 	    signoff-b0) $(call signoff_step,signoff/$(TOP)_b0.toml,$(SIGNOFF_B0_OUT),$(BUILD)/signoff/b0.log) ;; \
+	    signoff-b1) $(call signoff_step,signoff/$(TOP)_b1.toml,$(SIGNOFF_B1_OUT),$(BUILD)/signoff/b1.log) ;; \
 	    *)          $(MAKE) --no-print-directory $$step; status=$$? ;; \
 	    esac; \
 	    result=$$([ $$status -eq 0 ] && echo pass || echo FAIL); \
@@ -463,3 +466,4 @@ signoff: final
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 include scripts/b0.mk
+include scripts/b1.mk

@@ -67,7 +67,7 @@ $(B0_DIR)/b0.odb: $(B0_DIR)/stamps/eco.sha $(MACRO_LIBS) $(MACRO_LEFS)
 # Islands of spares in free sites after the repairs, one island for about
 # every 1,000 placed cells and more until every register is within 150 um
 # of one (specification, section 9.5)
-export SPARE_MIX     := inv_2:3 nand2_2:3 nor2_2:2 a21oi_2:1 o21ai_2:1 xor2_1:1 mux2_2:1 buf_4:1 sdfrtp_1:1
+export SPARE_MIX     := inv_2:3 nand2_2:2 nor2_2:2 a21oi_2:1 o21ai_2:1 xor2_1:1 mux2_2:1 buf_4:2 sdfrtp_1:1
 export SPARE_DENSITY := 1000
 export SPARE_REACH   := 150
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# views.mk   Hand-off views of A0 and B0 and their agreement check
+# views.mk   Hand-off views of A0, B0 and B1 and their agreement check
 # =============================================================================
 
 VIEWS_THREADS    ?= 2
@@ -12,6 +12,7 @@ VIEWS_MODES      := func shift
 # sign-off did; the flow's extraction reads the clock trunk lighter
 VIEWS_A0_PARASITICS ?= $(BUILD)/signoff/full/parasitics
 VIEWS_B0_PARASITICS ?= $(BUILD)/signoff/b0/parasitics
+VIEWS_B1_PARASITICS ?= $(BUILD)/signoff/b1/parasitics
 
 VIEWS_A0_DB        ?= $(HOLD_DIR)/final.odb
 VIEWS_A0_GDS       ?= $(FINAL_DIR)/$(TOP).gds
@@ -19,13 +20,18 @@ VIEWS_A0_FUNC_SDC  ?= $(FUNC_SDC)
 VIEWS_A0_SHIFT_SDC ?= $(SHIFT_SDC)
 VIEWS_A0_DIR       ?= $(BUILD)/views/a0
 
-VIEWS_B0_DB        ?= $(BUILD)/b0/b0.odb
+VIEWS_B0_DB        ?= $(BUILD)/b0/b0_spares.odb
 VIEWS_B0_GDS       ?= $(BUILD)/b0/$(TOP)_b0.gds
 VIEWS_B0_FUNC_SDC  ?= $(BUILD)/b0/$(TOP)_b0_func.sdc
 VIEWS_B0_SHIFT_SDC ?= $(BUILD)/b0/$(TOP)_b0_shift.sdc
 VIEWS_B0_DIR       ?= $(BUILD)/views/b0
 
-.PHONY: views views-b0 views-check-fails
+# B1 keeps B0's constraints
+VIEWS_B1_DB        ?= $(BUILD)/b1/b1.odb
+VIEWS_B1_GDS       ?= $(BUILD)/b1/$(TOP)_b1.gds
+VIEWS_B1_DIR       ?= $(BUILD)/views/b1
+
+.PHONY: views views-b0 views-b1 views-check-fails
 
 # -----------------------------------------------------------------------------
 # Sessions
@@ -90,9 +96,11 @@ endef
 
 $(eval $(call views_of,a0,$(VIEWS_A0_DB),$(VIEWS_A0_GDS),$(VIEWS_A0_FUNC_SDC),$(VIEWS_A0_SHIFT_SDC),$(VIEWS_A0_DIR),$(VIEWS_A0_PARASITICS)))
 $(eval $(call views_of,b0,$(VIEWS_B0_DB),$(VIEWS_B0_GDS),$(VIEWS_B0_FUNC_SDC),$(VIEWS_B0_SHIFT_SDC),$(VIEWS_B0_DIR),$(VIEWS_B0_PARASITICS)))
+$(eval $(call views_of,b1,$(VIEWS_B1_DB),$(VIEWS_B1_GDS),$(VIEWS_B0_FUNC_SDC),$(VIEWS_B0_SHIFT_SDC),$(VIEWS_B1_DIR),$(VIEWS_B1_PARASITICS)))
 
 views:    $(VIEWS_A0_DIR)/check_views.txt
 views-b0: $(VIEWS_B0_DIR)/check_views.txt
+views-b1: $(VIEWS_B1_DIR)/check_views.txt
 
 # -----------------------------------------------------------------------------
 # Fault case

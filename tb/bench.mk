@@ -8,6 +8,8 @@ BENCH_DATA     := tests/cases
 BENCH_DIR      ?= build/verif/bench
 BENCH_THREADS  ?= 3
 BENCH_PERIOD   := +period_ns=9.6
+# A patched copy's testbench reads its cases from another folder
+BENCH_CASES    ?=
 
 BENCH_RUNS     := workload reset_core reset_cfg reset_min regs order horizon wrap store links latency
 
@@ -78,7 +80,7 @@ $(BENCH_BIN): $(BENCH_FILES) $(DESIGN_FILES) $(SRAM_MODELS)
 define bench_run
 bench-$(1): $(BENCH_BIN)
 	@start=$$$$(date +%s.%N); \
-	$(BENCH_BIN) $(BENCH_ARGS_$(1)) $(BENCH_PERIOD) > $(BENCH_DIR)/$(1).log 2>&1; \
+	$(BENCH_BIN) $(BENCH_ARGS_$(1)) $(BENCH_CASES) $(BENCH_PERIOD) > $(BENCH_DIR)/$(1).log 2>&1; \
 	status=$$$$?; \
 	stop=$$$$(date +%s.%N); \
 	last=$$$$(grep -v '^- ' $(BENCH_DIR)/$(1).log | grep -v '^\s*$$$$' | tail -1); \
