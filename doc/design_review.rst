@@ -1079,3 +1079,134 @@ in the following table.
      - A macro whose face carries pins needs a channel between it and the
        die's edge. Not rebuilt, since the frame failed on its gaps.
      - run 63
+
+12 Review of the Spare-Cell and B1 Plan
+=======================================
+
+Sections 6.5, 9.5 and 9.6 of the specification were reviewed from the
+specification and the requirements only, before B0's islands and B1 were
+built. Gate delays, pin loads and antenna figures were taken from the
+kit's Liberty and LEF, and one two-flop netlist was timed to see how the
+timer takes a tied spare flip-flop. The findings, what followed and the
+run or check that covers each are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - Built from spares alone, the compare of ``free_count`` and
+       ``pending`` is a chain of 15 AOI21 and OAI21 levels. With one OAI21
+       an island it spans ten islands, about 139 um apart, and takes
+       9.58 ns at ss against the 7.37 ns that section 8 leaves for logic
+       and wire. The 600 um net to the flag loads an ``o21ai_2`` with
+       125 fF, above its limit.
+     - major
+     - The change reuses the compare that B0 already makes for the
+       ingress, and B0's decodes of addresses 0x000 and 0x001, found by
+       simulation of B0's data cones and proved by B1's equivalence, and
+       merges each read-data term at a gate input with 4.5 ns of slack.
+       Long nets get spare repeaters. The flag's data path has 1.33 ns of
+       slack at ss.
+     - run 65, new paths at ss
+   * - E2
+     - A spare flip-flop whose clock is tied is an unclocked register to
+       the timer, which a constrained sign-off may fail.
+     - major
+     - The clock stays tied, as section 9.5 requires, since a clocked
+       spare would add 132 sinks to a frozen tree and clock power. B0's
+       sign-off passes its constrained, clocks and slack checks with the
+       tied flops. Its frozen table lists the spare flops as added, with
+       the reason, and the project's clock check leaves them out of its
+       sink count.
+     - run 66, B0 sign-off
+   * - E3
+     - A changed net routed again in full loses its met4 and via3 where
+       it had them, and some changed nets have no candidate without met4.
+     - major
+     - A B0 net with met4 wiring that only gains pins keeps its wiring and
+       gets a branch, routed on met1 to met3 from its pin nearest to the
+       new ones. The other changed nets are routed in full, and none of
+       them has met4 wiring in B0.
+     - run 65, frozen layers in B1's sign-off
+   * - E4
+     - Only the new paths were to be timed, but the rerouted nets carry B0
+       paths too, and a clock leaf that gains a pin moves its sinks and
+       its slew.
+     - minor
+     - B1 is signed off as a level of its own, every mode at both
+       corners, with slew, DRC, LVS and antennas.
+     - run 66, B1 sign-off
+   * - E5
+     - The flag feeds ``read_data[1]`` through two gates. With the capture
+       leaf some 0.16 ns later than the flag's, hold at ff fails, and B1
+       can add no hold buffer.
+     - minor
+     - The flag shares ``read_data[1]``'s clock leaf and drives its scan
+       input, so hold between the two rests on one leaf's skew.
+     - run 65, new paths at ff
+   * - E6
+     - The terms fire on writes too, so they are exact only if
+       ``read_data`` loads on writes as well.
+     - minor
+     - Not a fault: ``read_data`` loads in every register cycle, a write
+       included. Section 9.6 now says so.
+     - B1 equivalence
+   * - E7
+     - Islands placed after routing sit under B0's li1 and met1, which
+       the spares' own li1 and the flip-flop's met1 would touch.
+     - minor
+     - An island is first sought in sites with no li1 or met1 over them.
+       Where none is found, the crossing nets are routed again in B0, and
+       no spare goes under clock wiring.
+     - run 64, B0 route checks
+   * - E8
+     - B0's frozen table keeps ``logic`` and the clock tree's sinks, which
+       B1 must change.
+     - minor
+     - B1 has its own table against B0's layout, with the flag's clock
+       pin listed as the one added sink.
+     - B1 sign-off, frozen
+   * - E9
+     - An island centred on the first register out of reach covers about
+       150 um of channel ahead, so the channels take 45 to 50 islands and
+       the total is about 2.1%, against the 1.7% stated.
+     - minor
+     - Each reach island is centred on the register that brings the most
+       others into reach. The result is 132 islands, 1.97% of the cells,
+       and section 9.5 gives the run's figures.
+     - run 64
+   * - E10
+     - B1 can add no diode, and the antenna ratio allows about 82 um of
+       met1 and met2 on the gate side of a flip-flop's data pin.
+     - minor
+     - The antenna check runs on B1's layout, in the flow and in sign-off.
+     - run 65, B1 sign-off
+   * - E11
+     - The chain that takes the flag grows by one flop, so B0's shift
+       length does not fit B1, and the flag's reset must come after the
+       test-mode bypass.
+     - minor
+     - The ECO writes B1's chain lengths, which the scan run reads. The
+       reset net is taken from the buffer tree of the synchronized core
+       reset, behind the bypass.
+     - ``make b1-scan-sim``
+   * - E12
+     - The flag is a spare instance, while the patched RTL names it
+       ``store_full_seen``, so a checker that pairs registers by name
+       finds no partner.
+     - minor
+     - The equivalence runs are read for that register.
+     - B1 sign-off, equiv; ``make b1-equivalence``
+   * - E13
+     - A ``STATUS`` read in the cycle in which the store first runs out
+       returns the flag from before, and the interface gave no outcome
+       for it.
+     - minor
+     - A row in the interface's table of requests that meet.
+     - interface, section 6

@@ -156,9 +156,11 @@ table; n is a link and p a profile.
 ==================  ======  =====================  ==========================================
 Address             Access  Name                   Contents
 ==================  ======  =====================  ==========================================
-0x000               RO      ``ID``                 0x444C0000 + ``NUM_LINKS``
+0x000               RO      ``ID``                 0x444C0000 + ``NUM_LINKS``, with the
+                                                   stepping code in [15:8] (5.3)
 0x001               RO      ``STATUS``             [0] the last ``LINK_CTRL`` write refused
-                                                   its width
+                                                   its width; [1] store-full flag in B1
+                                                   (5.3)
 0x002               RW      ``SEED``               random state; a written zero loads 1;
                                                    reset value 0x2545F491
 0x003               RO      ``ENQUEUE_COUNT``      descriptors placed in the wheel
@@ -183,7 +185,35 @@ held in SRAM, are not cleared by a reset and must be written before a link
 is enabled. Reserved bits read as written in SRAM words and as zero in
 flops.
 
-5.3 Bring-up
+5.3 Differences by Stepping
+---------------------------
+
+The steppings differ only in the registers of the following table. A0 and
+B0 are built from the same RTL. B1 is a metal-only change of B0.
+
+==================  ======================================  ======================================
+Register            A0 and B0                               B1
+==================  ======================================  ======================================
+``ID[15:8]``        0x00 (``ID`` = 0x444C0028 at 40 links)  0xB1 (``ID`` = 0x444CB128 at 40 links)
+``STATUS[1]``       reads 0, writes are ignored             store-full flag, write 1 to clear
+==================  ======================================  ======================================
+
+In B1 ``STATUS[1]`` is set in every ``clk_core`` cycle in which no free
+descriptor is left for the ingress, that is, in which ``FREE_COUNT`` less
+the descriptors accepted and not yet placed is zero. It is set whether or
+not a descriptor is offered, and it stays set after the store drains. A
+register write to ``STATUS`` with bit 1 at 1 clears it, and a write with bit
+1 at 0 leaves it. When the set and the clear fall in the same cycle, the
+flag stays set. ``rst_core_n`` clears the flag, and a reset of
+``rst_cfg_n`` alone leaves it. ``STATUS[0]`` has the same meaning in every
+stepping, and a write to ``STATUS`` never changes it.
+
+Software that polls ``FREE_COUNT`` sees a live value and cannot tell
+whether the store ran out between two reads. The flag holds that event
+until software clears it. Software tells the steppings apart by
+``ID[15:8]``.
+
+5.4 Bring-up
 ------------
 
 After reset every link is disabled with s = 4. Software writes the profiles,
@@ -226,6 +256,11 @@ width                                       descriptor between its offset calcul
                                             bit is taken, ``STATUS[0]`` is set. Otherwise taken,
                                             ``STATUS[0]`` cleared, and link n's cursor starts at
                                             the bucket of ``now`` in the new width.
+A write of 1 to ``STATUS[1]`` in a cycle    The flag stays set (B1).
+in which no free descriptor is left
+A read of ``STATUS`` in the cycle in which  Bit 1 may read 0, since the flag is set at the end
+the store runs out                          of that cycle. It reads 1 from the next access on
+                                            (B1).
 A ``LINK_CTRL[n]`` write that disables      Descriptors for link n taken after the write are
 link n during traffic                       discarded; those already queued are released.
 A ``HORIZON_COUNT[n]`` write in the cycle   The counter ends at zero.

@@ -536,9 +536,11 @@ The registers are listed in the following table.
 ==================  ======  =====================  ==============================================
 Address             Access  Name                   Contents
 ==================  ======  =====================  ==============================================
-0x000               RO      ``ID``                 0x444C0000 + ``NUM_LINKS``
+0x000               RO      ``ID``                 0x444C0000 + ``NUM_LINKS``, with the
+                                                   stepping code in [15:8] (section 6.5)
 0x001               RO      ``STATUS``             [0] the last ``LINK_CTRL`` write refused its
-                                                   width
+                                                   width; [1] store-full flag in B1 (section
+                                                   6.5)
 0x002               RW      ``SEED``               xorshift state; a written zero loads 1
 0x003               RO      ``ENQUEUE_COUNT``      descriptors placed in the wheel
 0x004               RO      ``RELEASE_COUNT``      descriptors released
@@ -587,6 +589,35 @@ write, which have priority, so a register access to ``u_link`` waits at
 most four cycles during sustained traffic (finding R11). An access to
 ``u_profile`` uses port 0, which nothing else uses. A register write to a
 word that the datapath reads on port 1 in the same cycle is held one cycle.
+
+6.5 Steppings
+-------------
+
+The steppings differ only in the registers of the following table. A0 and
+B0 are built from the RTL of this specification. B1 is a metal-only change
+of B0 (section 9.6).
+
+==================  ======================================  ======================================
+Register            A0 and B0                               B1
+==================  ======================================  ======================================
+``ID[15:8]``        0x00 (``ID`` = 0x444C0028 at 40 links)  0xB1 (``ID`` = 0x444CB128 at 40 links)
+``STATUS[1]``       reads 0, writes are ignored             store-full flag, write 1 to clear
+==================  ======================================  ======================================
+
+The emulator's software reads ``FREE_COUNT``, which is a live value, so it
+cannot tell whether the descriptor store ran out between two of its reads.
+B1 holds that event in a flag, and ``ID[15:8]`` lets software tell the
+steppings apart.
+
+In B1 ``STATUS[1]`` is set in every ``clk_core`` cycle in which no free
+descriptor is left for the ingress (section 5.1), whether or not a
+descriptor is offered, and it stays set after the store drains. The
+condition is the ingress's own admission test, ``FREE_COUNT`` not above the
+descriptors accepted and not yet placed. A register write to ``STATUS``
+with bit 1 at 1 clears the flag, and a write with bit 1 at 0 leaves it.
+When a set and a clear fall in the same cycle, the set wins.
+``rst_core_n`` clears the flag, and a reset of ``rst_cfg_n`` alone leaves
+it. ``STATUS[0]`` keeps its meaning.
 
 7 Floorplan
 ===========
@@ -1067,10 +1098,13 @@ slow corner.
 9 Revisions
 ===========
 
-The block is delivered in two revisions. A0 is built by the flow from the
+The block is delivered in three steppings. A0 is built by the flow from the
 RTL and signed off first. B0 is made from the routed A0 layout by an ECO
 that meets a tighter hold uncertainty and data slew limit, and keeps the
-RTL, the clock tree, the macros, the pins and the outline of A0.
+RTL, the clock tree, the macros, the pins and the outline of A0. B0 also
+carries islands of spare cells (section 9.5). B1 is a metal-only stepping
+of B0 that builds the register change of section 6.5 from those spares
+(section 9.6).
 
 9.1 Targets
 -----------
@@ -1132,3 +1166,188 @@ while the added and resized cells are legalized, and only the nets of
 added, resized or moved cells are routed again. A further round follows,
 up to three in all, while a data pin is above 0.95 ns or a slack is
 negative after routing.
+
+
+9.5 Spare Cells
+---------------
+
+B0 carries islands of spare cells, so that a later functional change can be
+made in the metal layers alone. Each island holds the cells of the
+following table, placed close together in free sites, and one
+``conb_1`` tie cell.
+
+==========================  =====  ==========================================
+Cell                        Count  Use in a fix
+==========================  =====  ==========================================
+``inv_2``                   3      polarity, the inputs of an AND-OR tree,
+                                   in pairs a repeater
+``nand2_2``                 2      decodes, AND and OR trees
+``nor2_2``                  2      decodes, AND and OR trees
+``a21oi_2``                 1      AND-OR term, carry of a compare
+``o21ai_2``                 1      OR-AND term, carry of a compare
+``xor2_1``                  1      count and compare bits
+``mux2_2``                  1      a new select on a data path
+``buf_4``                   2      a repeater on a long patch net, or on a
+                                   weak B0 net that a patch taps
+``sdfrtp_1``                1      a new status or control bit
+==========================  =====  ==========================================
+
+The mix follows the fixes that this block is likely to need: a decode of a
+register address or a state, a compare or count bit, a select, a new flag
+with the core reset, and repeaters. Built from spares alone, with a
+compare and address decodes of its own, the change of section 6.5 takes
+68 gates, of which 19 are NAND2, 19 INV, 15 NOR2, 8 AOI21 and 7 OAI21.
+Built on the compare and decodes that B0 already has (section 9.6), it
+takes 41 spares, 13 of them buffers and 12 inverters, most of them as
+repeaters, since the B0 nets that it taps are driven by small cells and
+the nearest island lies 50 to 100 um away. An island with one buffer left
+that change short of repeaters near the register block (run 65), so an
+island holds two buffers and two NAND2.
+The gates are of strength 2, because a patch net can run some hundred
+micrometres between islands, and the flip-flop is the design's own scan
+cell with a reset. An island takes 46.5 um of sites, 126 um2, with the
+tie cell's free site on each side.
+
+Every input of a spare, the flip-flop's clock, reset, scan enable and scan
+input included, is tied to the island's tie cell's low output. The
+flip-flop is therefore held in reset with its output at 0, and draws no
+clock power. Outputs are left open. The spares and the tie nets are marked
+``dont_touch``. The spare flip-flops are not in the scan chains, since
+their clocks are tied.
+
+Islands are placed by the density of logic. The placed cells of B0 after
+its repairs, fill, taps and diodes aside, are split into groups of about
+1,000 by their positions (k-means over the cell centres, from seeds taken
+evenly in the cells' own order), and an island is centred on each group.
+Of the 100,368 cells, 95,567 lie in the logic band, so that it gets about
+96 islands, one for each 0.02 mm2 of band. Every register must then lie
+within 150 um of the centre of a complete island, measured along x plus y,
+the way a patch net runs. While a register is out of reach, an island is
+added at the register that brings the most others into reach. The
+channels hold 947 registers along 1,400 um each, which adds about 30
+islands. The result is 132 islands of 15 cells, 1,980 cells, 1.97% of
+B0's placed cells (run 64).
+
+An island's cells are placed in the nearest free sites to its centre, the
+flip-flop first, and each must lie within 25 um of the centre. Cells of A0
+and B0 do not move, and fill is removed before the islands are placed and
+placed again after them. B0 is routed when the islands are placed, and
+li1 and met1 wiring crosses many free sites. A spare's own li1 and the
+flip-flop's met1 would touch it, so an island is first sought within
+60 um of its centre in sites with no li1 or met1 wiring over them, and
+where none is found, the nets whose wiring crosses its cells are routed
+again. No spare is placed under clock wiring, which is never routed again.
+
+The spares are placed by a step of ``make b0`` after B0's own repair
+rounds. The tie nets and the crossing nets are routed there, and B0's
+timing, slew and hold are read again on the kit's extraction. The spares
+are not counted as hold buffers. ``make b0-checks`` checks the spare count
+and mix of each island, its ties and the reach of every register.
+
+9.6 B1
+------
+
+B1 is made from the routed B0 layout by a metal-only ECO that builds the
+change of section 6.5 from spare cells. No cell is added, removed, moved
+or resized, and only the nets that the change touches are routed again,
+on met1 to met3. met4, via3, via4 and met5 are held, and so are the base
+layers. The changed masks are mcon, met1, via, met2, via2 and met3.
+
+The RTL change is a patch in ``eco/`` that make applies to a copy of the
+RTL, the testbench and the model, so that A0 and B0 still build from
+``rtl/``. The patched RTL is synthesized as A0's RTL is, and the result is
+the reference of B1's equivalence proof.
+
+The change touches six registers. ``store_full_seen`` is new, and the next
+states of ``read_data`` bits 1, 8, 12, 13 and 15 change. Each changed bit
+gains one term, which is ORed into its present next state, as shown in the
+following table, where ``old`` is the net at the flip-flop's data input in
+B0.
+
+====================  ==========================================================
+Register              Next state in B1
+====================  ==========================================================
+``store_full_seen``   ``full`` or (``store_full_seen`` and not ``clear``)
+``read_data[1]``      ``old`` or (``accessing`` and address 0x001 and
+                      ``store_full_seen``)
+``read_data[8]``,     ``old`` or (``accessing`` and address 0x000)
+``[12]``, ``[13]``,
+``[15]``
+====================  ==========================================================
+
+Here ``full`` is ``free_count`` not above ``pending``, and ``clear`` is
+``accessing`` and ``access_write`` and address 0x001 and
+``access_wdata[1]``. The terms are exact, for reads and writes alike. The
+register port loads ``read_data`` in every register cycle, a write
+included, and at addresses 0x000 and 0x001 no memory is the target, so a
+register cycle is ``accessing`` alone, and the present value of the
+changed bits is 0 there.
+
+B0 already computes ``full`` for the ingress, and the decodes of addresses
+0x000 and 0x001 for the read data, so the change reuses those nets. A
+script simulates the data cones of ``desc_in_ready`` and of ``read_data``
+bits 3 and 0 in B0's netlist from 8,192 random register states, and finds
+the fewest nets, at most five, of which each term is a function. A net
+whose driver is limited below 40 fF is passed over, since it cannot take a
+branch to an island 50 to 100 um away. ``full`` is then a function of
+``pending[10]``, ``pending[9]``, ``free_count[10]``, ``free_count[9]`` and
+the compare of the lower bits, address 0x000 of one net and address 0x001
+of two. The equivalence proof of B1 covers the choice.
+
+Each ORed term joins its register at an input of the register's last
+gate, not after it, since the read paths into ``read_data`` leave as
+little as 0.25 ns of setup slack in B0. A second script reads B0's slack at
+the gate's inputs on the kit's extraction, and takes the input with a
+nanosecond of slack or more whose net, ANDed with the term's complement
+or ORed with the term, gives the new next state on every sample of the
+same kind of simulation. All five bits take the term at their gate's B1
+input, which holds the register's own value, with about 4.5 ns of slack.
+
+The change is written as ``eco/b1_cone.sv`` and ``eco/b1_patch.sv`` over
+those nets and synthesized onto the spare types alone. A script maps each
+gate, in order from the inputs, onto the nearest free spare of its type to
+the middle of its placed neighbours, B0 nets weighing three times, and
+then moves each gate twice more to the spare nearest the middle of all its
+neighbours. An island gives at most six spares to the change, so that the
+new nets do not crowd the routing around one island. A net whose
+estimated load passes a third of its gate's limit gets a repeater, a
+spare buffer or two spare inverters, in its middle, and a B0 net whose
+branch would add more than 15 fF gets one beside the pin that the branch
+starts from. A B0 register output is taken from its own net or from a
+buffer's output that carries it, whichever lies nearest, and one whose
+wiring uses met4 is passed over while another serves.
+
+The flag's flip-flop is the spare ``sdfrtp_1`` nearest to ``read_data[1]``,
+the one register that reads it. It joins the design as follows.
+
+* Clock and scan: ``read_data[1]`` becomes its scan successor, where its
+  clock leaf is an ungated ``clk_core`` leaf and its clock and scan input
+  nets have no met4 wiring, and otherwise the nearest scan flip-flop that
+  meets those terms. The flag takes the successor's clock leaf and its scan
+  input net, and drives the successor's scan input, so that chain is one
+  flop longer. Hold between the flag and its reader and successor then
+  rests on one leaf's skew.
+* Reset: the nearest net of the synchronized core reset's buffer tree,
+  which lies behind the test-mode bypass of the reset synchronizer.
+* Scan enable: the nearest net of the ``scan_en`` tree.
+
+New nets and nets that lose a pin are routed in full on met1 to met3, and
+so are B0 nets that only gain pins, unless their wiring uses met4. Such a
+net keeps its wiring, and a branch is routed from its pin nearest to the
+new ones. None of the nets routed in full has met4 wiring in B0, so met4
+stays as it is. The changed nets are routed in a separate session that
+holds every other net's wiring as fixed shapes. Where the router cannot
+close among the held wiring, the held nets within 3 um of the violations
+that have no met4 are let go and routed again with the changed nets,
+those driven by cells of strength 0 or 1 last, and the route starts over,
+up to four times. The wiring of the changed and the released nets is then
+put into B1's layout. A branch's via that stands within 0.7 um of the
+net's own via on the same pin is replaced by metal to that via, since the
+two cuts would be too close.
+
+The new and the rerouted nets are timed at ss and ff with B0's
+constraints on the kit's extraction, and B1 is signed off as a level of its
+own, with its own frozen table against B0's layout. Its own checks are the
+equivalence with the patched RTL, the patched testbench, and the scan,
+reset and gate-enable runs on B1's netlist, with the chain lengths of the
+ECO.
