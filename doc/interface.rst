@@ -206,7 +206,10 @@ register write to ``STATUS`` with bit 1 at 1 clears it, and a write with bit
 1 at 0 leaves it. When the set and the clear fall in the same cycle, the
 flag stays set. ``rst_core_n`` clears the flag, and a reset of
 ``rst_cfg_n`` alone leaves it. ``STATUS[0]`` has the same meaning in every
-stepping, and a write to ``STATUS`` never changes it.
+stepping, and a write to ``STATUS`` never changes it. The count of
+descriptors accepted and not yet placed falls one cycle after
+``FREE_COUNT`` does, so the flag is also set when a descriptor is placed
+with two free, and then reads 1 with ``FREE_COUNT`` at 1.
 
 Software that polls ``FREE_COUNT`` sees a live value and cannot tell
 whether the store ran out between two reads. The flag holds that event

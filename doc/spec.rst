@@ -617,7 +617,10 @@ descriptors accepted and not yet placed. A register write to ``STATUS``
 with bit 1 at 1 clears the flag, and a write with bit 1 at 0 leaves it.
 When a set and a clear fall in the same cycle, the set wins.
 ``rst_core_n`` clears the flag, and a reset of ``rst_cfg_n`` alone leaves
-it. ``STATUS[0]`` keeps its meaning.
+it. ``STATUS[0]`` keeps its meaning. The count of descriptors accepted and
+not yet placed falls one cycle after ``FREE_COUNT`` does, so when the last
+free descriptor but one is placed, the test finds none for that cycle, and
+the flag is set with ``FREE_COUNT`` at 1.
 
 7 Floorplan
 ===========

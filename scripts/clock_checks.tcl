@@ -61,7 +61,15 @@ foreach clock [all_clocks] {
     }
 }
 puts $report "sinks      [dict size $sink_clock]"
-puts $report "registers  [llength [all_registers -clock_pins]]"
+# The spare flip-flops of B0 have their clocks tied to their island's tie
+# net and are no part of the tree
+set registers 0
+foreach pin [all_registers -clock_pins] {
+    if {![string match spare_*_low [get_full_name [get_nets -of_objects $pin]]]} {
+        incr registers
+    }
+}
+puts $report "registers  $registers"
 
 # -----------------------------------------------------------------------------
 # Clock-tree pins
