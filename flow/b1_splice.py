@@ -87,6 +87,11 @@ def join_at_pins(segments, entry):
                 if ox == x or oy == y:
                     joined.append("      NEW %s ( %d %d ) ( %d %d )\n" % (layer, x, y, ox, oy))
                 else:
+                    # The wire in two legs carries the connection for
+                    # extraction, which reads no rectangle, and lies inside
+                    # the rectangle
+                    joined.append("      NEW %s ( %d %d ) ( %d %d )\n" % (layer, x, y, ox, y))
+                    joined.append("      NEW %s ( %d %d ) ( %d %d )\n" % (layer, ox, y, ox, oy))
                     joined.append("      NEW %s ( %d %d ) RECT ( %d %d %d %d )\n" % (
                         layer, x, y, min(0, ox - x) - half_width, min(0, oy - y) - half_height,
                         max(0, ox - x) + half_width, max(0, oy - y) + half_height))

@@ -29,7 +29,7 @@ $(B1_SOURCE)/design.json: $(B1_COPIED) $(B1_PATCHES) scripts/b1_design.py
 
 b1-source: $(B1_SOURCE)/design.json
 
-B1_DESIGN_FILES = $(addprefix $(B1_SOURCE)/,$(RTL_FILES))
+B1_DESIGN_FILES := $(addprefix $(B1_SOURCE)/,$(RTL_FILES))
 B1_BENCH_VARS   = BENCH_FILES=$(B1_SOURCE)/tb/yurt_dls_tb.sv DESIGN_FILES="$(B1_DESIGN_FILES)" \
                   BENCH_DIR=$(B1_DIR)/verif/bench SIM_DIR=$(B1_DIR)/verif/sim \
                   BENCH_CASES=+cases=$(B1_SOURCE)/tests/cases/
@@ -189,15 +189,16 @@ b1-scan-sim b1-scan-sim-fails b1-reset-sim b1-reset-sim-fails b1-gate-sim b1-gat
 	@$(B1_NETSIM) $(@:b1-%=%)
 
 # The B1 netlist proved against the patched RTL, in the build folder's real
-# path with its inputs one folder below
+# path with its inputs one folder below. Its 131 unused spare flip-flops,
+# which nothing reads, lengthen the search, so it gets twice A0's time.
 B1_EQUIV_DIR := $(B1_DIR)/equivalence
 
-b1-equivalence: RTL_FILES = $(B1_DESIGN_FILES)
+b1-equivalence: RTL_FILES := $(B1_DESIGN_FILES)
 b1-equivalence: $(B1_SOURCE)/design.json
 	@rm -rf $(B1_EQUIV_DIR) && mkdir -p $(B1_EQUIV_DIR)/inputs
 	@[ -s $(B1_NETLIST) ] || { echo "$(B1_NETLIST) missing"; exit 1; }
 	$(call write_reference,$(B1_EQUIV_DIR)/inputs/reference.v,$(B1_EQUIV_DIR)/reference.log)
-	$(PYTHON) tools/equivalence.py --netlist $(B1_NETLIST) --stages $(SYNTH_DIR)/stages \
+	$(PYTHON) tools/equivalence.py --netlist $(B1_NETLIST) --stages $(SYNTH_DIR)/stages --wall 3000 \
 	    --liberty $(SYNTH_LIBERTY) --folder $(B1_EQUIV_DIR)
 	cd $$(realpath $(B1_EQUIV_DIR)) && $(call run_equivalence,job.yaml,equivalence.log)
 
