@@ -21,6 +21,7 @@ LOGIC_BAND     = 520.0
 UTILIZATION    = 55.0
 ORIENTATIONS   = {"N": "R0", "FS": "MX"}
 TOP_LAYER      = "met4"
+ROUTING_LAYERS = ("li1", "met1", "met2", "met3", "met4", "met5")
 CORE_CHAINS    = 8
 CHAIN_SLACK    = 2
 CHAIN_LINK     = 40.0
@@ -345,7 +346,10 @@ def check_chains(design, lef, report):
 def check_layers(design, flow, report):
     settings = " ".join(path.read_text() for path in pathlib.Path(flow).glob("*.tcl"))
     ranges = re.findall(r"set_routing_layers\s+-signal\s+(\w+)-(\w+)", settings)
-    report.check(bool(ranges) and all(high == TOP_LAYER for _, high in ranges),
+    # A stage may stop below the top layer, as the metal-only B1 route does
+    # at met3
+    allowed = ROUTING_LAYERS[:ROUTING_LAYERS.index(TOP_LAYER) + 1]
+    report.check(bool(ranges) and all(high in allowed for _, high in ranges),
                  f"flow routes signals up to {', '.join(high for _, high in ranges) or 'an unset layer'} (at most {TOP_LAYER})")
     above = sorted(layer for layer in design["routed"] if layer in ("met5",))
     report.check(not above, f"no signal wire on {', '.join(above) if above else 'met5'}")
