@@ -63,3 +63,6 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 61,88676,global route,,,,-3.574,-78.820,148578,adjusted capacity; 81.4% used; 38339 against the real tracks; 1945 x 2723 um,not run,,60.9,run61_rotated_row.rst,rotated row: four rows at R0 or MX and one row of three rotated bucket macros with no macro in the band (utilization from release 1.2's cell area)
 62,88676,global route,,,,-2.175,-1769.858,260751,adjusted capacity; 91.9% used; 109526 against the real tracks; 1945 x 2723 um,not run,,63.1,run62_columns.rst,columns: nine rotated macros in three columns with logic columns between them (utilization from release 1.2's cell area)
 63,88676,global route,,,,-19.838,-1028.390,89464,adjusted capacity; 71.5% used; 10185 against the real tracks; 1945 x 2723 um; with u_link moved: 131367,not run,,61.8,run63_frame.rst,frame: a logic region framed by rotated macros with the small macros as islands; demand 5% below release 1.2's (utilization from release 1.2's cell area)
+64,88676,sign-off checks (B0),,,,+0.630,0.000,,B0 repair round and spare step; 1902 nets routed again around the islands,0,979304,,run64_spare_islands.rst,"132 spare islands in B0 (1,980 cells, 1.97%, worst reach 149.8 um); setup +0.630 ns, hold +0.055 ns at 60 ps, data slew 0.916 ns on the kit's extraction; 4 cells moved"
+65,88676,detailed route (B1),,,,+0.630,0.000,,B1 ECO: 66 nets routed in full on met1 to met3; 40 held nets let go; 5 branches on nets with met4,0,979304,,run65_b1_eco.rst,"B1 metal-only ECO: 41 spares and the flag's flop in 9 islands with 14 repeaters; B0's compare and decodes reused; terms merged at gate inputs with 4.5 ns of slack; hold +0.055 ns at 60 ps, data slew 0.925 ns, no router or antenna violation"
+66,88676,sign-off (B0 and B1),,,,+0.629,0.000,,B0 with spares and B1 signed off from the working tree,0,979304,,run66_b0_b1_signoff.rst,"B0: SIGNOFF OPEN on the die area alone (30 passed); B1: SIGNOFF OPEN on the die area alone (29 passed), frozen against B0 with no change in base layers, pins, outline, clock tree, met4, via3, via4 or met5; B1's own eqcheck proof ends with no answer in 3,000 s (pending)"

@@ -31,3 +31,19 @@ yurt_dls_b0,setup_slack_ns,0.630012
 yurt_dls_b0,synth_cells,88676
 yurt_dls_b0,timed_endpoints,72509
 yurt_dls_b0,wire_length_um,6.88374e+06
+yurt_dls_b1,bench_enqueue_mpps,26.042
+yurt_dls_b1,bench_release_mpps,26.046
+yurt_dls_b1,cell_area_um2,979304
+yurt_dls_b1,core_area_um2,6.12757e+06
+yurt_dls_b1,die_area_um2,6.23505e+06
+yurt_dls_b1,die_aspect_ratio,1.40047
+yurt_dls_b1,excepted_endpoints,19152
+yurt_dls_b1,exceptions,17
+yurt_dls_b1,hold_slack_ns,0.055598
+yurt_dls_b1,max_delays_ns,9.6
+yurt_dls_b1,period_ns,9.6
+yurt_dls_b1,power_mw,152.179
+yurt_dls_b1,setup_slack_ns,0.629488
+yurt_dls_b1,synth_cells,81433
+yurt_dls_b1,timed_endpoints,72515
+yurt_dls_b1,wire_length_um,6.89935e+06
