@@ -1201,8 +1201,12 @@ run or check that covers each are given in the following table.
        ``store_full_seen``, so a checker that pairs registers by name
        finds no partner.
      - minor
-     - The equivalence runs are read for that register.
-     - B1 sign-off, equiv; ``make b1-equivalence``
+     - Sign-off's equivalence check proves all 13,055 registers of B1,
+       one more than B0's 13,054, so the flag is paired. The project's own
+       step ends with
+       no answer within 3,000 s on B1, with 135 registers of the reference
+       unpaired, and stands open in the pending list.
+     - B1 sign-off, equiv (run 66)
    * - E13
      - A ``STATUS`` read in the cycle in which the store first runs out
        returns the flag from before, and the interface gave no outcome

@@ -465,7 +465,67 @@ File                          Content
                               ``ff_n40C_1v95`` with minimum)
 ============================  ==============================================================
 
-11 Not Checked and Open
+11 Stepping B1
+==============
+
+11.1 Changes
+------------
+
+B1 is a metal-only stepping of B0 that adds the store-full flag and the
+stepping code (specification, sections 6.5 and 9.6). Its cells, their
+places, the fill, the pins, the outline, met4, via3, via4 and met5 equal
+B0's, so only the masks from mcon, with its li1 pads on the cell pins,
+to met3 are new. It keeps B0's
+constraints, and sections 2, 3, 4.1, 7 and 8 hold for it as for B0.
+
+The differences seen by the chip are given in the following table.
+
+===============================  =========================  ==============================
+Item                             A0 and B0                  B1
+===============================  =========================  ==============================
+``ID``                           0x444C0028                 0x444CB128
+``STATUS[1]``                    reads 0                    store-full flag, write 1 to
+                                                            clear
+Scan chain 1                     1,618 flops                1,619 flops, the flag before
+                                                            ``read_data[1]``
+Other chains                     as section 9.1             unchanged
+Timing models, library names     ``yurt_dls_b0_CORNER``     ``yurt_dls_b1_CORNER``
+===============================  =========================  ==============================
+
+11.2 Views
+----------
+
+``make views-b1`` builds B1's views in ``build/views/b1``, with the file
+names of section 10.2, from the B1 database and sign-off's parasitics of
+B1. ``make b1`` writes the routed DEF, the netlist and the GDS in
+``build/b1``, and ``build/b1/b1_chains.txt`` gives the chain lengths that a
+scan test of B1 needs.
+
+11.3 Spares Left
+----------------
+
+B0 carries 132 islands of spare cells for later metal-only changes
+(specification, section 9.5), and B1 uses 42 cells of 9 islands near the
+register block and the ingress. The spares left in B1 are given in the
+following table by region, the band being the logic west of the macros.
+
+==============  =======  =====  =====  =====  =====  =====  =====  =====  =====  ========
+Region          Islands  inv_2  nand2  nor2   a21oi  o21ai  xor2   mux2   buf_4  sdfrtp_1
+==============  =======  =====  =====  =====  =====  =====  =====  =====  =====  ========
+Band            98       282    191    190    96     95     98     98     183    97
+Channels        32       96     64     64     32     32     32     32     64     32
+South-east      2        6      4      4      2      2      2      2      4      2
+Total           132      384    259    258    130    129    132    132    251    131
+==============  =======  =====  =====  =====  =====  =====  =====  =====  =====  ========
+
+Every input of an unused spare is tied to its island's ``conb_1`` low
+output, the flip-flops are held in reset with their clocks tied, and the
+outputs are open. A spare is used by moving its pins from the tie net to
+the new nets. The nine islands that B1 uses are partly spent: 070 and 077
+gave 8 spares each, 081 gave 7, 075 gave 6, 072 and 085 gave 4, 122 gave
+3, and 074 and 093 gave 1.
+
+12 Not Checked and Open
 =======================
 
 The following points are not covered by the figures above, or stand open.

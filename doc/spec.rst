@@ -1254,7 +1254,8 @@ B1 is made from the routed B0 layout by a metal-only ECO that builds the
 change of section 6.5 from spare cells. No cell is added, removed, moved
 or resized, and only the nets that the change touches are routed again,
 on met1 to met3. met4, via3, via4 and met5 are held, and so are the base
-layers. The changed masks are mcon, met1, via, met2, via2 and met3.
+layers. The changed masks are mcon with its li1 pad on the cell pins,
+met1, via, met2, via2 and met3.
 
 The RTL change is a patch in ``eco/`` that make applies to a copy of the
 RTL, the testbench and the model, so that A0 and B0 still build from
