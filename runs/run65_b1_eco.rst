@@ -13,7 +13,9 @@ Run 65: B1 by Metal-Only ECO
 patched RTL was synthesized as the equivalence reference, B0's own
 compare and decodes were found in its netlist, the change's cone was
 mapped onto spares and repeaters, and the changed nets were routed on met1
-to met3 beside B0's held wiring, in 4 min 22 s at 8 threads.
+to met3 beside B0's held wiring, in 4 min 22 s at 8 threads. A second
+``make b1`` from the same inputs, after the commits of these records,
+wrote the same DEF byte for byte (MD5 15c04656) in 5 min 12 s.
 
 2 Cone and Spares
 =================
