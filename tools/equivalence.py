@@ -27,7 +27,8 @@ def remove_scan_outputs(source, target):
 def main():
     parser = argparse.ArgumentParser(description="Writes the equivalence job for the last netlist of the flow.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--stages", help="synthesis stages of the netlist, given to the search as hints")
+    parser.add_argument("--golden", help="a netlist that stands for the RTL reference as the golden design")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--wall", type=int, default=1500)
@@ -36,11 +37,18 @@ def main():
     folder = pathlib.Path(arguments.folder).resolve()
     inputs = folder / "inputs"
     remove_scan_outputs(arguments.netlist, inputs / "netlist.v")
-    shutil.copytree(pathlib.Path(arguments.stages).resolve(), inputs / "stages", dirs_exist_ok=True)
+    golden = "inputs/reference.v"
+    if arguments.golden:
+        golden = "inputs/golden.v"
+        remove_scan_outputs(arguments.golden, inputs / "golden.v")
+    hints = ""
+    if arguments.stages:
+        shutil.copytree(pathlib.Path(arguments.stages).resolve(), inputs / "stages", dirs_exist_ok=True)
+        hints = "hints: ['inputs/stages']\n"
 
     liberty = ", ".join(f"'{pathlib.Path(path).resolve()}'" for path in arguments.liberty)
     job = f"""input_paths:
-  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['{golden}', 'inputs/reference.v.boxes']
   - ['inputs/netlist.v', 'inputs/reference.v.boxes']
 verilog_design1_top: 'yurt_dls'
 verilog_design2_top: 'yurt_dls'
@@ -51,8 +59,7 @@ coarse_cells: true
 clock: ['clk_core', 'clk_cfg']
 control_rule: off
 constants: {{scan_en: 0}}
-hints: ['inputs/stages']
-report_json: 'report.json'
+{hints}report_json: 'report.json'
 budget_wall_s: {arguments.wall}
 """
     (folder / "job.yaml").write_text(job)
