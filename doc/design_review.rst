@@ -1203,10 +1203,14 @@ run or check that covers each are given in the following table.
      - minor
      - Sign-off's equivalence check proves all 13,055 registers of B1,
        one more than B0's 13,054, so the flag is paired. The project's own
-       step ends with
-       no answer within 3,000 s on B1, with 135 registers of the reference
-       unpaired, and stands open in the pending list.
-     - B1 sign-off, equiv (run 66)
+       step, which pairs registers by function, ended with no answer
+       within 3,000 s when it went from the patched RTL to B1's netlist
+       in one job (run 66), and now proves B1 in two: the patched RTL
+       against its own synthesis, and that synthesis against B1's
+       netlist, each with exit 0. Its failing case swaps one connected
+       spare gate for its twin and is found different.
+     - B1 sign-off, equiv (run 66); ``make b1-equivalence`` and
+       ``make b1-equivalence-fails``
    * - E13
      - A ``STATUS`` read in the cycle in which the store first runs out
        returns the flag from before, and the interface gave no outcome

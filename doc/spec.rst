@@ -1352,6 +1352,8 @@ two cuts would be too close.
 The new and the rerouted nets are timed at ss and ff with B0's
 constraints on the kit's extraction, and B1 is signed off as a level of its
 own, with its own frozen table against B0's layout. Its own checks are the
-equivalence with the patched RTL, the patched testbench, and the scan,
+equivalence with the patched RTL, proved in two steps through the patched
+RTL's own synthesis (the patched RTL against that netlist, and that
+netlist against B1's), the patched testbench, and the scan,
 reset and gate-enable runs on B1's netlist, with the chain lengths of the
 ECO.

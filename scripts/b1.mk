@@ -159,7 +159,8 @@ b1: $(B1_GDS) $(B1_SYNTH)
 # -----------------------------------------------------------------------------
 
 B1_OWN_CHECKS := b1-scan-sim b1-scan-sim-fails b1-reset-sim b1-reset-sim-fails \
-                 b1-gate-sim b1-gate-sim-fails b1-equivalence b1-faults
+                 b1-gate-sim b1-gate-sim-fails b1-equivalence b1-equivalence-fails \
+                 b1-faults
 
 .PHONY: b1-checks $(B1_OWN_CHECKS)
 
@@ -188,19 +189,45 @@ B1_NETSIM := $(MAKE) --no-print-directory FINAL_NETLIST=$(B1_NETLIST) STITCH_LOG
 b1-scan-sim b1-scan-sim-fails b1-reset-sim b1-reset-sim-fails b1-gate-sim b1-gate-sim-fails:
 	@$(B1_NETSIM) $(@:b1-%=%)
 
-# The B1 netlist proved against the patched RTL, in the build folder's real
-# path with its inputs one folder below. Its 131 unused spare flip-flops,
-# which nothing reads, lengthen the search, so it gets twice A0's time.
+# The B1 netlist proved against the patched RTL in two steps, each in its
+# build folder's real path with its inputs one folder below: the patched
+# RTL against its own synthesis, with that synthesis's stages as hints,
+# and then that synthesis against B1's routed netlist. The routed netlist
+# comes from A0's synthesis, whose stages do not describe the patched RTL,
+# and a direct proof with them ended with no answer after 3,000 s (run 66).
 B1_EQUIV_DIR := $(B1_DIR)/equivalence
 
 b1-equivalence: RTL_FILES := $(B1_DESIGN_FILES)
 b1-equivalence: $(B1_SOURCE)/design.json
-	@rm -rf $(B1_EQUIV_DIR) && mkdir -p $(B1_EQUIV_DIR)/inputs
+	@rm -rf $(B1_EQUIV_DIR) && mkdir -p $(B1_EQUIV_DIR)/synthesis/inputs $(B1_EQUIV_DIR)/layout/inputs
 	@[ -s $(B1_NETLIST) ] || { echo "$(B1_NETLIST) missing"; exit 1; }
-	$(call write_reference,$(B1_EQUIV_DIR)/inputs/reference.v,$(B1_EQUIV_DIR)/reference.log)
-	$(PYTHON) tools/equivalence.py --netlist $(B1_NETLIST) --stages $(SYNTH_DIR)/stages --wall 3000 \
-	    --liberty $(SYNTH_LIBERTY) --folder $(B1_EQUIV_DIR)
-	cd $$(realpath $(B1_EQUIV_DIR)) && $(call run_equivalence,job.yaml,equivalence.log)
+	@[ -s $(B1_SYNTH) ] || { echo "$(B1_SYNTH) missing"; exit 1; }
+	$(call write_reference,$(B1_EQUIV_DIR)/synthesis/inputs/reference.v,$(B1_EQUIV_DIR)/reference.log)
+	cp $(B1_EQUIV_DIR)/synthesis/inputs/reference.v.boxes $(B1_EQUIV_DIR)/layout/inputs/
+	$(PYTHON) tools/equivalence.py --netlist $(B1_SYNTH) --stages $(B1_SYNTH_DIR)/stages \
+	    --liberty $(SYNTH_LIBERTY) --folder $(B1_EQUIV_DIR)/synthesis
+	cd $$(realpath $(B1_EQUIV_DIR)/synthesis) && $(call run_equivalence,job.yaml,equivalence.log)
+	$(PYTHON) tools/equivalence.py --golden $(B1_SYNTH) --netlist $(B1_NETLIST) \
+	    --liberty $(SYNTH_LIBERTY) --folder $(B1_EQUIV_DIR)/layout
+	cd $$(realpath $(B1_EQUIV_DIR)/layout) && $(call run_equivalence,job.yaml,equivalence.log)
+
+# Failing case: the second step against a copy of B1's netlist in which one
+# connected spare gate is swapped for its twin of the same pins. It passes
+# only when that proof finds a difference (exit 1); no answer fails it.
+B1_EQUIV_FAILS := $(B1_DIR)/equivalence_fails
+
+b1-equivalence-fails:
+	@rm -rf $(B1_EQUIV_FAILS) && mkdir -p $(B1_EQUIV_FAILS)/inputs
+	@[ -s $(B1_NETLIST) ] || { echo "$(B1_NETLIST) missing"; exit 1; }
+	@[ -s $(B1_SYNTH) ] || { echo "$(B1_SYNTH) missing"; exit 1; }
+	$(PYTHON) scripts/break_spare.py --netlist $(B1_NETLIST) --output $(B1_EQUIV_FAILS)/broken.v
+	$(PYTHON) tools/equivalence.py --golden $(B1_SYNTH) --netlist $(B1_EQUIV_FAILS)/broken.v \
+	    --liberty $(SYNTH_LIBERTY) --folder $(B1_EQUIV_FAILS)
+	@: >$(B1_EQUIV_FAILS)/inputs/reference.v.boxes
+	@cd $$(realpath $(B1_EQUIV_FAILS)) && $(call run_equivalence,job.yaml,equivalence.log); status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT" equivalence.log; then \
+	    echo "the proof ended with status $$status, not with a difference"; exit 1; fi; \
+	echo "the proof found the difference in the broken netlist (status $$status)"
 
 # -----------------------------------------------------------------------------
 # Deliberate bugs of the B1 change
