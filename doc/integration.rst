@@ -14,7 +14,9 @@ emulated WAN, and each stands beside the buffer manager with its west edge
 facing it. Both instances are the same hard block: one flat level in
 sky130hd with 12 SRAM macros, closed at 104.17 MHz at ss, 1.60 V, 100 C.
 Every figure below belongs to the routed A0 layout of release 1.2 (run 58)
-unless another run is named. Release 1.2 gates most of the block's clocks
+unless another run is named; release 1.3 (run 67, from commit 9c7f1d8)
+keeps that A0 layout, its DEF unchanged, and adds B0's spare islands and
+the stepping B1 (sections 10 and 11). Release 1.2 gates most of the block's clocks
 (specification, section 2.4) and builds its ``clk_core`` tree around the
 gates, with inverter stages above the taps (section 8.1); the outline, macros and pins are those of 1.0. B0 differs from A0 only as section 10 gives.
 
@@ -472,7 +474,10 @@ File                          Content
 ------------
 
 B1 is a metal-only stepping of B0 that adds the store-full flag and the
-stepping code (specification, sections 6.5 and 9.6). Its cells, their
+stepping code (specification, sections 6.5 and 9.6). It is part of
+release 1.3, signed off in run 67 from commit 9c7f1d8 (SIGNOFF OPEN on
+the die area alone, which it keeps from A0's outline), as is B0 with its
+spare islands. Its cells, their
 places, the fill, the pins, the outline, met4, via3, via4 and met5 equal
 B0's, so only the masks from mcon, with its li1 pads on the cell pins,
 to met3 are new. It keeps B0's
@@ -535,9 +540,9 @@ The following points are not covered by the figures above, or stand open.
   DRC and LVS the macros are black boxes. Their power is the kit's
   Liberty energy per clock edge, which the gates now take on 3% to 47% of
   the cycles, plus the 5 mW a macro that sign-off adds: an estimate too.
-- The ``clk_core`` sinks spread over 0.612 ns at ss against the 0.25 ns
-  target, and the tree's worst pin has 0.693 ns of slew at ss against the
-  0.50 ns aim, under the 0.75 ns limit (section 5.1). Both stand open in
+- The ``clk_core`` sinks spread over 0.572 ns at ss against the 0.25 ns
+  target, and the tree's worst pin has 0.713 ns of slew at ss against the
+  0.50 ns aim, under the 0.75 ns limit (section 5.1; runs 58 and 67). Both stand open in
   the block's pending list. The layout tool's own extractor still reads
   the long clock nets with about half of sign-off's coupling, so the flow
   does not use it after routing (section 5.2); why it does was not traced.

@@ -66,3 +66,4 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 64,88676,sign-off checks (B0),,,,+0.630,0.000,,B0 repair round and spare step; 1902 nets routed again around the islands,0,979304,,run64_spare_islands.rst,"132 spare islands in B0 (1,980 cells, 1.97%, worst reach 149.8 um); setup +0.630 ns, hold +0.055 ns at 60 ps, data slew 0.916 ns on the kit's extraction; 4 cells moved"
 65,88676,detailed route (B1),,,,+0.630,0.000,,B1 ECO: 66 nets routed in full on met1 to met3; 40 held nets let go; 5 branches on nets with met4,0,979304,,run65_b1_eco.rst,"B1 metal-only ECO: 41 spares and the flag's flop in 9 islands with 14 repeaters; B0's compare and decodes reused; terms merged at gate inputs with 4.5 ns of slack; hold +0.055 ns at 60 ps, data slew 0.925 ns, no router or antenna violation"
 66,88676,sign-off (B0 and B1),,,,+0.629,0.000,,B0 with spares and B1 signed off from the working tree,0,979304,,run66_b0_b1_signoff.rst,"B0: SIGNOFF OPEN on the die area alone (30 passed); B1: SIGNOFF OPEN on the die area alone (29 passed), frozen against B0 with no change in base layers, pins, outline, clock tree, met4, via3, via4 or met5; B1's own eqcheck proof ends with no answer in 3,000 s (pending)"
+67,88676,"sign-off (A0, B0 and B1)",,,,+0.612,0.000,,not measured in this run,0,1006508,38.8,run67_release_1_3.rst,"release 1.3 from a clean clone of 9c7f1d8 beside the locked files (lock passes), 12,622 s: A0 SIGNOFF OPEN on die area and clock power 30.94 mW (DEF equal to run 58's); B0 with 132 spare islands SIGNOFF OPEN on die area alone, setup +0.629 ns, hold +0.056 ns at 60 ps (DEF equal to run 64's); B1 SIGNOFF OPEN on die area alone, frozen against B0 with no change (DEF equal to run 65's); B1's own equivalence proof in two steps passes in 25 s"

@@ -17,20 +17,20 @@ yurt_dls,timed_endpoints,72509
 yurt_dls,wire_length_um,6.88611e+06
 yurt_dls_b0,bench_enqueue_mpps,26.042
 yurt_dls_b0,bench_release_mpps,26.046
-yurt_dls_b0,cell_area_um2,962870
+yurt_dls_b0,cell_area_um2,979304
 yurt_dls_b0,core_area_um2,6.12757e+06
 yurt_dls_b0,die_area_um2,6.23505e+06
 yurt_dls_b0,die_aspect_ratio,1.40047
 yurt_dls_b0,excepted_endpoints,19150
 yurt_dls_b0,exceptions,17
-yurt_dls_b0,hold_slack_ns,0.055646
+yurt_dls_b0,hold_slack_ns,0.055595
 yurt_dls_b0,max_delays_ns,9.6
 yurt_dls_b0,period_ns,9.6
-yurt_dls_b0,power_mw,152.142
-yurt_dls_b0,setup_slack_ns,0.630012
+yurt_dls_b0,power_mw,152.165
+yurt_dls_b0,setup_slack_ns,0.629492
 yurt_dls_b0,synth_cells,88676
 yurt_dls_b0,timed_endpoints,72509
-yurt_dls_b0,wire_length_um,6.88374e+06
+yurt_dls_b0,wire_length_um,6.89208e+06
 yurt_dls_b1,bench_enqueue_mpps,26.042
 yurt_dls_b1,bench_release_mpps,26.046
 yurt_dls_b1,cell_area_um2,979304
