@@ -511,8 +511,9 @@ scan test of B1 needs.
 
 B0 carries 132 islands of spare cells for later metal-only changes
 (specification, section 9.5), and B1 uses 42 cells of 9 islands near the
-register block and the ingress. The spares left in B1 are given in the
-following table by region, the band being the logic west of the macros.
+register block and the ingress (``runs/b1_spares.png``, drawn by
+``make pictures-b1``). The spares left in B1 are given in the following
+table by region, the band being the logic west of the macros.
 
 ==============  =======  =====  =====  =====  =====  =====  =====  =====  =====  ========
 Region          Islands  inv_2  nand2  nor2   a21oi  o21ai  xor2   mux2   buf_4  sdfrtp_1

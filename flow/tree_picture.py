@@ -67,6 +67,16 @@ def dot(pixels, x, y, radius, colour, width, height):
                 pixels[row + dy][3 * (column + dx):3 * (column + dx) + 3] = bytes(colour)
 
 
+def canvas(die, boxes, background, macro):
+    """Rows of pixels over the die, with the macros drawn."""
+    width, height = int(die[2] * SCALE) + 1, int(die[3] * SCALE) + 1
+    pixels = [bytearray(background * width) for _ in range(height)]
+    for x1, y1, x2, y2 in boxes:
+        for row in range(max(0, height - 1 - int(y2 * SCALE)), min(height, height - int(y1 * SCALE))):
+            pixels[row][3 * int(x1 * SCALE):3 * int(x2 * SCALE)] = bytes(macro * (int(x2 * SCALE) - int(x1 * SCALE)))
+    return pixels, width, height
+
+
 def line(pixels, start, end, colour, width, height):
     (x1, y1), (x2, y2) = start, end
     steps = int(max(abs(x2 - x1), abs(y2 - y1)) * SCALE) + 1
@@ -87,12 +97,7 @@ def main():
     if not nets or not any(kind_of(name) == "root" for name in places):
         sys.exit("tree_picture: no clk_core trunk found in the DEF")
 
-    width, height = int(die[2] * SCALE) + 1, int(die[3] * SCALE) + 1
-    pixels = [bytearray(BACKGROUND * width) for _ in range(height)]
-    for box in boxes:
-        x1, y1, x2, y2 = box
-        for row in range(max(0, height - 1 - int(y2 * SCALE)), min(height, height - int(y1 * SCALE))):
-            pixels[row][3 * int(x1 * SCALE):3 * int(x2 * SCALE)] = bytes(MACRO * (int(x2 * SCALE) - int(x1 * SCALE)))
+    pixels, width, height = canvas(die, boxes, BACKGROUND, MACRO)
 
     for name, (x, y) in places.items():
         if name.startswith("clkbuf_") and "clk_cfg" not in name:

@@ -151,8 +151,15 @@ $(B1_GDS): $(B1_DEF) flow/gds_merge.py $(PLATFORM_DIR)/sky130hd.lyt $(MACRO_LEFS
 	    --output $@ >$(B1_DIR)/gds_merge.log 2>&1 || { cat $(B1_DIR)/gds_merge.log; rm -f $@; exit 1; }
 	@sed -n '/^top cells/,$$p' $(B1_DIR)/gds_merge.log
 
-.PHONY: b1
+.PHONY: b1 pictures-b1
 b1: $(B1_GDS) $(B1_SYNTH)
+
+# B0's spare islands over the macros, with the islands, spares and nets
+# that B1 uses; the B1 layout is an input here and not a prerequisite
+pictures-b1:
+	@[ -s $(B1_DEF) ] || { echo "$(B1_DEF) missing"; exit 1; }
+	@mkdir -p $(PICTURE_DIR)
+	$(PYTHON) flow/spare_picture.py --def $(B1_DEF) --lef $(MACRO_LEFS) --output $(PICTURE_DIR)/b1_spares.png
 
 # -----------------------------------------------------------------------------
 # Checks
