@@ -42,6 +42,7 @@ module dls_enqueue #(
   input  logic                      scan_settling,
   output logic                      freeze_valid,
   output logic                      inflight_valid,
+  output logic                      inflight_early,
   output logic [5:0]                inflight_link,
   output logic [5:0]                inflight_slot,
   output logic                      set_valid,
@@ -78,8 +79,8 @@ module dls_enqueue #(
   // --------------------------------------------------------------------------
 
   // The descriptor waits here from its transfer until it is placed. Its
-  // link's cursor is frozen for the first three cycles, so the snapshot
-  // taken in the first cycle still holds when the decision is made.
+  // link's cursor keeps advancing, and the decision subtracts the advances
+  // made since the snapshot of the first cycle.
   logic        offset_valid;
   logic        offset_held;
   logic [1:0]  offset_age;
@@ -158,8 +159,7 @@ module dls_enqueue #(
     end
   end
 
-  assign scan_link    = offset_link;
-  assign freeze_valid = offset_valid & ~offset_held;
+  assign scan_link = offset_link;
 
   // --------------------------------------------------------------------------
   // Descriptor write
@@ -216,7 +216,6 @@ module dls_enqueue #(
   logic [5:0]  step_bucket_release;
   logic [27:0] step_lag;
   logic        step_advanced;
-  logic [5:0]  step_cursor;
   logic        step_settling;
 
   always_ff @(posedge clk) begin
@@ -226,7 +225,6 @@ module dls_enqueue #(
     step_bucket_release <= 6'(release_time >> offset_width);
     step_lag            <= scan_lag;
     step_advanced       <= scan_advanced;
-    step_cursor         <= scan_cursor;
     step_settling       <= scan_settling;
   end
 
@@ -239,17 +237,17 @@ module dls_enqueue #(
   // at s = 4 the distance has 28 bits and its sign, so 29 bits hold it
   assign distance = 29'($signed(step_distance) >>> offset_width);
 
+  // The lag loses the advance pending at the snapshot and the advance made
+  // in the snapshot's cycle, which scan_advanced shows now.
   logic [28:0] bucket_distance;
   logic [5:0]  bucket_slot;
   logic [27:0] bucket_lag;
-  logic [5:0]  bucket_cursor;
   logic        bucket_settling;
 
   always_ff @(posedge clk) begin
     bucket_distance <= step_clamp ? 29'd63 : distance;
     bucket_slot     <= step_clamp ? step_bucket_now - 6'd1 : step_bucket_release;
-    bucket_lag      <= step_lag - 28'(step_advanced);
-    bucket_cursor   <= step_cursor;
+    bucket_lag      <= step_lag - 28'(step_advanced) - 28'(scan_advanced);
     bucket_settling <= step_settling;
   end
 
@@ -257,22 +255,32 @@ module dls_enqueue #(
   // Evaluation, third step: offset from the cursor and decision
   // --------------------------------------------------------------------------
 
+  // The advance of the last cycle is taken off here, and a late descriptor
+  // joins the cursor's slot as it is now.
+  logic [29:0] offset_base;
   logic [29:0] offset;
   logic        late;
   logic [5:0]  target_slot;
 
-  assign offset      = {bucket_distance[28], bucket_distance} + {2'b00, bucket_lag};
+  assign offset_base = {bucket_distance[28], bucket_distance} + {2'b00, bucket_lag};
+  assign offset      = offset_base - 30'(scan_advanced);
   assign late        = offset[29];
-  assign target_slot = late ? bucket_cursor : bucket_slot;
+  assign target_slot = late ? scan_cursor : bucket_slot;
 
-  // A width reload during the snapshot or after it makes the decision wait,
-  // with the cursor still frozen, until three settled snapshots follow.
+  // A width reload during the snapshot or after it makes the decision wait
+  // until three settled snapshots follow.
   logic unsettled;
 
   assign unsettled = bucket_settling | step_settling | scan_settling;
   assign decide    = offset_valid & (offset_age == 2'd2) & ~unsettled;
   assign hold      = decide & ~late & (offset > 30'd63);
   assign place     = decide & ~hold;
+
+  // In the cycle of the first decision the cursor of the link holds where the
+  // target can be its own slot, so it never passes the slot being chosen.
+  // After a hold the target lies 61 or more slots ahead.
+  assign freeze_valid = offset_valid & (offset_age == 2'd2) & ~offset_held &
+                        (offset_base[29] | (offset_base[29:1] == '0));
 
   // --------------------------------------------------------------------------
   // Placement: entry read, occupancy look-up, writes and occupancy set
@@ -284,6 +292,7 @@ module dls_enqueue #(
   logic [9:0]  place_index;
   logic        place_flag;
   logic        place_long;
+  logic        place_early;
   logic [63:0] place_slots;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -312,13 +321,19 @@ module dls_enqueue #(
       place_index <= offset_index;
       place_flag  <= offset_clamp;
       place_long  <= offset_length[13];
+      place_early <= bucket_distance[28] | (bucket_distance[27:3] == '0);
     end
     if (phase[0]) begin
       place_slots <= 64'd1 << place_slot;
     end
   end
 
+  // A target fewer than eight buckets ahead of the snapshot's now can lie
+  // before a bucket of the link that fell due since. The release engine then
+  // holds a take of the link in the second placement cycle, until the tile's
+  // registered due slot has seen the enqueue.
   assign inflight_valid   = |phase;
+  assign inflight_early   = phase[1] & place_early;
   assign inflight_link    = place_link;
   assign inflight_slot    = place_slot;
 

@@ -240,14 +240,18 @@ module dls_link_scan (
   // Find-first-set from the cursor
   // --------------------------------------------------------------------------
 
+  // A slot with an enqueue in flight counts as occupied here too, so that a
+  // descriptor placed into a passed bucket is granted ahead of later buckets.
+  logic [63:0] pending;
   logic [63:0] ahead;
   logic        any_ahead;
   logic [5:0]  first_slot;
   logic [5:0]  first_offset;
 
-  assign ahead        = occupancy & from_cursor;
+  assign pending      = occupancy | ({63'd0, inflight} << inflight_slot);
+  assign ahead        = pending & from_cursor;
   assign any_ahead    = |ahead;
-  assign first_slot   = any_ahead ? lowest_set(ahead) : lowest_set(occupancy);
+  assign first_slot   = any_ahead ? lowest_set(ahead) : lowest_set(pending);
   assign first_offset = first_slot - cursor;
 
   // --------------------------------------------------------------------------
@@ -263,7 +267,7 @@ module dls_link_scan (
 
   assign lag_high = lag[27:6] != '0;
   assign lag_low  = {1'b0, lag[5:0]} + 7'(crossed) + 7'(crossing) - 7'(advanced);
-  assign due_next = occupied & (lag_high | ({1'b0, first_offset} <= lag_low));
+  assign due_next = (occupied | inflight) & (lag_high | ({1'b0, first_offset} <= lag_low));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -13,6 +13,7 @@ module dls_pick #(
 
   input  logic                   grant_take,
   output logic                   grant_valid,
+  output logic                   grant_current,
   output logic [5:0]             grant_link,
   output logic [NUM_LINKS-1:0]   grant_links,
   output logic [5:0]             grant_slot,
@@ -79,9 +80,33 @@ module dls_pick #(
   // Grant register
   // --------------------------------------------------------------------------
 
-  logic load;
+  // A standing grant stays current while its link's registered due slot is
+  // still the granted one. A descriptor placed into an earlier bucket of the
+  // link makes it stale, and it is then dropped and the pick chooses again.
+  logic                 load;
+  logic                 drop;
+  logic [5:0]           standing_slot;
+  logic                 standing_due;
 
-  assign load = ~grant_valid | grant_take;
+  assign drop = grant_valid & ~grant_current;
+  assign load = ~grant_valid | grant_take | drop;
+
+  always_comb begin
+    standing_slot = '0;
+    for (int n = 0; n < NUM_LINKS; n++) begin
+      standing_slot = standing_slot | (due_slot[6*n +: 6] & {6{grant_links[n]}});
+    end
+  end
+
+  assign standing_due = |(due & grant_links);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_current <= 1'b0;
+    end else begin
+      grant_current <= load | (standing_due & (standing_slot == grant_slot));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,7 +146,7 @@ module dls_pick #(
       for (int n = 0; n < NUM_LINKS; n++) begin
         if (load && winner[n]) begin
           mask[n] <= 1'b1;
-        end else if (take_seen && take_link == 6'(n)) begin
+        end else if ((take_seen && take_link == 6'(n)) || (drop && grant_links[n])) begin
           mask[n] <= 1'b0;
         end
       end
@@ -139,9 +164,9 @@ module dls_pick #(
   assert property (@(posedge clk) disable iff (!rst_n)
     $countones(mask) <= 2);
 
-  // a take only consumes a standing grant
+  // a take only consumes a standing, current grant
   assert property (@(posedge clk) disable iff (!rst_n)
-    grant_take |-> grant_valid);
+    grant_take |-> grant_valid && grant_current);
 
   // the granted link stays masked until it is taken
   assert property (@(posedge clk) disable iff (!rst_n)

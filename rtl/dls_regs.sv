@@ -80,6 +80,7 @@ module dls_regs #(
   logic        done_seen;
   logic        idle_seen;
   logic        alive_seen;
+  logic        completion_seen;
   logic        acknowledge;
   logic        completion;
   logic        core_idle;
@@ -121,42 +122,40 @@ module dls_regs #(
     end
   end
 
-  assign acknowledge = request_forward && done_seen && alive_seen;
-
-  // The forwarded request falls as soon as its completion is seen, so the
-  // core leaves the access while the user still holds cfg_req. A completion
-  // therefore never outlives its request, and a core reset after this point
-  // does not repeat the access. cfg_ack then stays high until cfg_req falls.
+  // The forwarded request falls and the read data loads as soon as the
+  // completion is seen, from synchronized levels alone, so the core leaves the
+  // access while the user still holds cfg_req. A completion therefore never
+  // outlives its request. alive_seen falls at any phase of clk_cfg, so it
+  // withholds only cfg_ack, one flop. A completion seen with the core in reset
+  // is not acknowledged, and the request goes out again once the completion
+  // has fallen. cfg_ack stays high until cfg_req falls.
   logic        forward_start;
   logic        held_write;
   logic [11:0] held_addr;
   logic [31:0] held_wdata;
 
-  assign forward_start = cfg_req && armed && !cfg_ack && !done_seen && !request_forward;
+  assign completion_seen = request_forward && done_seen;
+  assign acknowledge     = completion_seen && alive_seen;
+  assign forward_start   = cfg_req && armed && !cfg_ack && !done_seen && !request_forward;
 
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       request_forward <= 1'b0;
-    end else if (acknowledge) begin
+    end else if (completion_seen) begin
       request_forward <= 1'b0;
     end else if (forward_start) begin
       request_forward <= 1'b1;
     end
   end
 
-  // held request, stable while the forwarded request is high
-  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
-    if (!rst_cfg_n) begin
-      held_write <= 1'b0;
-      held_addr  <= '0;
-    end else if (forward_start) begin
-      held_write <= cfg_write;
-      held_addr  <= cfg_addr;
-    end
-  end
-
+  // Held request, stable while the forwarded request is high. These flops
+  // have no reset, because rst_cfg_n alone can arrive while the core is
+  // already taking the request, and a cleared bit would then redirect the
+  // access to another register.
   always_ff @(posedge clk_cfg) begin
     if (forward_start) begin
+      held_write <= cfg_write;
+      held_addr  <= cfg_addr;
       held_wdata <= cfg_wdata;
     end
   end
@@ -175,7 +174,7 @@ module dls_regs #(
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       cfg_rdata <= '0;
-    end else if (acknowledge) begin
+    end else if (completion_seen) begin
       cfg_rdata <= read_data;
     end
   end
@@ -515,12 +514,16 @@ module dls_regs #(
     !(profile_port0_enable && profile_port0_write && profile_read_enable
       && (profile_read_addr == profile_port0_addr)));
 
-  // cfg_ack rises only for a forwarded request, with the core seen out of reset
+  // cfg_ack rises only for a forwarded request, with the core seen out of
+  // reset, and together with the fall of the forwarded request
   ack_needs_core: assert property (@(posedge clk_cfg) disable iff (!rst_cfg_n)
     !alive_seen |=> (!cfg_ack || $past(cfg_ack)));
 
   ack_needs_request: assert property (@(posedge clk_cfg) disable iff (!rst_cfg_n)
-    !request_forward |=> (!cfg_ack || $past(cfg_ack)));
+    $rose(cfg_ack) |-> $past(completion_seen));
+
+  completion_ends_request: assert property (@(posedge clk_cfg) disable iff (!rst_cfg_n)
+    completion_seen |=> !request_forward);
 
   request_needs_arming: assert property (@(posedge clk_cfg) disable iff (!rst_cfg_n)
     !armed |=> !request_forward);

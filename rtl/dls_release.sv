@@ -10,6 +10,7 @@ module dls_release #(
 
   // pick
   input  logic                      grant_valid,
+  input  logic                      grant_current,
   input  logic [5:0]                grant_link,
   input  logic [5:0]                grant_slot,
   output logic                      grant_take,
@@ -25,6 +26,7 @@ module dls_release #(
   input  logic [5:0]                entry_read_link,
   input  logic [5:0]                entry_read_slot,
   input  logic                      inflight_valid,
+  input  logic                      inflight_early,
   input  logic [5:0]                inflight_link,
   input  logic [5:0]                inflight_slot,
   input  logic                      next_write_valid,
@@ -131,15 +133,18 @@ module dls_release #(
   // interlocks come from flops, which keeps the clear to the occupancy
   // flops shallow.
   logic       enqueue_same_slot;
+  logic       enqueue_early_link;
   logic [2:0] entries_held;
   logic       take_room;
 
-  assign enqueue_same_slot = inflight_valid & (inflight_link == grant_link) &
-                             (inflight_slot == grant_slot);
+  assign enqueue_same_slot  = inflight_valid & (inflight_link == grant_link) &
+                              (inflight_slot == grant_slot);
+  assign enqueue_early_link = inflight_early & (inflight_link == grant_link);
 
   assign entries_held = 3'(waiting_valid[0]) + 3'(waiting_valid[1]) + 3'(entry_valid) + 3'(take_seen);
   assign take_room    = entries_held <= 3'd1;
-  assign grant_take   = grant_valid & take_room & ~entry_read_valid & ~enqueue_same_slot;
+  assign grant_take   = grant_valid & grant_current & take_room & ~entry_read_valid &
+                        ~enqueue_same_slot & ~enqueue_early_link;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -288,6 +288,7 @@ module yurt_dls #(
   logic                      scan_settling;
   logic                      freeze_valid;
   logic                      inflight_valid;
+  logic                      inflight_early;
   logic [5:0]                inflight_link;
   logic [5:0]                inflight_slot;
   logic                      set_valid;
@@ -343,6 +344,7 @@ module yurt_dls #(
     .scan_settling       (scan_settling),
     .freeze_valid        (freeze_valid),
     .inflight_valid      (inflight_valid),
+    .inflight_early      (inflight_early),
     .inflight_link       (inflight_link),
     .inflight_slot       (inflight_slot),
     .set_valid           (set_valid),
@@ -369,6 +371,7 @@ module yurt_dls #(
   // --------------------------------------------------------------------------
 
   logic                   grant_valid;
+  logic                   grant_current;
   logic [5:0]             grant_link;
   logic [NUM_LINKS-1:0]   grant_links;
   logic [5:0]             grant_slot;
@@ -412,16 +415,17 @@ module yurt_dls #(
   dls_pick #(
     .NUM_LINKS (NUM_LINKS)
   ) u_pick (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .due         (due),
-    .due_slot    (due_slot),
-    .grant_take  (grant_take),
-    .grant_valid (grant_valid),
-    .grant_link  (grant_link),
-    .grant_links (grant_links),
-    .grant_slot  (grant_slot),
-    .grant_slots (grant_slots)
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .due           (due),
+    .due_slot      (due_slot),
+    .grant_take    (grant_take),
+    .grant_valid   (grant_valid),
+    .grant_current (grant_current),
+    .grant_link    (grant_link),
+    .grant_links   (grant_links),
+    .grant_slot    (grant_slot),
+    .grant_slots   (grant_slots)
   );
 
   // --------------------------------------------------------------------------
@@ -447,6 +451,7 @@ module yurt_dls #(
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .grant_valid        (grant_valid),
+    .grant_current      (grant_current),
     .grant_link         (grant_link),
     .grant_slot         (grant_slot),
     .grant_take         (grant_take),
@@ -458,6 +463,7 @@ module yurt_dls #(
     .entry_read_link    (entry_read_link),
     .entry_read_slot    (entry_read_slot),
     .inflight_valid     (inflight_valid),
+    .inflight_early     (inflight_early),
     .inflight_link      (inflight_link),
     .inflight_slot      (inflight_slot),
     .next_write_valid   (next_write_valid),
