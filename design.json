@@ -65,7 +65,8 @@
       "+test=wrap",
       "+test=store",
       "+test=links",
-      "+test=latency"
+      "+test=latency",
+      "+test=one_link"
     ]
   },
   "spec": "doc/spec.rst",

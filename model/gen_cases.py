@@ -14,6 +14,9 @@ from dls_model import DlsModel, MASK32, NUM_LINKS  # noqa: E402
 ROOT     = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
 
+# Words that the testbench reads from one script
+SCRIPT_DEPTH = 8192
+
 # Script operation codes
 OP_DESC       = 0x01
 OP_WAIT_TOD   = 0x03
@@ -171,20 +174,28 @@ class Script:
         self.write(link_ctrl(n), ctrl_word(enable, width))
 
     # Descriptors
-    def desc(self, offer, link, flow, length, arrival=None, slack=200, wait=True, strict=False):
+    # The testbench checks the acceptance against allowance, which defaults
+    # to the slack that the model assumes. A larger allowance is given only
+    # where a late acceptance changes nothing but the latest release, which
+    # the testbench already takes from the acceptance itself.
+    def desc(self, offer, link, flow, length, arrival=None, slack=200, wait=True, strict=False,
+             allowance=None, in_order=False):
         if arrival is None:
             arrival = offer
+        if allowance is None:
+            allowance = slack
         handle = self.handle
         self.handle += 1
         result = self.model.descriptor(offer, arrival, link, flow, length, slack)
         if strict and result.clamp == 2:
             raise SystemExit("%s: clamp of handle %d depends on timing" % (self.name, handle))
-        flags = int(wait) | (int(result.ordered) << 1) | (int(result.discard) << 2)
+        ordered = result.ordered or in_order
+        flags = int(wait) | (int(ordered) << 1) | (int(result.discard) << 2)
         flags |= result.clamp << 3
         low, high = (0, 0) if result.discard else result.window
         data = ((arrival & MASK32) << 48) | (link << 42) | (flow << 33)
         data |= (length << 19) | handle
-        self.op(OP_DESC, small=flags, a=slack, b=offer, c=low, d=high, data=data)
+        self.op(OP_DESC, small=flags, a=allowance, b=offer, c=low, d=high, data=data)
         return result
 
     # Checks
@@ -210,6 +221,8 @@ class Script:
         self.op(OP_END)
 
     def save(self):
+        if len(self.words) > SCRIPT_DEPTH:
+            raise SystemExit("%s: %d words, the testbench holds %d" % (self.name, len(self.words), SCRIPT_DEPTH))
         os.makedirs(CASE_DIR, exist_ok=True)
         path = os.path.join(CASE_DIR, self.name + ".hex")
         with open(path, "w") as out:
@@ -1104,8 +1117,166 @@ def contention_trials(script, earliest):
     return watched
 
 
+# =============================================================================
+# One link at a time: full rate at s = 4 and 5, late pairs at s = 8
+# =============================================================================
+
+# Offers are planned at one every four cycles with desc_in_valid held high,
+# so a block below the rate falls behind the plan. The windows assume the
+# planned acceptance, and the allowance lets a slow block run on to the
+# throughput check. A late acceptance of these descriptors only moves the
+# latest release, because their delay is 37 buckets inside the horizon and
+# their link is unordered.
+RATE_COUNT     = 2500
+RATE_SLACK     = 100
+RATE_ALLOWANCE = 500000
+PROFILE_500    = [500] * 32
+
+# In a late pair at s = 8, x lands in bucket B and is taken a given number
+# of cycles before the first edge in B + 1. y of B + 1 is taken four cycles
+# after x, and B + 1 already holds two descriptors. A bucket is 26.7 cycles
+# long, so an offset above 26 puts x's release time at the start of B,
+# after its offer.
+#
+# Between transfers desc_in_ready rises only every other cycle, so every
+# descriptor of the phase is taken on edges of one parity, and x offered k
+# cycles ahead is taken k or k - 1 cycles ahead. Each offset is tried three
+# times, five buckets (133.3 cycles) apart, which meets the crossing on
+# edges of both parities, so the odd offsets 3 to 41 cover 2 to 41.
+PAIR_WIDTH     = 8
+PAIR_OFFSETS   = range(3, 42, 2)
+PAIR_REPEATS   = 3
+PAIR_SPACING   = 1280
+PAIR_SLACK     = 60
+
+# In the long-list variant B + 1 already holds LIST_LENGTH descriptors of
+# distinct hashes, the last offered 440 ns before the crossing, and y is
+# placed while that list is walked. The length is bounded twice. The list
+# must leave by the end of B + 1 plus the contention allowance, and x must
+# meet its own limit where it is placed after the crossing and so joins the
+# tail of B + 1, which the interface allows for any offset below 50 cycles.
+# Each odd offset is tried twice, ten buckets (266.7 cycles) apart, and the
+# next pair of trials starts 21 buckets after the first. Those spacings put
+# the two crossings on edges of both parities for every offset.
+LIST_LENGTH    = 20
+LIST_GAP       = 40
+LIST_LAST      = 440
+LIST_REPEATS   = 2
+LIST_SPACING   = 2560
+LIST_PERIOD    = 5376
+
+
+def rate_phase(script, phases, start):
+    rng   = script.random
+    index = 0
+    for link, count in phases:
+        for _ in range(count):
+            offer   = start + (index * 384) // 10
+            arrival = offer - rng.randrange(21)
+            result  = script.desc(offer, link, rng.randrange(512), 64, arrival=arrival,
+                                  slack=RATE_SLACK, wait=(index == 0),
+                                  allowance=RATE_ALLOWANCE, strict=True)
+            if result.clamp != 0:
+                raise SystemExit("%s: handle %d clamped" % (script.name, script.handle - 1))
+            index += 1
+
+
+def late_pair(script, link, crossing, offset, hashes, in_order):
+    # Two descriptors taken well before, then x and y back to back
+    bucket = 1 << PAIR_WIDTH
+    script.desc(crossing - 700, link, hashes[0], 64, arrival=crossing + 16,
+                slack=PAIR_SLACK, strict=True)
+    script.desc(crossing - 660, link, hashes[1], 65, arrival=crossing + 32,
+                slack=PAIR_SLACK, strict=True)
+    offer   = crossing - (offset * 96 + 5) // 10
+    arrival = max(offer, crossing - bucket)
+    script.desc(offer, link, hashes[2], 100, arrival=arrival, slack=PAIR_SLACK,
+                strict=True, in_order=in_order)
+    script.desc(offer + 38, link, hashes[2], 101, arrival=crossing + 48, slack=PAIR_SLACK,
+                wait=False, strict=True, in_order=in_order)
+
+
+def late_pairs(script, cases, offsets, start):
+    crossing = start
+    trial    = 0
+    for offset in offsets:
+        for link, in_order in cases:
+            for _ in range(PAIR_REPEATS):
+                hashes = (3 * trial, 3 * trial + 1, 3 * trial + 2)
+                late_pair(script, link, crossing, offset, hashes, in_order)
+                crossing += PAIR_SPACING
+                trial += 1
+
+
+def long_list_pair(script, link, crossing, offset, hashes, in_order):
+    # A long list of B + 1 taken well before, then x and y back to back
+    bucket = 1 << PAIR_WIDTH
+    first  = crossing - LIST_LAST - LIST_GAP * (LIST_LENGTH - 1)
+    for index in range(LIST_LENGTH):
+        result = script.desc(first + LIST_GAP * index, link, hashes[index], 64 + index,
+                             arrival=crossing + 16 + 2 * index, slack=PAIR_SLACK, strict=True)
+        if result.window != (crossing, crossing + bucket):
+            raise SystemExit("%s: handle %d not held to bucket B + 1" % (script.name, script.handle - 1))
+    offer   = crossing - (offset * 96 + 5) // 10
+    arrival = max(offer, crossing - bucket)
+    script.desc(offer, link, hashes[-1], 100, arrival=arrival, slack=PAIR_SLACK,
+                strict=True, in_order=in_order)
+    script.desc(offer + 38, link, hashes[-1], 101, arrival=crossing + 64, slack=PAIR_SLACK,
+                wait=False, strict=True, in_order=in_order)
+
+
+def long_list_pairs(script, cases, offsets, start):
+    crossing  = start
+    hash_next = 0
+    for offset in offsets:
+        for link, in_order in cases:
+            for repeat in range(LIST_REPEATS):
+                hashes    = [(hash_next + index) % 512 for index in range(LIST_LENGTH + 1)]
+                hash_next = (hash_next + LIST_LENGTH + 1) % 512
+                long_list_pair(script, link, crossing + repeat * LIST_SPACING, offset, hashes,
+                               in_order)
+            crossing += LIST_PERIOD
+
+
+def run_one_link():
+    script = Script("one_link", "one link at a time: full rate at s = 4 and 5, late pairs at s = 8")
+    script.tod_offset(0x0D000000)
+    script.init_reset(200000, 200000)
+    script.profiles({0: PROFILE_500, 1: PROFILE_ZERO})
+    script.write(SEED, 0x0E1A7)
+
+    # Full rate on link 0 at s = 4, then on link 1 at s = 5
+    script.link(0, width=4, base=100, profile=0)
+    script.link(1, width=5, base=100, profile=0)
+    script.upper(True, 400)
+    script.sync()
+    rate_phase(script, ((0, RATE_COUNT), (1, RATE_COUNT)), 0)
+    script.drain(timeout_us=800)
+    script.op(OP_FIGURES, small=1)
+    script.counters()
+    script.state((0, 1))
+
+    # Late pairs, in the flow case on ordered link 2 and in the plain case on
+    # link 3. Link 3 is unordered, but x and y are still checked for order,
+    # because both are placed in the order taken and x's bucket is earlier.
+    script.reset_core(20)
+    script.write(SEED, 0x1A7E9)
+    script.link(2, width=PAIR_WIDTH, base=0, profile=1, ordered=True)
+    script.link(3, width=PAIR_WIDTH, base=0, profile=1)
+    script.upper(True, 400)
+    script.sync()
+    late_pairs(script, ((2, False), (3, True)), PAIR_OFFSETS, 2048)
+    long_list_pairs(script, ((2, False), (3, True)), PAIR_OFFSETS, 158208)
+    script.drain(timeout_us=500)
+    script.counters()
+    script.state((2, 3))
+    script.end()
+    return script
+
+
 RUNS = (run_workload, run_reset_core, run_reset_cfg, run_reset_min, run_regs,
-        run_order, run_horizon, run_wrap, run_store, run_links, run_latency)
+        run_order, run_horizon, run_wrap, run_store, run_links, run_latency,
+        run_one_link)
 
 
 def main():

@@ -65,7 +65,7 @@ reason = "flops become scan flops after the floorplan and are stitched into nine
 scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain, and rst_core_n also through one in clk_cfg whose output withholds only cfg_ack"
 
 [[crossing]]
 scheme = "other"
@@ -81,7 +81,7 @@ reason = "request, completion and idle levels of the register handshake"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.held_write", "u_regs.held_addr", "u_regs.held_wdata", "u_regs.read_data"]
-reason = "write flag, address, write data and read data held stable while the synchronized request or completion qualifies them"
+reason = "write flag, address and write data, which have no reset, and read data, each held stable while the synchronized request or completion qualifies it"
 
 # -----------------------------------------------------------------------------
 # Clock tree goals
@@ -179,6 +179,14 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/wrapped_search_valid.patch"
 fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/faults/g1_frozen_evaluation.patch"
+fails = "bench:run/test=one_link"
+
+[[fault]]
+patch = "tests/faults/g2_stale_grant_taken.patch"
+fails = "bench:run/test=one_link"
 
 # Planting this patch makes the long scrub run on a clean and on a patched
 # copy, and make signoff already runs it on the patch (scrub-sim-fails), so it

@@ -11,7 +11,8 @@ BENCH_PERIOD   := +period_ns=9.6
 # A patched copy's testbench reads its cases from another folder
 BENCH_CASES    ?=
 
-BENCH_RUNS     := workload reset_core reset_cfg reset_min regs order horizon wrap store links latency
+BENCH_RUNS     := workload reset_core reset_cfg reset_min regs order horizon wrap store links latency \
+                  one_link
 
 # Plusargs of each run, as the design description lists them
 BENCH_ARGS_workload   := +test=workload
@@ -25,6 +26,7 @@ BENCH_ARGS_wrap       := +test=wrap
 BENCH_ARGS_store      := +test=store
 BENCH_ARGS_links      := +test=links
 BENCH_ARGS_latency    := +test=latency
+BENCH_ARGS_one_link   := +test=one_link
 
 # Design sources, from the design description where it exists
 DESIGN_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
