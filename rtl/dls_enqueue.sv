@@ -43,6 +43,7 @@ module dls_enqueue #(
   output logic                      freeze_valid,
   output logic                      inflight_valid,
   output logic                      inflight_early,
+  output logic [NUM_LINKS-1:0]      inflight_links,
   output logic [5:0]                inflight_link,
   output logic [5:0]                inflight_slot,
   output logic                      set_valid,
@@ -240,12 +241,14 @@ module dls_enqueue #(
   // The lag loses the advance pending at the snapshot and the advance made
   // in the snapshot's cycle, which scan_advanced shows now.
   logic [28:0] bucket_distance;
+  logic        bucket_near;
   logic [5:0]  bucket_slot;
   logic [27:0] bucket_lag;
   logic        bucket_settling;
 
   always_ff @(posedge clk) begin
     bucket_distance <= step_clamp ? 29'd63 : distance;
+    bucket_near     <= ~step_clamp & (distance[28] | (distance[27:1] == '0));
     bucket_slot     <= step_clamp ? step_bucket_now - 6'd1 : step_bucket_release;
     bucket_lag      <= step_lag - 28'(step_advanced) - 28'(scan_advanced);
     bucket_settling <= step_settling;
@@ -261,11 +264,13 @@ module dls_enqueue #(
   logic [29:0] offset;
   logic        late;
   logic [5:0]  target_slot;
+  logic [63:0] target_slots;
 
-  assign offset_base = {bucket_distance[28], bucket_distance} + {2'b00, bucket_lag};
-  assign offset      = offset_base - 30'(scan_advanced);
-  assign late        = offset[29];
-  assign target_slot = late ? scan_cursor : bucket_slot;
+  assign offset_base  = {bucket_distance[28], bucket_distance} + {2'b00, bucket_lag};
+  assign offset       = offset_base - 30'(scan_advanced);
+  assign late         = offset[29];
+  assign target_slot  = late ? scan_cursor : bucket_slot;
+  assign target_slots = late ? (64'd1 << scan_cursor) : (64'd1 << bucket_slot);
 
   // A width reload during the snapshot or after it makes the decision wait
   // until three settled snapshots follow.
@@ -278,9 +283,9 @@ module dls_enqueue #(
 
   // In the cycle of the first decision the cursor of the link holds where the
   // target can be its own slot, so it never passes the slot being chosen.
-  // After a hold the target lies 61 or more slots ahead.
-  assign freeze_valid = offset_valid & (offset_age == 2'd2) & ~offset_held &
-                        (offset_base[29] | (offset_base[29:1] == '0));
+  // That needs d + lag of at most one, so d of at most one, which is known a
+  // cycle ahead. After a hold the target lies 61 or more slots ahead.
+  assign freeze_valid = offset_valid & (offset_age == 2'd2) & ~offset_held & bucket_near;
 
   // --------------------------------------------------------------------------
   // Placement: entry read, occupancy look-up, writes and occupancy set
@@ -322,9 +327,19 @@ module dls_enqueue #(
       place_flag  <= offset_clamp;
       place_long  <= offset_length[13];
       place_early <= bucket_distance[28] | (bucket_distance[27:3] == '0);
+      place_slots <= target_slots;
     end
-    if (phase[0]) begin
-      place_slots <= 64'd1 << place_slot;
+  end
+
+  // The tiles take the link and the one-hot slot of the placement from flops
+  // from its first cycle on, for the due search.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inflight_links <= '0;
+    end else if (place) begin
+      inflight_links <= NUM_LINKS'(1) << offset_link;
+    end else if (phase[2]) begin
+      inflight_links <= '0;
     end
   end
 

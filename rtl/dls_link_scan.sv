@@ -217,11 +217,14 @@ module dls_link_scan (
   assign set_bits   = set_slots & {64{set_enable}};
   assign clear_bits = clear_slots & {64{clear_enable}};
 
+  // The gate also opens until the tile has started. The hardware needs no
+  // clock to reset, but a simulation that starts with the reset already low
+  // sees no reset edge and would keep random occupancy bits.
   logic occupancy_clock;
 
   dls_clock_gate u_occupancy_gate (
     .clk         (clk),
-    .enable      (set_enable | clear_enable),
+    .enable      (set_enable | clear_enable | ~started),
     .test_enable (scan_en),
     .gated_clk   (occupancy_clock)
   );
@@ -248,7 +251,7 @@ module dls_link_scan (
   logic [5:0]  first_slot;
   logic [5:0]  first_offset;
 
-  assign pending      = occupancy | ({63'd0, inflight} << inflight_slot);
+  assign pending      = occupancy | (set_slots & {64{inflight}});
   assign ahead        = pending & from_cursor;
   assign any_ahead    = |ahead;
   assign first_slot   = any_ahead ? lowest_set(ahead) : lowest_set(pending);

@@ -345,7 +345,19 @@ module dls_order (
   assign valid_clear = scrub_clear ? (512'd1 << scrub_check_addr) : '0;
 
   // One clock gate for each 32 entries. A scrub opens it only to clear a
-  // valid entry, since an entry never written reads back unknown.
+  // valid entry, since an entry never written reads back unknown. The gates
+  // also open until the stage has started, because a simulation that starts
+  // with the reset already low sees no reset edge and would keep random bits.
+  logic started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < 16; k++) begin : g_valid
     logic        valid_clock;
     logic [31:0] valid;
@@ -353,7 +365,8 @@ module dls_order (
     dls_clock_gate u_valid_gate (
       .clk         (clk),
       .enable      ((write_valid && write_hash[8:5] == 4'(k)) ||
-                    (scrub_clear && scrub_check_addr[8:5] == 4'(k) && valid[scrub_check_addr[4:0]])),
+                    (scrub_clear && scrub_check_addr[8:5] == 4'(k) && valid[scrub_check_addr[4:0]]) ||
+                    !started),
       .test_enable (scan_en),
       .gated_clk   (valid_clock)
     );

@@ -289,6 +289,7 @@ module yurt_dls #(
   logic                      freeze_valid;
   logic                      inflight_valid;
   logic                      inflight_early;
+  logic [NUM_LINKS-1:0]      inflight_links;
   logic [5:0]                inflight_link;
   logic [5:0]                inflight_slot;
   logic                      set_valid;
@@ -345,6 +346,7 @@ module yurt_dls #(
     .freeze_valid        (freeze_valid),
     .inflight_valid      (inflight_valid),
     .inflight_early      (inflight_early),
+    .inflight_links      (inflight_links),
     .inflight_link       (inflight_link),
     .inflight_slot       (inflight_slot),
     .set_valid           (set_valid),
@@ -394,7 +396,7 @@ module yurt_dls #(
     .scan_cursor    (scan_cursor),
     .scan_settling  (scan_settling),
     .freeze_valid   (freeze_valid),
-    .inflight_valid (inflight_valid),
+    .inflight_links (inflight_links),
     .inflight_link  (inflight_link),
     .inflight_slot  (inflight_slot),
     .set_valid      (set_valid),
