@@ -62,7 +62,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
  ROOT     = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
  CASE_DIR = os.path.join(ROOT, "tests", "cases")
-@@ -42,6 +42,9 @@
+@@ -45,6 +45,9 @@
  OP_PROMPT     = 0x1B
  OP_FIRST_ACK  = 0x1C
  OP_IDLE       = 0x1D
@@ -72,26 +72,25 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
  # Register addresses
  ID            = 0x000
-@@ -171,7 +174,8 @@
-         self.write(link_ctrl(n), ctrl_word(enable, width))
- 
-     # Descriptors
--    def desc(self, offer, link, flow, length, arrival=None, slack=200, wait=True, strict=False):
-+    def desc(self, offer, link, flow, length, arrival=None, slack=200, wait=True, strict=False,
-+             refill=False):
+@@ -179,7 +182,7 @@
+     # where a late acceptance changes nothing but the latest release, which
+     # the testbench already takes from the acceptance itself.
+     def desc(self, offer, link, flow, length, arrival=None, slack=200, wait=True, strict=False,
+-             allowance=None, in_order=False):
++             allowance=None, in_order=False, refill=False):
          if arrival is None:
              arrival = offer
-         handle = self.handle
-@@ -180,7 +184,7 @@
-         if strict and result.clamp == 2:
+         if allowance is None:
+@@ -191,7 +194,7 @@
              raise SystemExit("%s: clamp of handle %d depends on timing" % (self.name, handle))
-         flags = int(wait) | (int(result.ordered) << 1) | (int(result.discard) << 2)
+         ordered = result.ordered or in_order
+         flags = int(wait) | (int(ordered) << 1) | (int(result.discard) << 2)
 -        flags |= result.clamp << 3
 +        flags |= (result.clamp << 3) | (int(refill) << 5)
          low, high = (0, 0) if result.discard else result.window
          data = ((arrival & MASK32) << 48) | (link << 42) | (flow << 33)
          data |= (length << 19) | handle
-@@ -258,6 +262,7 @@
+@@ -271,6 +274,7 @@
      script.op(OP_FIGURES, small=1)
      script.counters()
      script.state(active)
@@ -99,7 +98,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      script.end()
      return script
  
-@@ -341,7 +346,7 @@
+@@ -354,7 +358,7 @@
  
      # First cycle after the reset
      script.read(SEED, 0, 0)
@@ -108,7 +107,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      script.read(base_delay(3), 1000 + 250 * 3)
      script.drain()
      script.counters()
-@@ -358,7 +363,7 @@
+@@ -371,7 +375,7 @@
      script = Script("reset_min", "minimum reset lengths, random start, handshake sweeps")
      script.tod_offset(0x40000000)
      script.init_reset(76800, 80000)
@@ -117,7 +116,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      script.read(FREE_COUNT, 1024)
      script.read(ENQUEUE_COUNT, 0)
      script.profiles({0: PROFILE_WIDE})
-@@ -407,7 +412,7 @@
+@@ -420,7 +424,7 @@
      script.init_reset(200000, 200000)
      full = MASK32
  
@@ -126,7 +125,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      script.read(STATUS, 0, 1)
      for addr in (ENQUEUE_COUNT, RELEASE_COUNT, DROP_COUNT):
          script.read(addr, 0)
-@@ -423,7 +428,7 @@
+@@ -436,7 +440,7 @@
      script.read(SEED, 0xDEADBEEF)
  
      # Read-only registers ignore writes
@@ -135,7 +134,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
                          (RELEASE_COUNT, 0), (DROP_COUNT, 0), (FREE_COUNT, 1024)):
          script.op(OP_WRITE, a=addr, b=0x5A5A5A5A)
          script.read(addr, value)
-@@ -470,6 +475,8 @@
+@@ -483,6 +487,8 @@
      script.read(STATUS, 0, 1)
      script.write(link_ctrl(7), ctrl_word(False, 3))
      script.read(STATUS, 1, 1)
@@ -144,7 +143,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      script.read(link_ctrl(7), ctrl_word(False, 9), 0x1F01)
      script.write(link_ctrl(7), ctrl_word(True, 25))
      script.read(STATUS, 1, 1)
-@@ -717,8 +724,22 @@
+@@ -730,8 +736,22 @@
  # Store full at a long delay
  # =============================================================================
  
@@ -168,7 +167,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      rng    = script.random
      script.tod_offset(0x08000000)
      script.init_reset(200000, 200000)
-@@ -728,6 +749,7 @@
+@@ -741,6 +761,7 @@
          script.link(n, width=10, base=42000 + 16 * n, profile=0, per_byte=4)
      script.upper(False)
      script.sync()
@@ -176,7 +175,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      script.op(OP_STALL, small=0)
      count = 1150
      for index in range(count):
-@@ -736,10 +758,76 @@
+@@ -749,10 +770,76 @@
                      slack=100000, wait=(index == 0))
      script.wait_tod(40300)
      script.read(FREE_COUNT, 0)
