@@ -128,8 +128,9 @@ the specification before the RTL was written.
        ``now`` crossed the bucket boundary; the cursor passed the still
        empty bucket, and the descriptor then waited a whole wheel turn.
      - high
-     - From the offset calculation until the occupancy bit is set, the
-       target slot counts as occupied for cursor advance.
+     - From the decision until the occupancy bit is set, the target slot
+       counts as occupied for cursor advance, and the decision allows for
+       the advances since its snapshot.
      - bench run order (late descriptors racing the cursor); fault patch case1
    * - C2
      - A flow entry was scrubbed while the flow's last packet was still
@@ -1218,3 +1219,76 @@ run or check that covers each are given in the following table.
      - minor
      - A row in the interface's table of requests that meet.
      - interface, section 6
+
+13 Faults Found After Release 1.3
+=================================
+
+Four faults were found in the RTL that A0, B0 and B1 share. The first two
+were seen in simulation at the ports, and the last two by reading the
+handshake's crossings, which a zero-delay simulation cannot show. Each was
+mended in the RTL, and every level was laid out and signed off again. The
+faults, their mends and their cover are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - One link at s = 4 or 5 with one descriptor every four cycles took
+       13.88 and 24.45 Mpps. Each evaluation froze its link's cursor for
+       three cycles, so the cursor advanced at 0.25 slot a cycle against
+       the 0.6 bucket boundaries a cycle that ``now`` crosses at s = 4,
+       and every descriptor waited in the offset stage for its bucket.
+     - high
+     - The cursor keeps advancing during the evaluation, and the decision
+       subtracts the advances since its snapshot and takes the cursor of
+       its own cycle. The cursor holds only in the cycle of a first
+       decision whose distance is at most one bucket (specification,
+       section 5.4).
+     - bench run one_link (one link at s = 4 and at s = 5); fault patch
+       g1_frozen_evaluation
+   * - G2
+     - A descriptor decided into bucket B as ``now`` crossed into B + 1
+       left after B + 1's list, and a later descriptor of its flow with
+       it. The due search read the occupancy flops alone, so the pick
+       granted B + 1 while the enqueue into B was in flight.
+     - high
+     - An enqueue in flight counts as occupied in the due search. A
+       standing grant is taken only while the link's registered due slot
+       is still the granted one, else it is dropped, and the engine holds a
+       take of the link one cycle after an enqueue into a bucket fewer
+       than eight ahead of ``now`` (specification, section 5.5).
+     - bench run one_link (late pairs in the flow and the plain case);
+       fault patch g2_stale_grant_taken. The faults g2_due_occupancy_only
+       and g2_early_take release x after the older list of B + 1 but
+       before y, which the ports cannot tell from a legal late placement,
+       and pass (testbench notes, section 7)
+   * - G3
+     - ``rst_cfg_n`` alone, asserted while the core was capturing a
+       forwarded request, cleared the held write flag and address
+       asynchronously, so the core could write the user's data to another
+       register without an acknowledge.
+     - high
+     - The held flag, address and data have no reset (specification,
+       section 6.4). The crossing waiver of the sign-off configurations
+       now states it.
+     - reading of the RTL; sign-off crossings check
+   * - G4
+     - ``rst_core_n`` just before the acknowledge edge reached
+       ``alive_seen`` at any phase, and that level fed the clear of the
+       forwarded request, the set of ``cfg_ack`` and the load of
+       ``cfg_rdata``, which could then disagree or go metastable.
+     - high
+     - The synchronized completion alone ends the forwarded request and
+       loads ``cfg_rdata``, and the core's reset withholds only
+       ``cfg_ack``, one flop. A completion seen with the core in reset is
+       not acknowledged, and the request goes out again (specification,
+       section 6.4).
+     - reading of the RTL; bench runs reset_core and reset_min; assertions
+       ``ack_needs_core``, ``ack_needs_request`` and
+       ``completion_ends_request``

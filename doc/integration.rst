@@ -310,7 +310,9 @@ together, and released in either order (specification, section 2.2, gives
 what each clears). Both clocks must run while either reset is asserted,
 because the minimum lengths count edges of the clocks and cover the
 handshake between the domains. At power-up both resets are asserted
-together for at least 80 ns with both clocks running.
+together for at least 80 ns with both clocks running. Outside a reset
+either clock may stop. The block goes on when it runs again, and a register
+access completes once both clocks run.
 
 The minimum lengths and the first transfers after release are given in the
 following table.
@@ -320,7 +322,8 @@ Reset             Minimum assertion                After release
 ================  ===============================  ===========================================
 ``rst_core_n``    8 ``clk_core`` cycles (76.8 ns)  a descriptor may be offered in the first
                                                    ``clk_core`` cycle, and ``desc_in_ready``
-                                                   rises at the second edge at the earliest
+                                                   rises as the Yurt-DLS Interface, section 1,
+                                                   gives
 ``rst_cfg_n``     4 ``clk_cfg`` cycles (80 ns),    a request may be raised in the first
                   with ``cfg_req`` held low        ``clk_cfg`` cycle, and ``cfg_ack`` rises at
                                                    the tenth edge at the earliest
@@ -353,10 +356,10 @@ Step    Side        Action
                     raised
 ======  ==========  ==============================================================
 
-An access takes about five ``clk_cfg`` cycles from ``cfg_req`` to
-``cfg_ack``, and up to four ``clk_core`` cycles more for a word of the link
-memory during traffic. ``cfg_ack`` never rises while either domain is in
-reset.
+``cfg_ack`` rises at most five ``clk_cfg`` edges after the first edge that
+samples ``cfg_req`` high, and at most seven for a word of the link memory
+during traffic. Each synchronizer that resolves late adds one edge.
+``cfg_ack`` never rises while either domain is in reset.
 
 9 Scan
 ======

@@ -26,13 +26,18 @@ Bits     Field                   Use
 18:0     buffer handle           returned unchanged
 =======  ======================  =============================================
 
+Times compare modulo 2^32 (section 3), so the release time, the horizon and
+the flow order hold as stated for arrival times within 0.5 s of ``tod``.
+
 At most one descriptor is taken in every four cycles, because
 ``desc_in_ready`` is low in the three cycles after each transfer. A ready
 cycle without a transfer is followed by one low cycle, so with
 ``desc_in_valid`` low the ready toggles. It is low while ``rst_core_n`` is
-asserted and in the two cycles after its release, while the store has no
-free descriptor left for the next one, and while the enqueue holds a
-descriptor whose bucket is still occupied by older times. With
+asserted, while the store has no free descriptor left for the next one, and
+while the enqueue holds a descriptor whose bucket is still occupied by older
+times. In functional mode ``desc_in_ready`` rises at the third ``clk_core``
+edge after the release of ``rst_core_n``, edge 1 being the first rising edge
+after it, or one edge later where the synchronizer resolves late. With
 ``desc_in_valid`` held high and none of these, it is high in exactly one
 cycle of every four, which is 26.04 Mpps.
 
@@ -81,8 +86,10 @@ specification's section 5.2 gives it: a random sample of the link's profile,
 correlated with the link's last sample, plus the base delay and the
 serialization time, saturated at 3 x 2^29 ns, added to the arrival time. On a
 link whose ``SETTINGS`` ordered bit is set, R is then raised so that no
-descriptor leaves before an earlier descriptor of its flow hash on an
-ordered link (specification, section 5.3).
+descriptor leaves before an earlier descriptor of its flow hash on the same
+link (specification, section 5.3). The flow table is shared by the ordered
+links, so a descriptor can be raised by another link's descriptor of its
+hash, but descriptors of different links keep no order.
 
 4.2 Release bucket
 ------------------
@@ -99,6 +106,9 @@ A bucket is due once ``now`` has reached its start. Its descriptors leave in
 the order they were placed, the first one within six cycles of the bucket
 becoming due when nothing contends. Due buckets of different links are
 served round-robin, and due buckets of one link in bucket order.
+Round-robin applies when the pick grants. Up to three buckets granted
+before, besides the one being walked, leave ahead of a link that falls due
+later.
 
 4.3 Release after contention
 ----------------------------
@@ -125,8 +135,10 @@ following rules then bound the wait.
 The limit of three cycles follows from the specification, section 5.5. The
 list walk shows a descriptor every two cycles. A granted link stays masked
 until the cycle after the release engine has cleared its occupancy bit, so
-two buckets of one link are taken at least three cycles apart, and buckets
-of one link that hold one descriptor each leave three cycles apart.
+two buckets of one link are taken at least three cycles apart. Buckets of
+one link that hold one descriptor each leave three cycles apart when they
+fall due with the port free, and two cycles apart, at the walk's rate, when
+both were taken while the port was held.
 
 5 Register Port
 ===============
@@ -143,9 +155,9 @@ The register port is a four-phase handshake on ``clk_cfg``.
 3. The user drops ``cfg_req``.
 4. The block drops ``cfg_ack``. The next request may then be raised.
 
-An access takes about five ``clk_cfg`` cycles from ``cfg_req`` to
-``cfg_ack``, and up to four ``clk_core`` cycles more for a word of ``u_link``
-during traffic.
+``cfg_ack`` rises at most five ``clk_cfg`` edges after the first edge that
+samples ``cfg_req`` high, and at most seven for a word of ``u_link`` during
+traffic. Each synchronizer that resolves late adds one edge.
 
 5.2 Registers
 -------------
@@ -164,7 +176,8 @@ Address             Access  Name                   Contents
 0x002               RW      ``SEED``               random state; a written zero loads 1;
                                                    reset value 0x2545F491
 0x003               RO      ``ENQUEUE_COUNT``      descriptors placed in the wheel
-0x004               RO      ``RELEASE_COUNT``      descriptors released
+0x004               RO      ``RELEASE_COUNT``      descriptors transferred on the release
+                                                   port, counted at the transfer
 0x005               RO      ``DROP_COUNT``         descriptors discarded
 0x006               RO      ``FREE_COUNT``         free descriptors, 0 to 1,024
 0x100 + n           RW      ``LINK_CTRL[n]``       [0] enable, [12:8] bucket width s;
@@ -252,20 +265,28 @@ during traffic                              each word alone. Descriptors taken a
                                             has risen use the new value.
 A register write to ``LAST_SAMPLE[n]``      The write and the descriptors' own updates are
 during traffic on link n                    applied in some order; each descriptor correlates
-                                            against one of the values. The order is free.
+                                            against one of the values. The order is free. A
+                                            descriptor that read the old value before the
+                                            write can write its sample after it, so the write
+                                            can be lost while link n carries traffic.
 A ``LINK_CTRL[n]`` write that changes the   Refused while link n has an occupied bucket or a
 width                                       descriptor between its offset calculation and its
                                             occupancy update: the old width stays, the enable
                                             bit is taken, ``STATUS[0]`` is set. Otherwise taken,
                                             ``STATUS[0]`` cleared, and link n's cursor starts at
                                             the bucket of ``now`` in the new width.
+A ``LINK_CTRL[n]`` write of the width       Never refused, also while link n is occupied. The
+already applied                             enable bit is taken and ``STATUS[0]`` is cleared.
 A write of 1 to ``STATUS[1]`` in a cycle    The flag stays set (B1).
 in which no free descriptor is left
 A read of ``STATUS`` in the cycle in which  Bit 1 may read 0, since the flag is set at the end
 the store runs out                          of that cycle. It reads 1 from the next access on
                                             (B1).
-A ``LINK_CTRL[n]`` write that disables      Descriptors for link n taken after the write are
-link n during traffic                       discarded; those already queued are released.
+A ``LINK_CTRL[n]`` write that disables      The enable is checked once, in the cycle after a
+link n during traffic                       descriptor's transfer. Descriptors taken after
+                                            ``cfg_ack`` has risen are discarded, and a
+                                            descriptor that passed the check is released, as
+                                            are those already queued.
 A ``HORIZON_COUNT[n]`` write in the cycle   The counter ends at zero.
 of a clamp on link n
 A ``SEED`` write during traffic             The descriptors taken after ``cfg_ack`` has risen

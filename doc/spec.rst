@@ -88,9 +88,10 @@ software writes again before enabling a link.
 A reset of one domain alone has the following effect.
 
 - ``rst_core_n`` alone: every descriptor held in the block is lost, without a
-  release. ``desc_in_ready`` and ``rel_out_valid`` are low from the assertion
-  until the second ``clk_core`` edge after the release of the reset. A
-  register access whose request had reached the core is abandoned. Because
+  release. ``desc_in_ready`` and ``rel_out_valid`` fall at the assertion, and
+  ``desc_in_ready`` rises again at the edge that the Yurt-DLS Interface,
+  section 1, gives. A register access whose request had reached the core is
+  abandoned. Because
   ``cfg_req`` is still high, the core sees it as a new request after the
   reset, makes the access again and then completes it, so ``cfg_ack`` rises
   only after that second access. A repeated write has the same effect as a
@@ -157,13 +158,15 @@ table. n is the link, k the group of 32 flow entries.
 ================================================  =====  ======================  ======================================
 Gate                                              Count  Registers or pin        Enable
 ================================================  =====  ======================  ======================================
-``u_wheel.g_link[n].u_scan.u_occupancy_gate``     40     ``occupancy`` (64)      an occupancy set or clear of link n
+``u_wheel.g_link[n].u_scan.u_occupancy_gate``     40     ``occupancy`` (64)      an occupancy set or clear of link n,
+                                                                                 or the tile not yet started
 ``u_wheel.g_link[n].u_scan.u_cursor_gate``        40     ``cursor`` (6),         reload, or a cursor advance
                                                          ``from_cursor`` (64)
 ``u_wheel.g_link[n].u_scan.u_lag_gate``           40     ``lag`` (28)            reload, or a step of the lag down, or
                                                                                  up when not at its limit
 ``u_order.g_valid[k].u_valid_gate``               16     ``flow_valid`` 32k to   a write-back or a scrub clear of an
-                                                         32k+31                  entry of group k
+                                                         32k+31                  entry of group k, or the order stage
+                                                                                 not yet started
 ``u_*.u_clock0_gate``,                             23     SRAM ``clk0``,          the port's select; every port but
 ``u_*.g_clock1.u_clock1_gate``                           ``clk1``                ``u_flow`` port 1, which the scrub
                                                                                  selects in every free cycle
@@ -204,11 +207,13 @@ Reset. The gated registers that the table of section 2.2 names are cleared
 by the asynchronous reset, which needs no clock, and no gated register has
 a synchronous clear. The horizon counters are the exception: their clear
 is synchronous and opens their gate through ``core_alive``, which is low
-in reset and in the first cycle after it. In the first cycle after
-``rst_core_n``, the occupancy and flow-valid enables are low, since the
-place phase, the release take, the write-back and the scrub are all reset,
-and the cursor and lag enables are high, since a tile that has not started
-reloads. Every enable is therefore known from the first edge after reset,
+in reset and in the first cycle after it. The occupancy and flow-valid
+gates also open until their unit has started, in reset and in the first
+cycle after it, because a simulation that starts with the reset already
+low sees no reset edge and would keep random bits. In the first cycle after
+``rst_core_n`` these registers load zero, since the place phase, the
+release take, the write-back and the scrub are all reset, and the cursor
+and lag enables are high, since a tile that has not started reloads. Every enable is therefore known from the first edge after reset,
 and each gated register loads in that cycle exactly what it loaded without
 the gate. The capture registers and their read flags have no reset. Each read
 flag takes its port's select, which is known in reset, at the first edge
@@ -404,8 +409,10 @@ that lie in the past (finding R5 and the second review's case 5).
 --------------
 
 A link whose ordered bit is set keeps the order of each flow: a descriptor
-never leaves before an earlier descriptor of the same flow hash on an
-ordered link. The flow table holds one 32-bit time and one valid flop for
+never leaves before an earlier descriptor of its flow hash on the same link.
+The flow table is shared by the ordered links, so a descriptor can be raised
+by another link's descriptor of its hash, but descriptors of different links
+keep no order. The flow table holds one 32-bit time and one valid flop for
 each of the 512 hashes. Times compare modulo 2^32: t1 is later than t2 when
 t1 - t2, read as a signed 32-bit number, is above zero.
 
@@ -445,9 +452,11 @@ Each cycle, for each link:
 - The lag rises by one when ``now`` crosses a bucket boundary of the link.
 - The cursor advances by one slot, and the lag falls by one, when the lag is
   above zero, the cursor's slot is not occupied and no enqueue into that
-  slot is in flight.
-- The first occupied slot at offset k from the cursor (k = 0 to 63) is due
-  when k is at most the saturated lag.
+  slot is in flight. It also holds in the cycle of an enqueue's first
+  decision on the link whose distance d (below) is at most one, because the
+  target can then be the cursor's own slot.
+- The first slot at offset k from the cursor (k = 0 to 63) that is occupied
+  or has an enqueue in flight is due when k is at most the saturated lag.
 
 The enqueue places a descriptor with release time R in the cycle it leaves
 the offset stage, as follows.
@@ -456,8 +465,9 @@ the offset stage, as follows.
 2. If d is above 63, the descriptor is past the horizon: d becomes 63, its
    horizon flag is set, its link's horizon counter counts one, and R
    becomes the start of bucket B(now) + 63 for the flow write-back.
-3. The offset from the cursor is o = d + lag. If o is below zero, the
-   descriptor is late and o becomes zero, so it joins the cursor's bucket.
+3. The offset from the cursor is o = d + lag, with the cursor and lag of
+   the cycle of the decision. If o is below zero, the descriptor is late and
+   o becomes zero, so it joins the cursor's bucket.
 4. If o is above 63, the bucket it needs is still held by older, undrained
    times, so the descriptor waits in the offset stage with the ingress
    stalled and is evaluated again in the next cycle.
@@ -467,9 +477,12 @@ A late descriptor therefore joins the bucket of its own time while that
 bucket is undrained, which keeps it behind earlier descriptors of its flow,
 and otherwise joins the cursor's bucket.
 
-From the offset stage until the occupancy bit is set, the target slot counts
-as occupied for cursor advance, and the link counts as occupied for a
-bucket-width write (findings R6, and the second review's cases 1 and 4).
+The snapshot of the lag is taken in the first cycle of the offset stage and
+the decision in the third, so the advances between them are subtracted.
+From the decision until the occupancy bit is set, the target slot counts as
+occupied for cursor advance and for the due test, and from the offset stage
+the link counts as occupied for a bucket-width write (findings R6, and the
+second review's cases 1 and 4).
 
 An append to an empty slot writes the bucket entry with the new descriptor
 as head and tail and count zero. An append to an occupied slot writes the
@@ -489,6 +502,16 @@ is already clear, and waits while an enqueue into the same link and slot is
 in flight, so a detached list is never appended to and a bucket is never
 released twice. An enqueue into a slot whose list has been detached starts
 a new list.
+
+A descriptor placed late can go into a bucket ahead of one that the pick
+has already granted. A standing grant is therefore taken only while its
+link's registered due slot is still the granted one, and is otherwise
+dropped, and the pick chooses again. The due slot sees an enqueue from the
+cycle after its decision, and the engine takes no grant in that cycle. In
+the cycle after, it holds a take of the same link if the enqueue's bucket
+lay fewer than eight buckets ahead of ``now``, which covers every bucket
+that can have fallen due since the snapshot. Due buckets of one link are
+thus taken in bucket order, late placements included.
 
 The engine walks a list at one descriptor every two cycles, because each
 successor index is captured half a cycle after its read and only then
@@ -543,7 +566,8 @@ Address             Access  Name                   Contents
                                                    6.5)
 0x002               RW      ``SEED``               xorshift state; a written zero loads 1
 0x003               RO      ``ENQUEUE_COUNT``      descriptors placed in the wheel
-0x004               RO      ``RELEASE_COUNT``      descriptors released
+0x004               RO      ``RELEASE_COUNT``      descriptors transferred on the release
+                                                   port, counted at the transfer
 0x005               RO      ``DROP_COUNT``         descriptors discarded
 0x006               RO      ``FREE_COUNT``         free descriptors, 0 to 1,024
 0x100 + n           RW      ``LINK_CTRL[n]``       [0] enable, [12:8] bucket width s
@@ -567,10 +591,11 @@ s = 4), and a read returns the applied width.
 Link enable and bucket width are held in flops, because the wheel reads them
 every cycle. The other settings are in ``u_link`` and are read once for
 each descriptor. A write of ``LINK_CTRL[n]`` always takes its enable bit.
-It takes its width only while link n's occupancy word is zero and no
+It takes a new width only while link n's occupancy word is zero and no
 enqueue into link n is in flight, and only for s from 4 to 24; otherwise the
-old width stays and ``STATUS[0]`` is set. A write that takes its width, or
-leaves it unchanged, clears ``STATUS[0]``.
+old width stays and ``STATUS[0]`` is set. A write of the width already
+applied is never refused. A write that takes its width, or writes the width
+already applied, clears ``STATUS[0]``.
 
 6.4 Crossing and access latency
 -------------------------------
@@ -579,10 +604,17 @@ The address, write data and write flag are registered in ``clk_cfg``
 when the request is forwarded to the core, and the forwarded request is
 synchronized into ``clk_core`` by two flops. The held address, data and
 flag are sampled in ``clk_core`` only after the synchronized request is
-seen, and are stable by then. The core makes the
-access and holds the read data in a register that is stable while its
-completion is high; the completion is synchronized back into ``clk_cfg``
-by two flops.
+seen, and are stable by then. They have no reset, because ``rst_cfg_n``
+alone can arrive while the core is taking them. The core makes the access
+and holds the read data in a register that is stable while its completion
+is high; the completion is synchronized back into ``clk_cfg`` by two flops.
+
+The synchronized completion alone ends the forwarded request and loads
+``cfg_rdata``. The core's reset reaches the ``clk_cfg`` side at once,
+through the asynchronous assertion of a reset synchronizer, and only
+withholds ``cfg_ack``. A completion seen with the core in reset is
+therefore not acknowledged, and the request is forwarded again once the
+completion has fallen, as section 2.2 describes.
 
 ``u_link`` port 0 also carries each descriptor's last-sample read and
 write, which have priority, so a register access to ``u_link`` waits at
