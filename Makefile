@@ -232,7 +232,7 @@ $(HOLD_DIR)/final.odb: $(STAMP_DIR)/hold.sha
 	FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$(BALANCE_DIR)/final.odb STAGE_DIR=$(HOLD_DIR) \
 	    HOLD_SPEF_DIR=$(HOLD_DIR)/start OUTPUT_DB=$(HOLD_DIR)/repaired.odb \
 	    $(call run_layout,flow/hold_eco.tcl,$(HOLD_DIR)/hold_eco.log)
-	grep -E '^(balanced hold slack|hold nets routed again|hold cells added)' $(HOLD_DIR)/hold_eco.log
+	grep -E '^(balanced (setup|hold) slack|nets routed again|cells (added|resized))' $(HOLD_DIR)/hold_eco.log
 	INPUT_DB=$(HOLD_DIR)/repaired.odb OUTPUT_DEF=$(HOLD_DIR)/$(TOP).def OUTPUT_NETLIST=$(HOLD_DIR)/$(TOP).v \
 	    $(call run_layout,flow/final.tcl,$(HOLD_DIR)/final_def.log)
 	VIEW_DEF=$(HOLD_DIR)/$(TOP).def VIEW_DIR=$(HOLD_DIR) EXTRACT_CORNERS=slow \

@@ -1,5 +1,5 @@
 # =============================================================================
-# hold_eco.tcl   Hold repair by ECO on the balanced layout
+# hold_eco.tcl   Setup and hold repair by ECO on the balanced layout
 # =============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -8,15 +8,18 @@ source [file dirname [info script]]/setup.tcl
 # repair, so a register whose branch it delayed can lose hold on a path
 # from an input port, whose budget counts from the mean arrival (run 58:
 # 8 ps at ff on one port path). This stage reads the kit's extraction of
-# the balanced layout at both corners, repairs hold at ff to the flow's
-# margin where a path misses, and routes only the nets of the added cells.
-# The clock tree is not touched.
+# the balanced layout at both corners, repairs setup at ss by sizing and
+# buffers and then hold at ff to the flow's margins where a path misses, and
+# routes only the nets of the added and resized cells. Long nets that leave
+# the channel lines' late capture registers can miss setup by a few tenths
+# once routed (run 69). The clock tree is not touched.
 set ::clock_tree_built 1
 open_stage
 
 set reports $::env(STAGE_DIR)
 set block   [ord::get_db_block]
-set hold_margin 0.02
+set setup_margin 0.10
+set hold_margin  0.02
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -41,28 +44,42 @@ foreach net [$block getNets] {
     }
 }
 
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "balanced setup slack %.3f ns" $setup]
 puts [format "balanced hold slack %.3f ns" $hold]
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -digits 3 > $reports/balanced_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
     -digits 3 > $reports/balanced_hold_fast.rpt
 
-set added {}
-if {$hold < 0} {
+set added   {}
+set resized {}
+if {$setup < 0 || $hold < 0} {
     remove_fillers
     global_route -start_incremental
 
     set before [dict create]
+    set masters [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [$inst getPlacementStatus]
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp
     }
     repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
     foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
             lappend added $inst
+        } elseif {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+            lappend resized $inst
+            dict set before $name RESIZED
         }
     }
 
-    # Only the added cells look for legal sites
+    # Only the added and resized cells look for legal sites
     dict for {name status} $before {
         set inst [$block findInst $name]
         if {$status eq "PLACED"} {
@@ -78,10 +95,10 @@ if {$hold < 0} {
     }
     check_placement
 
-    # The nets of the added cells, the split nets among them, are routed
-    # again
+    # The nets of the added and resized cells, the split nets among them, are
+    # routed again
     set rerouted [dict create]
-    foreach inst $added {
+    foreach inst [concat $added $resized] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -93,7 +110,7 @@ if {$hold < 0} {
             }
         }
     }
-    puts "hold nets routed again: [dict size $rerouted]"
+    puts "nets routed again: [dict size $rerouted]"
 
     global_route -end_incremental
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
@@ -104,8 +121,9 @@ if {$hold < 0} {
     global_connect
     check_placement
 }
-puts "hold cells added: [llength $added]"
-set stream [open $reports/hold_cells.txt w]
+puts "cells added: [llength $added]"
+puts "cells resized: [llength $resized]"
+set stream [open $reports/added_cells.txt w]
 puts $stream [join [lmap inst $added {$inst getName}] "\n"]
 close $stream
 
