@@ -213,26 +213,39 @@ $(BALANCE_DIR)/final.odb: $(STAMP_DIR)/balance.sha
 	done; \
 	cp $$input $@
 
-# Hold repair by ECO on the balanced layout. The balance can move a branch
-# later after the flow's hold repair, and a register on it lose hold from
-# an input port. The balanced layout is extracted with sign-off's engine at
-# both corners, hold is repaired at ff where a path misses, only the added
-# cells' nets are routed again, and the result is extracted at the slow
-# corner for the route checks.
+# Slew, setup and hold repair by ECO on the balanced layout, in rounds. The
+# balance can move a branch later after the flow's hold repair, and a
+# register on it lose hold from an input port, and a long net buffered on
+# estimates can miss slew and setup once routed. Each round extracts its
+# start with sign-off's engine at both corners, repairs where a pin or path
+# misses, and routes only the nets of the added and resized cells again. A
+# round that changes no cell ends the loop, and the result is extracted at
+# the slow corner for the route checks.
 $(eval $(call content_stamp,hold,$(BALANCE_DIR)/final.odb flow/hold_eco.tcl flow/final.tcl flow/extraction.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)))
 
 $(HOLD_DIR)/final.odb: $(STAMP_DIR)/hold.sha
-	@mkdir -p $(HOLD_DIR)/start
+	@rm -rf $(HOLD_DIR)
+	@mkdir -p $(HOLD_DIR)
 	cp $(BALANCE_DIR)/route_drc.rpt $(HOLD_DIR)/route_drc.rpt
-	INPUT_DB=$(BALANCE_DIR)/final.odb OUTPUT_DEF=$(HOLD_DIR)/start/$(TOP).def OUTPUT_NETLIST=$(HOLD_DIR)/start/$(TOP).v \
-	    $(call run_layout,flow/final.tcl,$(HOLD_DIR)/start/final_def.log)
-	VIEW_DEF=$(HOLD_DIR)/start/$(TOP).def VIEW_DIR=$(HOLD_DIR)/start \
-	    openroad -no_splash -no_init -exit flow/extraction.tcl >$(HOLD_DIR)/start/extraction.log 2>&1 \
-	    || { tail $(HOLD_DIR)/start/extraction.log; echo "extraction of the balanced layout failed"; exit 1; }
-	FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$(BALANCE_DIR)/final.odb STAGE_DIR=$(HOLD_DIR) \
-	    HOLD_SPEF_DIR=$(HOLD_DIR)/start OUTPUT_DB=$(HOLD_DIR)/repaired.odb \
-	    $(call run_layout,flow/hold_eco.tcl,$(HOLD_DIR)/hold_eco.log)
-	grep -E '^(balanced (setup|hold) slack|nets routed again|cells (added|resized))' $(HOLD_DIR)/hold_eco.log
+	input=$(BALANCE_DIR)/final.odb; \
+	for round in 1 2 3; do \
+	    folder=$(HOLD_DIR)/round_$$round; \
+	    mkdir -p $$folder/start; \
+	    INPUT_DB=$$input OUTPUT_DEF=$$folder/start/$(TOP).def OUTPUT_NETLIST=$$folder/start/$(TOP).v \
+	        $(call run_layout,flow/final.tcl,$$folder/start/final_def.log) || exit 1; \
+	    VIEW_DEF=$$folder/start/$(TOP).def VIEW_DIR=$$folder/start \
+	        openroad -no_splash -no_init -exit flow/extraction.tcl >$$folder/start/extraction.log 2>&1 \
+	        || { tail $$folder/start/extraction.log; echo "extraction of round $$round failed"; exit 1; }; \
+	    FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$$input STAGE_DIR=$$folder \
+	        HOLD_SPEF_DIR=$$folder/start OUTPUT_DB=$$folder/repaired.odb \
+	        $(call run_layout,flow/hold_eco.tcl,$$folder/hold_eco.log) || exit 1; \
+	    echo "round $$round"; \
+	    grep -E '^(balanced (setup|hold) slack|balanced slew|nets routed again|cells (added|resized)|slew violations)' $$folder/hold_eco.log; \
+	    input=$$folder/repaired.odb; \
+	    [ ! -f $$folder/route_drc.rpt ] || cp $$folder/route_drc.rpt $(HOLD_DIR)/route_drc.rpt; \
+	    grep -q '^cells added: 0$$' $$folder/hold_eco.log && grep -q '^cells resized: 0$$' $$folder/hold_eco.log && break; \
+	done; \
+	cp $$input $(HOLD_DIR)/repaired.odb
 	INPUT_DB=$(HOLD_DIR)/repaired.odb OUTPUT_DEF=$(HOLD_DIR)/$(TOP).def OUTPUT_NETLIST=$(HOLD_DIR)/$(TOP).v \
 	    $(call run_layout,flow/final.tcl,$(HOLD_DIR)/final_def.log)
 	VIEW_DEF=$(HOLD_DIR)/$(TOP).def VIEW_DIR=$(HOLD_DIR) EXTRACT_CORNERS=slow \

@@ -8,16 +8,18 @@ source [file dirname [info script]]/setup.tcl
 # repair, so a register whose branch it delayed can lose hold on a path
 # from an input port, whose budget counts from the mean arrival (run 58:
 # 8 ps at ff on one port path). This stage reads the kit's extraction of
-# the balanced layout at both corners, repairs setup at ss by sizing and
-# buffers and then hold at ff to the flow's margins where a path misses, and
-# routes only the nets of the added and resized cells. Long nets that leave
-# the channel lines' late capture registers can miss setup by a few tenths
-# once routed (run 69). The clock tree is not touched.
+# the balanced layout at both corners, repairs slew and then setup at ss by
+# sizing and buffers and hold at ff to the flow's margins where a path or a
+# pin misses, and routes only the nets of the added and resized cells. A
+# long net that the repair before routing buffered on estimates can miss
+# the slew limit and setup by a few tenths once routed (run 69). The clock
+# tree is not touched.
 set ::clock_tree_built 1
 open_stage
 
 set reports $::env(STAGE_DIR)
 set block   [ord::get_db_block]
+set slew_margin  10
 set setup_margin 0.10
 set hold_margin  0.02
 
@@ -48,6 +50,8 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "balanced setup slack %.3f ns" $setup]
 puts [format "balanced hold slack %.3f ns" $hold]
+set slew_violations [sta::max_slew_violation_count]
+puts "balanced slew violations: $slew_violations"
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
     -digits 3 > $reports/balanced_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
@@ -55,7 +59,7 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
 
 set added   {}
 set resized {}
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $slew_violations > 0} {
     remove_fillers
     global_route -start_incremental
 
@@ -65,9 +69,8 @@ if {$setup < 0 || $hold < 0} {
         dict set before [$inst getName] [$inst getPlacementStatus]
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp
-    }
+    repair_design -slew_margin $slew_margin
+    repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp
     repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -123,6 +126,7 @@ if {$setup < 0 || $hold < 0} {
 }
 puts "cells added: [llength $added]"
 puts "cells resized: [llength $resized]"
+puts "slew violations: [sta::max_slew_violation_count]"
 set stream [open $reports/added_cells.txt w]
 puts $stream [join [lmap inst $added {$inst getName}] "\n"]
 close $stream
