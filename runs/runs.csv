@@ -50,7 +50,7 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 48,93724,sign-off,,,,+1.021,0.000,17583,placed design of runs 34 to 47 against adjusted capacity; 1 in channels; routed with no router violation,0,1019325,39.3,run48_release_1_1.rst,release 1.1 from a clean checkout of 04710ff by make signoff in one go (8377 s): A0 repeats run 46; SIGNOFF OPEN on die area; clock power and power; 28 passed (lock N/A outside the project folder)
 49,93724,sign-off (B0),,,,+0.723,0.000,,B0 ECO on run 48's database; 1045 nets routed again,0,1019575,39.3,run48_release_1_1.rst,B0 of release 1.1: 75 cells added (78 with 3 router diodes); 44 resized; 2 moved; hold +0.057 ns at 60 ps; data slew 0.847 ns; SIGNOFF OPEN on die area alone; 28 passed
 50,93724,power table,,,,,,,,,,,run50_power_table.rst,"register and SRAM power of run 48 by group: link tiles 7,160 registers and 52.2 mW with leaves; occupancy loads on about 1.3% of cycles per link, cursor and lag on 20 to 40%; SRAM clock power follows edges, ports selected on 0.3 to 47% of cycles"
-51,88676,clock tree,,,,,,,,,,,run51_gated_tree.rst,"16 clk_core trees around the 212 clock gates at the tree stage: compact lines with spine buffers bring the band's halves within 0.2 ns; no tree meets 3.0 ns mean insertion with a narrow spread"
+51,88676,clock tree,,,,,,,,,,,run51_gated_tree.rst,16 clk_core trees around the 212 clock gates at the tree stage: compact lines with spine buffers bring the band's halves within 0.2 ns; no tree meets 3.0 ns mean insertion with a narrow spread
 52,88676,sign-off,,,,+0.703,0.000,15702,placed design of the gated RTL against adjusted capacity,0,,,run52_gated_layouts.rst,"first routed layouts of the gated RTL: power 153.8 mW (goal 223.0 passes), clock network 32.4 mW, latency 3.34 ns, own skew 0.612 ns with 124 balance buffers and 227 resized stages (tree e24)"
 53,88676,sign-off,,,,+0.703,0.000,15702,placed design of the gated RTL against adjusted capacity; 16 in channels,0,1006767,38.8,run53_release_1_2.rst,"release 1.2 from a clean clone of 31a605a beside the locked files (lock passes): A0 SIGNOFF OPEN on die area, clock power 32.43 mW and clock latency 3.340 ns; power 153.78 mW passes 223.0; 29 passed"
 54,88676,sign-off (B0),,,,+0.611,0.000,,B0 ECO on run 53's database; 540 nets routed again,0,,,run53_release_1_2.rst,"B0 of release 1.2: 252 cells added (254 by the ECO's count), 36 resized, 1 moved; hold +0.056 ns at 60 ps; hold buffers 0.321%; SIGNOFF OPEN on die area alone; 29 passed; lock passes"
@@ -67,3 +67,5 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 65,88676,detailed route (B1),,,,+0.630,0.000,,B1 ECO: 66 nets routed in full on met1 to met3; 40 held nets let go; 5 branches on nets with met4,0,979304,,run65_b1_eco.rst,"B1 metal-only ECO: 41 spares and the flag's flop in 9 islands with 14 repeaters; B0's compare and decodes reused; terms merged at gate inputs with 4.5 ns of slack; hold +0.055 ns at 60 ps, data slew 0.925 ns, no router or antenna violation"
 66,88676,sign-off (B0 and B1),,,,+0.629,0.000,,B0 with spares and B1 signed off from the working tree,0,979304,,run66_b0_b1_signoff.rst,"B0: SIGNOFF OPEN on the die area alone (30 passed); B1: SIGNOFF OPEN on the die area alone (29 passed), frozen against B0 with no change in base layers, pins, outline, clock tree, met4, via3, via4 or met5; B1's own eqcheck proof ends with no answer in 3,000 s (pending)"
 67,88676,"sign-off (A0, B0 and B1)",,,,+0.612,0.000,,not measured in this run,0,1006508,38.8,run67_release_1_3.rst,"release 1.3 from a clean clone of 9c7f1d8 beside the locked files (lock passes), 12,622 s: A0 SIGNOFF OPEN on die area and clock power 30.94 mW (DEF equal to run 58's); B0 with 132 spare islands SIGNOFF OPEN on die area alone, setup +0.629 ns, hold +0.056 ns at 60 ps (DEF equal to run 64's); B1 SIGNOFF OPEN on die area alone, frozen against B0 with no change (DEF equal to run 65's); B1's own equivalence proof in two steps passes in 25 s"
+68,88713,detailed route,+0.280,,,-0.757,-9.572,,placed = after the tree; routed figures from the flow's report,0,,,run68_mended_rtl.rst,first layout of the mended RTL (G1 to G4): setup missed after routing on the cursor hold from the offset adder (-0.757 ns at a cursor gate) and on the in-flight slot decoded in every tile (-0.61 to -0.68 ns); stopped after routing
+69,88713,hold ECO (A0),,,,+0.126,0.000,,route checks after the last ECO,0,,,run69_mended_layout.rst,"enqueue paths off the tiles' critical paths; last ECO repairs slew, setup and hold in up to three rounds (55/7/1 cells added, 26/2/6 resized); setup +0.126 ns, hold +0.084 ns; function checks pass (mutants 26 of 30, 18 of 20; faults 20 of 20)"
