@@ -446,6 +446,9 @@ SIGNOFF_OUT     := $(BUILD)/signoff/full
 SIGNOFF_B0_OUT  := $(BUILD)/signoff/b0
 SIGNOFF_B1_OUT  := $(BUILD)/signoff/b1
 SIGNOFF_ARGS    ?=
+# Parts of the step list can run as jobs side by side, each with its own
+# list of step times
+SIGNOFF_TIMES   ?= $(BUILD)/signoff/steps.txt
 OWN_CHECKS      := scan-sim scan-sim-fails reset-sim reset-sim-fails gate-sim gate-sim-fails \
                    clock-checks clock-checks-fails \
                    utilization utilization-fails views views-check-fails scrub-sim scrub-sim-fails mutant-proofs \
@@ -459,7 +462,7 @@ signoff_step = signoff run $(1) -j $(SIGNOFF_THREADS) --out $(2) $(SIGNOFF_ARGS)
 
 signoff: final
 	@mkdir -p $(BUILD)/signoff
-	@: >$(BUILD)/signoff/steps.txt
+	@: >$(SIGNOFF_TIMES)
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    start=$$(date +%s); \
@@ -471,9 +474,9 @@ signoff: final
 	    esac; \
 	    result=$$([ $$status -eq 0 ] && echo pass || echo FAIL); \
 	    [ $$status -eq 0 ] || failed=1; \
-	    printf '%-22s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >>$(BUILD)/signoff/steps.txt; \
+	    printf '%-22s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >>$(SIGNOFF_TIMES); \
 	done; \
-	cat $(BUILD)/signoff/steps.txt; \
+	cat $(SIGNOFF_TIMES); \
 	exit $$failed
 
 clean-flow:

@@ -24,12 +24,16 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # 1.0 ns limit, and a round follows while a data pin is above 0.95 ns after
 # routing. Hold is aimed 20 ps past the B0 uncertainty, as in the A0 flow.
 # Setup repair only sizes and buffers, and only where the slack falls below
-# 0.6 ns, of the 0.75 ns that A0 keeps at sign-off (run 34).
+# 0.1 ns. A0 keeps about 0.13 ns after its last ECO (run 69), and a margin of
+# 0.6 ns made the first round touch some 300 paths that A0 meets, whose
+# rerouted nets then missed by 0.65 ns (run 70). The nets that a round
+# routes again can detour through the channels and miss again, which the
+# next round mends, so up to five rounds run.
 set slew_margin  10
 set slew_target  0.95
 set hold_margin  0.02
-set setup_margin 0.60
-set rounds       3
+set setup_margin 0.10
+set rounds       5
 
 write_def $reports/start.def
 
