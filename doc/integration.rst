@@ -13,12 +13,16 @@ The chip holds two instances of ``yurt_dls``, one for each direction of the
 emulated WAN, and each stands beside the buffer manager with its west edge
 facing it. Both instances are the same hard block: one flat level in
 sky130hd with 12 SRAM macros, closed at 104.17 MHz at ss, 1.60 V, 100 C.
-Every figure below belongs to the routed A0 layout of release 1.2 (run 58)
-unless another run is named; release 1.3 (run 67, from commit 9c7f1d8)
-keeps that A0 layout, its DEF unchanged, and adds B0's spare islands and
-the stepping B1 (sections 10 and 11). Release 1.2 gates most of the block's clocks
-(specification, section 2.4) and builds its ``clk_core`` tree around the
-gates, with inverter stages above the taps (section 8.1); the outline, macros and pins are those of 1.0. B0 differs from A0 only as section 10 gives.
+Release 1.4 (run 70) is built from the RTL as mended for the design
+review's findings G1 to G4, with a new A0 layout from the same floorplan,
+tree scripts, outline, macros and pins, and a new B0 with its spare
+islands. Its clock figures are given in section 5.1. Every other figure
+below belongs to the routed A0 layout of release 1.2 (run 58) unless
+another run is named, and is not measured again for 1.4. The block gates
+most of its clocks (specification, section 2.4) and builds its
+``clk_core`` tree around the gates, with inverter stages above the taps
+(section 8.1). B0 differs from A0 only as section 10 gives. Release 1.4
+has no B1 (section 11).
 
 The main figures of the block are given in the following table.
 
@@ -199,8 +203,9 @@ instance. The block draws about 85 mA on each rail in the workload.
 -------------------
 
 Each clock enters on the north edge and reaches its sinks through its own
-tree. ``clk_core`` has 12,967 sinks, which are 12,943 register clock pins
-and the 24 clock pins of the 12 SRAM macros; 8,636 of the registers and 23
+tree. ``clk_core`` has 12,999 sinks in release 1.4 (12,967 in 1.2), which
+are the register clock pins and the 24 clock pins of the 12 SRAM macros; in
+1.2 8,636 of the registers and 23
 of the SRAM pins stand behind the block's 212 clock gates (section 5.3).
 ``clk_cfg`` has 88 register clock pins. No clock is generated or divided
 inside the block.
@@ -208,7 +213,7 @@ inside the block.
 The insertion delay from the clock pin to the sinks at each corner is given
 in the following table. The figures are late arrivals, with the 5% late
 derate, timed with sign-off's own parasitics of the A0 layout of release
-1.2 (run 58; maximum RC at ss, nominal at tt, minimum at ff), which the
+1.4 (run 70; maximum RC at ss, nominal at tt, minimum at ff), which the
 SPEF views carry (``make clock-checks``). Both modes give the same
 figures, because the shift mode opens every gate and changes no cell on a
 clock path.
@@ -216,25 +221,24 @@ clock path.
 ==============  ==========  ========  ==========  ==========  ==========  ==========
 Corner          Clock       RC        Sinks       Mean (ns)   Earliest    Latest
 ==============  ==========  ========  ==========  ==========  ==========  ==========
-ss_100C_1v60    clk_core    max       12,967      3.097       2.909       3.481
-ss_100C_1v60    clk_cfg     max       88          1.157       1.152       1.162
-tt_025C_1v80    clk_core    nom       12,967      1.750       1.651       2.024
-tt_025C_1v80    clk_cfg     nom       88          0.651       0.647       0.654
-ff_n40C_1v95    clk_core    min       12,967      1.189       1.116       1.389
-ff_n40C_1v95    clk_cfg     min       88          0.442       0.438       0.445
+ss_100C_1v60    clk_core    max       12,999      3.206       2.934       3.718
+ss_100C_1v60    clk_cfg     max       88          0.901       0.897       0.904
+tt_025C_1v80    clk_core    nom       12,999      1.816       1.695       2.157
+tt_025C_1v80    clk_cfg     nom       88          0.512       0.509       0.514
+ff_n40C_1v95    clk_core    min       12,999      1.236       1.160       1.462
+ff_n40C_1v95    clk_cfg     min       88          0.347       0.344       0.349
 ==============  ==========  ========  ==========  ==========  ==========  ==========
 
-Sign-off gives the mean ``clk_core`` arrival without derate as 2.950 ns at
-ss, 1.666 ns at tt and 1.133 ns at ff (run 58), against 3.340, 1.840 and
-1.220 ns in the first tree of release 1.2 (run 55) and 2.896, 1.597 and
-1.060 ns in release 1.1 (run 48). The chip's tree thus absorbs 1.82 ns
-between the corners on each port path, where it absorbed 1.84 ns in 1.1.
+Sign-off gives the mean ``clk_core`` arrival without derate as 3.053 ns at
+ss, 1.730 ns at tt and 1.177 ns at ff (run 70), against 2.950, 1.666 and
+1.133 ns in release 1.2 (run 58). The chip's tree thus absorbs 1.88 ns
+between the corners on each port path, where it absorbed 1.82 ns in 1.2.
 The figures include the ``buf_2`` that the constraints place at each input
 as the chip's driver. The chip's own driver replaces it.
 
-The ``clk_core`` sinks spread over 0.572 ns at ss, 0.373 ns at tt and
-0.273 ns at ff, against the 0.25 ns target at ss, which stands in the
-block's pending list. The earliest sink is a register of the ``u_next_1``
+The ``clk_core`` sinks spread over 0.784 ns at ss, 0.462 ns at tt and
+0.302 ns at ff in release 1.4 (0.572, 0.373 and 0.273 ns in 1.2), against
+the 0.25 ns target at ss, which stands in the block's pending list. The earliest sink is a register of the ``u_next_1``
 read port outside the gates and the latest are read capture registers of
 a bucket macro.
 
@@ -479,8 +483,11 @@ File                          Content
 B1 is a metal-only stepping of B0 that adds the store-full flag and the
 stepping code (specification, sections 6.5 and 9.6). It is part of
 release 1.3, signed off in run 67 from commit 9c7f1d8 (SIGNOFF OPEN on
-the die area alone, which it keeps from A0's outline), as is B0 with its
-spare islands. Its cells, their
+the die area alone, which it keeps from A0's outline), and is built on
+that release's B0 and RTL. Release 1.4 has no B1: its ECO reuses the
+ingress's admission test that B0 already computes, and the netlist of the
+mended RTL holds no net set of five or fewer in that cone with the test's
+function (run 70). The rest of this section describes release 1.3's B1. Its cells, their
 places, the fill, the pins, the outline, met4, via3, via4 and met5 equal
 B0's, so only the masks from mcon, with its li1 pads on the cell pins,
 to met3 are new. It keeps B0's
@@ -544,10 +551,11 @@ The following points are not covered by the figures above, or stand open.
   DRC and LVS the macros are black boxes. Their power is the kit's
   Liberty energy per clock edge, which the gates now take on 3% to 47% of
   the cycles, plus the 5 mW a macro that sign-off adds: an estimate too.
-- The ``clk_core`` sinks spread over 0.572 ns at ss against the 0.25 ns
-  target, and the tree's worst pin has 0.713 ns of slew at ss against the
-  0.50 ns aim, under the 0.75 ns limit (section 5.1; runs 58 and 67). Both stand open in
-  the block's pending list. The layout tool's own extractor still reads
+- The ``clk_core`` sinks spread over 0.784 ns at ss against the 0.25 ns
+  target, and the tree's worst pins, four inputs of the east clock hubs,
+  have up to 0.769 ns of slew at ss against the 0.75 ns limit (section
+  5.1; run 70). Both stand open in the block's pending list, as does the
+  mean ``clk_core`` arrival of 3.053 ns at ss against the 3.0 ns goal. The layout tool's own extractor still reads
   the long clock nets with about half of sign-off's coupling, so the flow
   does not use it after routing (section 5.2); why it does was not traced.
 - Only the shift mode is timed for test. Capture with ``scan_en`` low in

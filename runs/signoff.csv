@@ -1,49 +1,35 @@
 name,figure,value
 yurt_dls,bench_enqueue_mpps,26.042
 yurt_dls,bench_release_mpps,26.046
-yurt_dls,cell_area_um2,962354
+yurt_dls,cell_area_um2,1.00295e+06
 yurt_dls,core_area_um2,6.12757e+06
 yurt_dls,die_area_um2,6.23505e+06
 yurt_dls,die_aspect_ratio,1.40047
-yurt_dls,excepted_endpoints,19150
+yurt_dls,excepted_endpoints,19142
 yurt_dls,exceptions,17
-yurt_dls,hold_slack_ns,0.075646
+yurt_dls,hold_slack_ns,0.082544
 yurt_dls,max_delays_ns,9.6
 yurt_dls,period_ns,9.6
-yurt_dls,power_mw,152.131
-yurt_dls,setup_slack_ns,0.611903
-yurt_dls,synth_cells,88676
-yurt_dls,timed_endpoints,72509
-yurt_dls,wire_length_um,6.88611e+06
+yurt_dls,power_mw,152.971
+yurt_dls,setup_slack_ns,0.126278
+yurt_dls,synth_cells,88701
+yurt_dls,timed_endpoints,72693
+yurt_dls,wire_length_um,7.39656e+06
 yurt_dls_b0,bench_enqueue_mpps,26.042
 yurt_dls_b0,bench_release_mpps,26.046
-yurt_dls_b0,cell_area_um2,979304
+yurt_dls_b0,cell_area_um2,1.02101e+06
 yurt_dls_b0,core_area_um2,6.12757e+06
 yurt_dls_b0,die_area_um2,6.23505e+06
 yurt_dls_b0,die_aspect_ratio,1.40047
-yurt_dls_b0,excepted_endpoints,19150
+yurt_dls_b0,excepted_endpoints,19142
 yurt_dls_b0,exceptions,17
-yurt_dls_b0,hold_slack_ns,0.055595
+yurt_dls_b0,hold_slack_ns,0.07074
 yurt_dls_b0,max_delays_ns,9.6
 yurt_dls_b0,period_ns,9.6
-yurt_dls_b0,power_mw,152.165
-yurt_dls_b0,setup_slack_ns,0.629492
-yurt_dls_b0,synth_cells,88676
-yurt_dls_b0,timed_endpoints,72509
-yurt_dls_b0,wire_length_um,6.89208e+06
+yurt_dls_b0,power_mw,152.904
+yurt_dls_b0,setup_slack_ns,0.175923
+yurt_dls_b0,synth_cells,88701
+yurt_dls_b0,timed_endpoints,72693
+yurt_dls_b0,wire_length_um,7.35185e+06
 yurt_dls_b1,bench_enqueue_mpps,26.042
 yurt_dls_b1,bench_release_mpps,26.046
-yurt_dls_b1,cell_area_um2,979304
-yurt_dls_b1,core_area_um2,6.12757e+06
-yurt_dls_b1,die_area_um2,6.23505e+06
-yurt_dls_b1,die_aspect_ratio,1.40047
-yurt_dls_b1,excepted_endpoints,19152
-yurt_dls_b1,exceptions,17
-yurt_dls_b1,hold_slack_ns,0.055598
-yurt_dls_b1,max_delays_ns,9.6
-yurt_dls_b1,period_ns,9.6
-yurt_dls_b1,power_mw,152.179
-yurt_dls_b1,setup_slack_ns,0.629488
-yurt_dls_b1,synth_cells,81433
-yurt_dls_b1,timed_endpoints,72515
-yurt_dls_b1,wire_length_um,6.89935e+06
