@@ -90,6 +90,87 @@ check_antennas -report_file $reports/spares_antennas.rpt
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
                   sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
+check_placement
+
+# -----------------------------------------------------------------------------
+# Slew repair of the nets routed again
+# -----------------------------------------------------------------------------
+
+# A net routed around an island can come out longer than its driver takes,
+# after the ECO's rounds have met the limit. The stage reads the kit's view
+# and repairs slew as those rounds do, with the spares and every kept cell
+# locked, and routes the nets of the changed cells again (run 70 left one
+# net at 1.346 ns against the 1.0 ns limit).
+set slew_margin 10
+set slew_target 0.95
+set moves "$::env(PYTHON) [file dirname [info script]]/b0_moves.py"
+
+# The clock tree stays as the flow built it
+set stream [open $reports/clock_cells.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+    set_dont_touch $name
+}
+close $stream
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        set_dont_touch [$net getName]
+    }
+}
+
+extract kit
+lassign [report_revision "spares kit"] setup hold slew
+for {set round 1} {$round <= 2 && $slew > $slew_target} {incr round} {
+    write_def $reports/spares_round_$round.def
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin
+
+    write_def $reports/spares_repaired_$round.def
+    exec {*}$moves lock --start $reports/spares_round_$round.def --repaired $reports/spares_repaired_$round.def \
+        --clock-cells $reports/clock_cells.txt --output $reports/spares_lock_$round.tcl >@ stdout
+    source $reports/spares_lock_$round.tcl
+    foreach name $eco_locked {
+        [$block findInst $name] setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach name $eco_locked {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
+    check_placement
+
+    write_def $reports/spares_legal_$round.def
+    exec {*}$moves count --start $reports/start.def --final $reports/spares_legal_$round.def \
+        --since $reports/spares_round_$round.def --clock-cells $reports/clock_cells.txt \
+        --output $reports/spares_moves_$round.txt --touched $reports/spares_touched_$round.tcl >@ stdout
+    source $reports/spares_touched_$round.tcl
+    set rerouted [dict create]
+    foreach name $eco_touched {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            dict set rerouted [$net getName] 1
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "spares round $round nets routed again: [dict size $rerouted]"
+
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+        -output_drc $reports/spares_drc.rpt -verbose 0
+    check_antennas -report_file $reports/spares_antennas.rpt
+    filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
+                      sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+    global_connect
+    check_placement
+
+    extract kit
+    lassign [report_revision "spares round $round"] setup hold slew
+}
+
 foreach cell $spare_cells {
     [$block findInst [lindex $cell 0]] setPlacementStatus PLACED
 }
@@ -99,8 +180,6 @@ check_placement
 # Reports
 # -----------------------------------------------------------------------------
 
-extract kit
-report_revision "spares kit"
 extract flow
 report_revision "spares flow"
 report_design_area
