@@ -11,7 +11,6 @@ open_stage
 
 set reports $::env(STAGE_DIR)
 set block   [ord::get_db_block]
-set moves   "$::env(PYTHON) [file dirname [info script]]/b0_moves.py"
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -68,6 +67,7 @@ close $stream
 puts "clock tree held: [llength $clock_cells] cells, $clock_nets nets"
 
 source [file dirname [info script]]/eco_reports.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 extract flow
 report_revision "start flow"
@@ -99,51 +99,12 @@ for {set round 1} {$round <= $rounds && ($slew > $slew_target || $hold < 0 || $s
         }
     }
 
-    # Cells that the repair kept are locked, so that only added and resized
-    # cells find legal sites
-    write_def $reports/repaired_$round.def
-    exec {*}$moves lock --start $reports/round_$round.def --repaired $reports/repaired_$round.def \
-        --clock-cells $reports/clock_cells.txt --output $reports/lock_$round.tcl >@ stdout
-    source $reports/lock_$round.tcl
-    foreach name $eco_locked {
-        [$block findInst $name] setPlacementStatus LOCKED
-    }
-    detailed_placement
-    foreach name $eco_locked {
-        [$block findInst $name] setPlacementStatus PLACED
-    }
-    check_placement
-
-    # Nets of the cells that this round added, resized or moved are routed
-    # again; the moves are counted against the A0 layout
-    write_def $reports/legal_$round.def
-    exec {*}$moves count --start $reports/start.def --final $reports/legal_$round.def --since $reports/round_$round.def \
-        --clock-cells $reports/clock_cells.txt --output $reports/moves_$round.txt --touched $reports/touched_$round.tcl >@ stdout
-    source $reports/touched_$round.tcl
-    set rerouted [dict create]
-    foreach name $eco_touched {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            dict set rerouted [$net getName] 1
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    puts "round $round nets routed again: [dict size $rerouted]"
-
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-        -output_drc $reports/route_drc.rpt -verbose 0
-    check_antennas -report_file $reports/antennas.rpt
-
-    filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
-                      sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-    global_connect
-    check_placement
+    # Cells that the repair kept are locked while the added and resized
+    # cells are legalized, and the nets of the cells that this round added,
+    # resized or moved are routed again
+    eco_legalize "" $round
+    set count [eco_route "" $round route_drc.rpt antennas.rpt]
+    puts "round $round nets routed again: $count"
 
     extract kit
     lassign [report_revision "round $round"] setup hold slew

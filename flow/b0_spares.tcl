@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/eco_reports.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 set ::clock_tree_built 1
 open_stage
@@ -103,7 +104,6 @@ check_placement
 # net at 1.346 ns against the 1.0 ns limit).
 set slew_margin 10
 set slew_target 0.95
-set moves "$::env(PYTHON) [file dirname [info script]]/b0_moves.py"
 
 # The clock tree stays as the flow built it
 set stream [open $reports/clock_cells.txt]
@@ -125,47 +125,9 @@ for {set round 1} {$round <= 2 && $slew > $slew_target} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin
 
-    write_def $reports/spares_repaired_$round.def
-    exec {*}$moves lock --start $reports/spares_round_$round.def --repaired $reports/spares_repaired_$round.def \
-        --clock-cells $reports/clock_cells.txt --output $reports/spares_lock_$round.tcl >@ stdout
-    source $reports/spares_lock_$round.tcl
-    foreach name $eco_locked {
-        [$block findInst $name] setPlacementStatus LOCKED
-    }
-    detailed_placement
-    foreach name $eco_locked {
-        [$block findInst $name] setPlacementStatus PLACED
-    }
-    check_placement
-
-    write_def $reports/spares_legal_$round.def
-    exec {*}$moves count --start $reports/start.def --final $reports/spares_legal_$round.def \
-        --since $reports/spares_round_$round.def --clock-cells $reports/clock_cells.txt \
-        --output $reports/spares_moves_$round.txt --touched $reports/spares_touched_$round.tcl >@ stdout
-    source $reports/spares_touched_$round.tcl
-    set rerouted [dict create]
-    foreach name $eco_touched {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            dict set rerouted [$net getName] 1
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    puts "spares round $round nets routed again: [dict size $rerouted]"
-
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-        -output_drc $reports/spares_drc.rpt -verbose 0
-    check_antennas -report_file $reports/spares_antennas.rpt
-    filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
-                      sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-    global_connect
-    check_placement
+    eco_legalize spares_ $round
+    set count [eco_route spares_ $round spares_drc.rpt spares_antennas.rpt]
+    puts "spares round $round nets routed again: $count"
 
     extract kit
     lassign [report_revision "spares round $round"] setup hold slew

@@ -42,7 +42,7 @@ $(B0_DIR)/$(TOP)_b0_%.sdc: constraints/$(TOP)_%.sdc scripts/b0_constraints.py
 # -----------------------------------------------------------------------------
 
 # The stage reruns when the content of its inputs changes, not their dates
-B0_INPUTS := $(B0_START) $(B0_SDC) flow/b0_eco.tcl flow/b0_moves.py flow/eco_reports.tcl flow/extraction.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk
+B0_INPUTS := $(B0_START) $(B0_SDC) flow/b0_eco.tcl flow/b0_moves.py flow/eco_reports.tcl flow/eco_route.tcl flow/extraction.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk
 
 $(B0_DIR)/stamps/eco.sha: $(B0_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -71,7 +71,7 @@ export SPARE_MIX     := inv_2:3 nand2_2:2 nor2_2:2 a21oi_2:1 o21ai_2:1 xor2_1:1 
 export SPARE_DENSITY := 1000
 export SPARE_REACH   := 150
 
-SPARE_INPUTS := $(B0_DIR)/b0.odb $(B0_SDC) flow/b0_spares.tcl flow/b0_moves.py flow/spare_plan.py flow/eco_reports.tcl flow/extraction.tcl \
+SPARE_INPUTS := $(B0_DIR)/b0.odb $(B0_SDC) flow/b0_spares.tcl flow/b0_moves.py flow/spare_plan.py flow/eco_reports.tcl flow/eco_route.tcl flow/extraction.tcl \
                 flow/setup.tcl flow/layer_rc.tcl tools/tools.mk
 
 $(B0_DIR)/stamps/spares.sha: $(SPARE_INPUTS) FORCE
