@@ -7,7 +7,7 @@ import argparse
 import re
 import sys
 
-from b1_reuse import read_max_capacitance
+from b1_reuse import PIN_FF, WIRE_FF_PER_UM, read_max_capacitance
 
 PREFIX     = "sky130_fd_sc_hd__"
 BUFFERS    = ("__buf_", "__clkbuf_", "__dlygate", "__dlymetal")
@@ -138,16 +138,21 @@ class Layout:
         return None
 
 
-WIRE_FF_PER_UM = 0.2012
-PIN_FF         = 4.5
 WEAK_BRANCH_FF = 15.0
 BUFFER_REACH   = 90
-FANOUT_REACH   = 200
 
 # A patch net routes about half again longer than its half perimeter among
 # the held wiring, so a gate is buffered above a third of its load limit
 LOAD_SHARE     = 0.33
 ISLAND_SHARE   = 6
+
+# A repeater of a cone net stands within this of the box of its driver and
+# loads, half the usual spacing of islands
+WAY_MARGIN     = 40
+
+# Repeaters that one net of the cone may take, the parts of a split net
+# included
+MOST_REPEATERS = 3
 
 
 def distance(a, b):
@@ -337,9 +342,13 @@ def main():
         ys = [p[1] for p in points]
         return WIRE_FF_PER_UM * (max(xs) - min(xs) + max(ys) - min(ys)) + PIN_FF * (len(points) - 1)
 
-    # B0 nets first, the weakest driver first, since their buffer must stand
-    # nearest their driver
+    # Load limit of a net's driver: a gate of the cone, or B0's driver of a
+    # port's net
     def drive_of(port):
+        if port in drivers:
+            gate = drivers[port]
+            output = next(pin for pin, other in gate["pins"].items() if other == port and pin in OUTPUTS)
+            return limits[(gate["master"], output)]
         if port not in ports or ports[port][0] not in ("output", "net"):
             return float("inf")
         role, target = ports[port]
@@ -350,19 +359,17 @@ def main():
         pin = next(pin for name, pin in layout.nets[net]["pins"] if name == inst)
         return limits.get((layout.master(inst), pin), float("inf"))
 
-    def repeater(near, reach, fanout):
-        # A spare buffer within reach of the point, or else the nearest
-        # inverter there and another beside it, which serve as one. A net
-        # of the cone takes a buffer wherever one is within reach, since its
-        # repeater drives several loads.
+    def repeater(near, reach):
+        # For a branch of a B0 net: a spare buffer within reach of the
+        # point, or else the nearest inverter there and another beside it,
+        # which serve as one.
         # A repeater adds one short net, so it takes no part of an island's
         # share
         def nearest(master):
             return min(free[master], key=lambda inst: distance(layout.position(inst), near))
         single = nearest(buffer_master)
         first = nearest(PREFIX + "inv_2")
-        if (fanout and distance(layout.position(single), near) <= reach) or \
-                distance(layout.position(single), near) <= distance(layout.position(first), near) + 10:
+        if distance(layout.position(single), near) <= distance(layout.position(first), near) + 10:
             if distance(layout.position(single), near) > reach:
                 return None
             return [take(buffer_master, near, share=float("inf"))]
@@ -371,17 +378,69 @@ def main():
         first = take(PREFIX + "inv_2", near, share=float("inf"))
         return [first, take(PREFIX + "inv_2", layout.position(first), share=float("inf"))]
 
+    def balanced_repeater(start, limit, ends):
+        # For a net that a gate of the cone drives: among the free buffers
+        # and pairs of inverters of one island (a NAND2 with its inputs
+        # joined serves as one) that keep the gate's part
+        # within its share, the one that leaves the larger of the two parts'
+        # loads, each against its own driver's share, the smallest, and
+        # where none does, the one nearest the gate; in either case only
+        # where that is below the net's own load against its driver's share
+        options = [([inst], limits[(buffer_master, "X")]) for inst in free[buffer_master]]
+        by_island = {}
+        for master in (PREFIX + "inv_2", PREFIX + "nand2_2"):
+            for inst in sorted(free[master]):
+                by_island.setdefault(island(inst), []).append(inst)
+        for members in by_island.values():
+            if len(members) >= 2:
+                options.append((members[:2], limits[(layout.master(members[1]), "Y")]))
+        # A repeater stands on the way, within half an island's spacing of
+        # the box of the gate and its loads, so that the net takes no detour
+        xs = [point[0] for point in [start] + ends]
+        ys = [point[1] for point in [start] + ends]
+
+        def on_the_way(option):
+            x, y = layout.position(option[0][0])
+            return min(xs) - WAY_MARGIN <= x <= max(xs) + WAY_MARGIN and min(ys) - WAY_MARGIN <= y <= max(ys) + WAY_MARGIN
+        options = [option for option in options if on_the_way(option)]
+        if not options:
+            return None
+
+        def cost(option):
+            spares, own = option
+            first = load_of([start, layout.position(spares[0])]) / (LOAD_SHARE * limit)
+            second = load_of([layout.position(spares[-1])] + ends) / (LOAD_SHARE * own)
+            return (first > 1.0, max(first, second) if first <= 1.0 else first, spares)
+        (_, worst, spares), _ = min((cost(option), option) for option in options)
+        if worst >= load_of([start] + ends) / (LOAD_SHARE * limit):
+            return None
+        for inst in spares:
+            free[layout.master(inst)].remove(inst)
+            used[island(inst)] = used.get(island(inst), 0) + 1
+        return spares
+
+    def stage(spare, source, target):
+        # A repeater's stage on its spare: a buffer, an inverter, or a NAND2
+        # with both inputs joined, which serves as an inverter
+        master = layout.master(spare)
+        if master == buffer_master:
+            return {"master": master, "pins": {"A": source, "X": target}}
+        if master == PREFIX + "nand2_2":
+            return {"master": master, "pins": {"A": source, "B": source, "Y": target}}
+        return {"master": master, "pins": {"A": source, "Y": target}}
+
+    def chain_of(spares, source, target, middle):
+        if len(spares) == 1:
+            return [stage(spares[0], source, target)]
+        chain = [stage(spares[0], source, middle), stage(spares[1], middle, target)]
+        drivers[middle], loads[middle] = chain[0], [chain[1]]
+        return chain
+
     def drive(net, sinks, spares):
         # Puts the spares between the net and its sinks, which move to a
         # new net behind them
         inner = net + "_buffered"
-        if len(spares) == 1:
-            chain = [{"master": buffer_master, "pins": {"A": net, "X": inner}}]
-        else:
-            middle = net + "_inverted"
-            chain = [{"master": PREFIX + "inv_2", "pins": {"A": net, "Y": middle}},
-                     {"master": PREFIX + "inv_2", "pins": {"A": middle, "Y": inner}}]
-            drivers[middle], loads[middle] = chain[0], [chain[1]]
+        chain = chain_of(spares, net, inner, net + "_inverted")
         for gate in sinks:
             for pin, other in gate["pins"].items():
                 if other == net:
@@ -393,40 +452,129 @@ def main():
             gates.append(gate)
         return inner
 
-    for net in sorted({net for gate in gates for pin, net in gate["pins"].items()},
-                      key=lambda net: (net not in anchors, drive_of(net), net)):
-        sinks = list(loads.get(net, []))
-        if not sinks:
-            continue
-        if net in drivers:
-            driver_gate = drivers[net]
-            points = [position_of(driver_gate)] + [position_of(gate) for gate in sinks]
-            output = next(pin for pin, other in driver_gate["pins"].items() if other == net and pin in OUTPUTS)
-            if load_of(points) <= LOAD_SHARE * limits[(driver_gate["master"], output)]:
+    def drive_front(net, spares):
+        # Puts the spares between the net's driving gate and the net, whose
+        # port end stays where it is; returns the gate's new output net
+        driver_gate = drivers[net]
+        output = next(pin for pin, other in driver_gate["pins"].items() if other == net and pin in OUTPUTS)
+        front = "_front%d_" % len(gates)
+        driver_gate["pins"][output] = front
+        chain = chain_of(spares, front, net, "_front%d_inverted_" % len(gates))
+        drivers[front], loads[front], drivers[net] = driver_gate, [chain[0]], chain[-1]
+        for index, (gate, spare) in enumerate(zip(chain, spares)):
+            gate["name"] = "_repeater%d_%d_" % (len(gates), index)
+            place[gate["name"]] = spare
+            gates.append(gate)
+        return front
+
+    # Each net is judged again once a repeater splits it, the part before
+    # the repeater and the part after, since the spare nearest the aim can
+    # stand far from it. A net's port end (the flag's data or a changed
+    # register pin) counts as a load, and the flag's output as a driver.
+    flag_output_port = next((port for port, (role, target) in ports.items() if (role, target) == ("flag", "output")), None)
+    # B0 nets first, whose repeater must stand within reach of their pin,
+    # then the cone's nets; in each the weakest driver first
+    worklist = sorted({net for gate in gates for pin, net in gate["pins"].items()},
+                      key=lambda net: (not (net in anchors and ports[net][0] in ("output", "net")), drive_of(net), net))
+    splits = {}
+    stuck = []
+
+    def settle(worklist):
+        while worklist:
+            net = worklist.pop(0)
+            sinks = list(loads.get(net, []))
+            ends = [anchors[net]] if net in drivers and net in anchors and ports[net][0] in ("flag", "pin") else []
+            if not sinks and not ends:
                 continue
-            # A third of the way from the gate to its loads, so that the
-            # gate drives the shorter part of the net
-            middle_of_sinks = centre(points[1:])
-            near = tuple(points[0][axis] + (middle_of_sinks[axis] - points[0][axis]) / 3 for axis in (0, 1))
-            reach = FANOUT_REACH
-        elif net in anchors and ports[net][0] in ("output", "net"):
-            points = [anchors[net]] + [position_of(gate) for gate in sinks]
-            if load_of(points) <= WEAK_BRANCH_FF:
+            root = splits.get(net, (net, 0))
+            if root[1] >= MOST_REPEATERS:
+                line = "%d repeaters on %s, no more" % (root[1], root[0])
+                if line not in report:
+                    report.append(line)
                 continue
-            # Beside the B0 net's pin that the branch will start from
-            middle_of_sinks = centre([position_of(gate) for gate in sinks])
-            source = layout.net_of[(registers[net], "Q")] if ports[net][0] == "output" else escaped(ports[net][1])
-            near = min((layout.position(inst) for inst, pin in layout.nets[source]["pins"] if inst != "PIN"),
-                       key=lambda point: distance(point, middle_of_sinks))
-            reach = BUFFER_REACH
+            if net in drivers or net == flag_output_port:
+                if net in drivers:
+                    driver_gate = drivers[net]
+                    start = position_of(driver_gate)
+                    output = next(pin for pin, other in driver_gate["pins"].items() if other == net and pin in OUTPUTS)
+                    limit = limits[(driver_gate["master"], output)]
+                else:
+                    start = flag_position
+                    limit = limits[(flop_master, "Q")]
+                points = [start] + [position_of(gate) for gate in sinks] + ends
+                if load_of(points) <= LOAD_SHARE * limit:
+                    continue
+                spares = balanced_repeater(start, limit, points[1:])
+            elif net in anchors and ports[net][0] in ("output", "net"):
+                points = [anchors[net]] + [position_of(gate) for gate in sinks]
+                if load_of(points) <= WEAK_BRANCH_FF:
+                    continue
+                # Beside the B0 net's pin that the branch will start from
+                middle_of_sinks = centre([position_of(gate) for gate in sinks])
+                source = layout.net_of[(registers[net], "Q")] if ports[net][0] == "output" else escaped(ports[net][1])
+                near = min((layout.position(inst) for inst, pin in layout.nets[source]["pins"] if inst != "PIN"),
+                           key=lambda point: distance(point, middle_of_sinks))
+                spares = repeater(near, BUFFER_REACH)
+                if spares is None:
+                    report.append("no repeater within %d um of %s, left as it is" % (BUFFER_REACH, net))
+                    continue
+            else:
+                continue
+            if spares is None:
+                if net in drivers and not drivers[net]["name"].startswith("_repeater"):
+                    stuck.append(net)
+                else:
+                    report.append("no repeater that lowers the load of %s, left as it is" % net)
+                continue
+            # A B0 net's branch to a repeater within reach is taken as it is
+            if ends:
+                parts = [drive_front(net, spares), net]
+            elif net in drivers or net == flag_output_port:
+                parts = [net, drive(net, sinks, spares)]
+            else:
+                parts = [drive(net, sinks, spares)]
+            for part in parts:
+                splits[part] = (root[0], root[1] + 1)
+            worklist = parts + worklist
+            report.append("repeater            %s on %s, %.1f fF estimated" % (" ".join(spares), net, load_of(points)))
+
+    settle(worklist)
+
+    # A gate whose output no repeater can shorten, since the spares on its
+    # way are taken, moves to the free spare of its type nearest the middle
+    # of its loads, where that lowers the worst of its nets' loads against
+    # their drivers' shares; its nets are then judged again
+    def net_ratio(net):
+        if net not in drivers:
+            return 0.0
+        gate = drivers[net]
+        output = next(pin for pin, other in gate["pins"].items() if other == net and pin in OUTPUTS)
+        ends = [anchors[net]] if net in anchors and ports[net][0] in ("flag", "pin") else []
+        points = [position_of(gate)] + [position_of(other) for other in loads.get(net, [])] + ends
+        if len(points) < 2:
+            return 0.0
+        return load_of(points) / (LOAD_SHARE * limits[(gate["master"], output)])
+
+    for net in stuck:
+        gate = drivers[net]
+        nets = [other for pin, other in gate["pins"].items()]
+        before = max(net_ratio(other) for other in nets)
+        ends = [anchors[net]] if net in anchors and ports[net][0] in ("flag", "pin") else []
+        target = centre([position_of(other) for other in loads.get(net, [])] + ends)
+        old = place[gate["name"]]
+        release(old)
+        place[gate["name"]] = take(gate["master"], target)
+        after = max(net_ratio(other) for other in nets)
+        if after < before:
+            report.append("moved               %s from %s to %s, worst load share %.2f to %.2f"
+                          % (gate["name"], old, place[gate["name"]], before, after))
+            settle([other for other in nets if other in drivers])
         else:
-            continue
-        spares = repeater(near, reach, net in drivers)
-        if spares is None:
-            report.append("no repeater within %d um of %s, left as it is" % (reach, net))
-            continue
-        drive(net, sinks, spares)
-        report.append("repeater            %s on %s, %.1f fF estimated" % (" ".join(spares), net, load_of(points)))
+            release(place[gate["name"]])
+            free[layout.master(old)].remove(old)
+            used[island(old)] = used.get(island(old), 0) + 1
+            place[gate["name"]] = old
+            report.append("no repeater that lowers the load of %s, left as it is" % net)
 
     # Nets of the cone's inputs: the register's output net or a buffered copy,
     # the nearest to the gates it feeds, passing over nets with met4 wiring

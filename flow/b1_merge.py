@@ -10,7 +10,7 @@ import sys
 
 import numpy
 
-from b1_reuse import OUTPUTS, WEAK_DRIVER_FF, read_functions, read_max_capacitance, read_netlist
+from b1_reuse import OUTPUTS, Loads, read_functions, read_max_capacitance, read_netlist
 
 SAMPLES = 16384
 
@@ -62,6 +62,7 @@ class Cone:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="layout", required=True, help="B0's DEF, for the places of cells and spares")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--ports", required=True)
     parser.add_argument("--slack", required=True)
@@ -71,7 +72,7 @@ def main():
 
     cells, driver = read_netlist(args.netlist)
     functions = read_functions(args.liberty)
-    limits = read_max_capacitance(args.liberty)
+    loads = Loads(cells, driver, read_max_capacitance(args.liberty), args.layout)
     lines = [line.split("#")[0].split() for line in open(args.ports)]
     lines = [words for words in lines if words]
     buses = {}
@@ -130,12 +131,7 @@ def main():
         # with a nanosecond of setup slack first the one whose driver can
         # take the detour to an island, then the one with the most slack
         def strong(pin):
-            net = pins[pin]
-            if net not in driver:
-                return True
-            source_cell, source_pins = cells[driver[net]]
-            output = next(name for name, other in source_pins.items() if other == net and name in OUTPUTS)
-            return limits.get((source_cell, output), 0.0) >= WEAK_DRIVER_FF
+            return loads.takes_branch(pins[pin])
 
         chosen = None
         for pin in sorted(inputs, key=lambda pin: (not (slack[register][pin][0] > 1.0 and strong(pin)),

@@ -103,7 +103,8 @@ def join_at_pins(segments, entry):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patched", required=True)
-    parser.add_argument("--routed", required=True)
+    parser.add_argument("--routed", required=True, nargs="+",
+                        help="DEFs of the routed nets; a net routed in a later one takes its wiring from there")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--released", required=True, help="held nets that the route let go")
     parser.add_argument("--output", required=True)
@@ -115,7 +116,11 @@ def main():
     changed += released
     block = re.search(r"set b1_branches \{\n(.*?)\n\}\n", edits + "\n", re.S)
     owners = re.findall(r"^\s+\{\{([^{}]+)\}", block.group(1), re.M) if block else []
-    routed = net_entries(args.routed)
+    routed = {}
+    for path in args.routed:
+        for name, lines in net_entries(path).items():
+            if name not in routed or routing(lines):
+                routed[name] = lines
 
     # Each branch's wiring, by the net it joins
     branches = {}

@@ -76,9 +76,9 @@ B1_CONE_TYPES := inv_2 nand2_2 nor2_2 a21oi_2 o21ai_2 xor2_1 mux2_2 buf_4
 B1_REUSED       := $(B1_CONE_DIR)/b1_reused_full.sv
 B1_REUSED_PORTS := $(B1_CONE_DIR)/b1_reused_ports.txt
 
-$(B1_REUSED): $(B0_NETLIST) eco/b1_ports.txt flow/b1_reuse.py
+$(B1_REUSED): $(B0_NETLIST) $(B0_DEF) eco/b1_ports.txt flow/b1_reuse.py
 	@mkdir -p $(B1_CONE_DIR)
-	$(PYTHON) flow/b1_reuse.py --netlist $(B0_NETLIST) --liberty $(SLOW_LIB) --ports eco/b1_ports.txt --width 5 \
+	$(PYTHON) flow/b1_reuse.py --netlist $(B0_NETLIST) --def $(B0_DEF) --liberty $(SLOW_LIB) --ports eco/b1_ports.txt --width 5 \
 	    --module $@ --bindings $(B1_REUSED_PORTS)
 
 # Each term joins its register at the input of the register's last gate
@@ -93,8 +93,8 @@ $(B1_CONE_DIR)/b1_slack.txt: $(B0_DIR)/b0_spares.odb flow/b1_slack.tcl
 	    INPUT_DB=$< B0_DIR=$(B0_DIR) STAGE_DIR=$(B1_CONE_DIR) MERGE_REGISTERS="$(B1_MERGED)" \
 	    $(call run_layout,flow/b1_slack.tcl,$(B1_CONE_DIR)/b1_slack.log) || { rm -f $@; exit 1; }
 
-$(B1_MERGE): $(B0_NETLIST) $(B1_CONE_DIR)/b1_slack.txt eco/b1_ports.txt flow/b1_merge.py flow/b1_reuse.py
-	$(PYTHON) flow/b1_merge.py --netlist $(B0_NETLIST) --liberty $(SLOW_LIB) --ports eco/b1_ports.txt \
+$(B1_MERGE): $(B0_NETLIST) $(B0_DEF) $(B1_CONE_DIR)/b1_slack.txt eco/b1_ports.txt flow/b1_merge.py flow/b1_reuse.py
+	$(PYTHON) flow/b1_merge.py --netlist $(B0_NETLIST) --def $(B0_DEF) --liberty $(SLOW_LIB) --ports eco/b1_ports.txt \
 	    --slack $(B1_CONE_DIR)/b1_slack.txt --module $@ --bindings $(B1_MERGE_PORTS)
 
 $(B1_CONE): eco/b1_cone.sv eco/b1_patch.sv $(B1_REUSED) $(B1_MERGE) tools/cone_synthesis.tcl scripts/b1.mk
@@ -135,7 +135,7 @@ $(B1_DIR)/b1.odb: $(B1_DIR)/stamps/eco.sha
 	    --edits $(B1_DIR)/b1_edits.tcl --chains $(B1_CHAINS) --report $(B1_DIR)/b1_map.txt
 	$(B1_LAYOUT_ENV) INPUT_DB=$(B0_DIR)/b0_spares.odb $(call run_layout,flow/b1_eco.tcl,$(B1_DIR)/b1_eco.log) || { rm -f $@; exit 1; }
 	$(B1_LAYOUT_ENV) $(call run_layout,flow/b1_route.tcl,$(B1_DIR)/b1_route.log) || { rm -f $@; exit 1; }
-	$(PYTHON) flow/b1_splice.py --patched $(B1_DIR)/b1_patched.def --routed $(B1_DIR)/b1_routed_nets.def \
+	$(PYTHON) flow/b1_splice.py --patched $(B1_DIR)/b1_patched.def --routed $(B1_DIR)/b1_routed_nets.def $(B1_DIR)/b1_routed_branches.def $(B1_DIR)/b1_routed_settled.def \
 	    --edits $(B1_DIR)/b1_edits.tcl --released $(B1_DIR)/b1_released.txt --output $(B1_DIR)/b1_spliced.def
 	$(B1_LAYOUT_ENV) $(call run_layout,flow/b1_final.tcl,$(B1_DIR)/b1_final.log) || { rm -f $@; exit 1; }
 	@grep -E '^(b1 |b1_kit)' $(B1_DIR)/b1_*.log
