@@ -220,10 +220,7 @@ $(BALANCE_DIR)/final.odb: $(STAMP_DIR)/balance.sha
 # start with sign-off's engine at both corners, repairs where a pin or path
 # misses, and routes only the nets of the added and resized cells again. A
 # round that changes no cell ends the loop, and the result is extracted at
-# the slow corner for the route checks. Up to five rounds run, since the
-# nets that a round routes again can detour and miss where the round
-# before met: with the balance at the 85th percentile, the third round left
-# SRAM address paths 0.72 ns short (run 71).
+# the slow corner for the route checks.
 $(eval $(call content_stamp,hold,$(BALANCE_DIR)/final.odb flow/hold_eco.tcl flow/final.tcl flow/extraction.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)))
 
 $(HOLD_DIR)/final.odb: $(STAMP_DIR)/hold.sha
@@ -231,7 +228,7 @@ $(HOLD_DIR)/final.odb: $(STAMP_DIR)/hold.sha
 	@mkdir -p $(HOLD_DIR)
 	cp $(BALANCE_DIR)/route_drc.rpt $(HOLD_DIR)/route_drc.rpt
 	input=$(BALANCE_DIR)/final.odb; \
-	for round in 1 2 3 4 5; do \
+	for round in 1 2 3; do \
 	    folder=$(HOLD_DIR)/round_$$round; \
 	    mkdir -p $$folder/start; \
 	    INPUT_DB=$$input OUTPUT_DEF=$$folder/start/$(TOP).def OUTPUT_NETLIST=$$folder/start/$(TOP).v \

@@ -883,9 +883,8 @@ table.
      - Balancing to the 98th percentile raised the mean insertion by
        0.11 ns.
      - minor
-     - The balance's reference is the 85th percentile, which on the
-       mended RTL lowered the mean by 0.085 ns against the 95th (run 71).
-     - runs 57 and 71; sign-off clock latency
+     - The balance's reference is the 95th percentile.
+     - run 57; sign-off clock latency
    * - T8
      - The balance delays branches after the flow's hold repair; a
        register on a delayed branch lost 8 ps of hold at ff from an input
