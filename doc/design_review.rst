@@ -1292,3 +1292,81 @@ faults, their mends and their cover are given in the following table.
      - reading of the RTL; bench runs reset_core and reset_min; assertions
        ``ack_needs_core``, ``ack_needs_request`` and
        ``completion_ends_request``
+
+14 Layout Faults Found in Rebuilding Release 1.4
+================================================
+
+Rebuilding the three levels of the mended RTL showed faults in the flow's
+ECO and B1 scripts, found in their own reports and the sign-off runs named
+in the table. Each but P2 is mended in the scripts, and the level
+rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - B0's spare stage routed again the 2,571 nets whose li1 or met1
+       crossed an island, after the ECO's rounds had met the slew limit,
+       and one came out at 1.346 ns against the 1.0 ns limit (run 70).
+     - high
+     - The stage repairs slew on the kit's extraction as the ECO's rounds
+       do, with the spares and every kept cell locked, while a data pin
+       is above 0.95 ns (specification, section 9.5).
+     - B0 sign-off, electrical (run 71)
+   * - P2
+     - The mean ``clk_core`` insertion at ss is 3.053 ns against the
+       3.0 ns goal after the balance to the 95th percentile (run 70).
+       The balance to the 85th percentile met the goal (2.972 ns, 53
+       buffers against 156, setup +0.107 ns and hold +0.091 ns after
+       five rounds of the last ECO), but B0's ECO did not converge on
+       that A0: one SRAM address net that its repair buffered was routed
+       some 2 mm round through met4 in every round, and setup ended at
+       -0.595 ns (run 71).
+     - minor
+     - Open: A0 keeps the 95th percentile, on which B0 closes, and the
+       goal stands in the pending list. A rerouted net's detour in B0's
+       incremental route is not bounded.
+     - A0 sign-off, goals (run 70); run 71 trial
+   * - P3
+     - B1's reuse step found no set of five nets or fewer with the
+       admission test's function in the mended netlist: the one set of
+       four has a net from an ``a211oi_1``, whose 26.6 fF limit fell
+       under the fixed 40 fF bar, though an island lies 8 um away. The
+       draw also made address 0x001 true in none of its samples, so the
+       decode could come out as a constant.
+     - high
+     - A net is passed over only where its present load and a branch to
+       the nearest spare, estimated from B0's placement, pass its
+       driver's limit. Half the samples hold every input bus below 4.
+       A set with met4 wiring is taken only where no set without it
+       serves with one net more (specification, section 9.6).
+     - B1 equivalence (run 71)
+   * - P4
+     - B1's mapping put each repeater at the free spare nearest a third
+       of the way to the loads, which could stand 225 um off, and judged
+       neither the part before it nor the flag's data net, whose load is
+       a port. Two new nets reached 1.12 and 1.08 ns of slew against the
+       1.0 ns limit (run 71 trials).
+     - high
+     - A repeater is the free buffer, or pair of inverters or joined
+       NAND2 of one island, on the way to the loads, that leaves the
+       larger part's load smallest against its driver's share; both parts
+       are judged again, port ends count as loads, and a gate whose
+       output no repeater shortens moves to a spare of its type nearer
+       its loads (specification, section 9.6).
+     - B1 sign-off, electrical (run 71)
+   * - P5
+     - A branch from a B0 net with met4 wiring left that net's wiring
+       over its anchor pin out of the held shapes, so a changed net was
+       routed over it and shorted to it once B1 kept it (run 71 trials).
+     - high
+     - The branches are routed after the other changed nets. While those
+       are routed, the anchor's wiring is held with the rest of its net
+       (specification, section 9.6).
+     - B1 sign-off, DRC (run 71)

@@ -1038,6 +1038,8 @@ it, and one early by more takes a ``clkbuf_16`` behind it. The reference
 is the 95th percentile, not the latest sink, so that a few late sinks do
 not send every other branch a step later; the 98th percentile raised the
 mean insertion by 0.11 ns (run 57), more than the clock latency goal left.
+The 85th percentile met the goal on the mended RTL (2.972 ns, run 71),
+but B0's ECO did not converge on that A0, so the 95th stays.
 A resized cell adds no cell to the tree.
 
 The figures of the built tree are given in the README and the run records.
@@ -1194,13 +1196,14 @@ standard-cell area of B0 as it is defined for utilization (section 7.3).
 The ECO reads the final routed A0 database with the B0 constraints. Its
 timing reads the kit's extraction, maximum RC at ss and minimum RC at ff
 with the kit's cut resistances, which is also what sign-off reads. Slew is
-repaired to 0.9 ns, paths whose setup slack falls below 0.6 ns are sized
+repaired to 0.9 ns, paths whose setup slack falls below 0.1 ns are sized
 or buffered again, and hold is repaired at ff to 20 ps past the
 uncertainty, as in the A0 flow. Every cell that the repair kept is locked
 while the added and resized cells are legalized, and only the nets of
 added, resized or moved cells are routed again. A further round follows,
-up to three in all, while a data pin is above 0.95 ns or a slack is
-negative after routing.
+up to five in all, while a data pin is above 0.95 ns or a slack is
+negative after routing, since a net routed again can detour and miss
+where the round before met.
 
 
 9.5 Spare Cells
@@ -1233,9 +1236,12 @@ with the core reset, and repeaters. Built from spares alone, with a
 compare and address decodes of its own, the change of section 6.5 takes
 68 gates, of which 19 are NAND2, 19 INV, 15 NOR2, 8 AOI21 and 7 OAI21.
 Built on the compare and decodes that B0 already has (section 9.6), it
-takes 41 spares, 13 of them buffers and 12 inverters, most of them as
-repeaters, since the B0 nets that it taps are driven by small cells and
-the nearest island lies 50 to 100 um away. An island with one buffer left
+took 41 spares in release 1.3 (run 65), and on the mended RTL it takes
+46 gates and the flag's flop in 11 islands, of which 17 repeaters take
+24 spares: 10 buffers, 12 inverters and two NAND2 (run 71). Most of
+the spares serve as repeaters, since the B0 nets that the change taps are
+driven by small cells, and its terms run some 450 um from the ingress's
+compare to the register block. An island with one buffer left
 that change short of repeaters near the register block (run 65), so an
 island holds two buffers and two NAND2.
 The gates are of strength 2, because a patch net can run some hundred
@@ -1275,8 +1281,12 @@ again. No spare is placed under clock wiring, which is never routed again.
 
 The spares are placed by a step of ``make b0`` after B0's own repair
 rounds. The tie nets and the crossing nets are routed there, and B0's
-timing, slew and hold are read again on the kit's extraction. The spares
-are not counted as hold buffers. ``make b0-checks`` checks the spare count
+timing, slew and hold are read again on the kit's extraction. A crossing
+net routed around an island can come out longer than its driver takes,
+so while a data pin is above 0.95 ns the step repairs slew as the ECO's
+rounds do, with the spares and every kept cell locked, and routes the
+nets of the changed cells again, up to two rounds. The spares are not
+counted as hold buffers. ``make b0-checks`` checks the spare count
 and mix of each island, its ties and the reach of every register.
 
 9.6 B1
@@ -1322,13 +1332,19 @@ changed bits is 0 there.
 B0 already computes ``full`` for the ingress, and the decodes of addresses
 0x000 and 0x001 for the read data, so the change reuses those nets. A
 script simulates the data cones of ``desc_in_ready`` and of ``read_data``
-bits 3 and 0 in B0's netlist from 8,192 random register states, and finds
-the fewest nets, at most five, of which each term is a function. A net
-whose driver is limited below 40 fF is passed over, since it cannot take a
-branch to an island 50 to 100 um away. ``full`` is then a function of
-``pending[10]``, ``pending[9]``, ``free_count[10]``, ``free_count[9]`` and
-the compare of the lower bits, address 0x000 of one net and address 0x001
-of two. The equivalence proof of B1 covers the choice.
+bits 3 and 0 in B0's netlist from 8,192 random register states, half of
+them with every input bus below 4, so that a decode of a small address
+and a compare of near values are seen both ways. It finds the fewest
+nets, at most five, of which each term is a function. A set with a net
+whose wiring uses met4, which would need a branch, is taken only where no
+set of nets without met4 serves with one net more. A net is passed
+over where its driver's load limit at ss is below its present load and a
+branch to the nearest spare, each estimated from B0's placement at
+0.2 fF a micrometre of half perimeter, the branch half again longer
+among the held wiring, and 4.5 fF a pin. ``full`` is then a function of
+``pending[10]``, ``free_count[10]``, the compare of bits 9 and 10 and the
+compare of the lower bits, address 0x000 of one net and address 0x001 of
+two. The equivalence proof of B1 covers the choice.
 
 Each ORed term joins its register at an input of the register's last
 gate, not after it, since the read paths into ``read_data`` leave as
@@ -1345,11 +1361,15 @@ gate, in order from the inputs, onto the nearest free spare of its type to
 the middle of its placed neighbours, B0 nets weighing three times, and
 then moves each gate twice more to the spare nearest the middle of all its
 neighbours. An island gives at most six spares to the change, so that the
-new nets do not crowd the routing around one island. A net whose
-estimated load passes a third of its gate's limit gets a repeater, a
-spare buffer or two spare inverters, in its middle, and a B0 net whose
-branch would add more than 15 fF gets one beside the pin that the branch
-starts from. A B0 register output is taken from its own net or from a
+new nets do not crowd the routing around one island. A net that a gate of
+the change drives gets a repeater where its estimated load passes a third
+of its gate's limit: the free spare buffer, or pair of inverters of one
+island, that leaves the larger of the two parts' loads smallest, each
+against a third of its own driver's limit. Both parts are judged again,
+up to three repeaters on one net. The flag's data input and a changed
+register pin count among a net's loads, and the flag's output among the
+drivers. A B0 net whose branch would add more than 15 fF gets a repeater
+beside the pin that the branch starts from. A B0 register output is taken from its own net or from a
 buffer's output that carries it, whichever lies nearest, and one whose
 wiring uses met4 is passed over while another serves.
 
@@ -1376,8 +1396,12 @@ holds every other net's wiring as fixed shapes. Where the router cannot
 close among the held wiring, the held nets within 3 um of the violations
 that have no met4 are let go and routed again with the changed nets,
 those driven by cells of strength 0 or 1 last, and the route starts over,
-up to four times. The wiring of the changed and the released nets is then
-put into B1's layout. A branch's via that stands within 0.7 um of the
+up to four times. The branches are routed after the other changed nets,
+with those held too. While the others are routed, the wiring of a
+branch's net over its anchor pin is held as well, so that none of them
+runs where B1 keeps that wiring; it is taken away only for the branch,
+which must reach the pin through it. The wiring of the changed, the
+released and the branch nets is then put into B1's layout. A branch's via that stands within 0.7 um of the
 net's own via on the same pin is replaced by metal to that via, since the
 two cuts would be too close.
 
