@@ -40,8 +40,8 @@ sdc  = ["$b0/yurt_dls_b0_shift.sdc"]
 start  = "$b0/yurt_dls_b0.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met4", "via3", "via4", "met5"]
-except = ["spare_081_sdfrtp_1_0"]
-reason = "the store-full flag is the spare flip-flop of B0 nearest to read_data[1] (spare_081), whose clock pin joins that register's clk_core leaf in B1"
+except = ["spare_105_sdfrtp_1_0"]
+reason = "the store-full flag is the spare flip-flop of B0 nearest to read_data[1] (spare_105 on the mended RTL's B0), whose clock pin joins that register's clk_core leaf in B1"
 
 # -----------------------------------------------------------------------------
 # Macros
