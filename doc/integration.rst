@@ -13,16 +13,16 @@ The chip holds two instances of ``yurt_dls``, one for each direction of the
 emulated WAN, and each stands beside the buffer manager with its west edge
 facing it. Both instances are the same hard block: one flat level in
 sky130hd with 12 SRAM macros, closed at 104.17 MHz at ss, 1.60 V, 100 C.
-Release 1.4 (run 70) is built from the RTL as mended for the design
-review's findings G1 to G4, with a new A0 layout from the same floorplan,
-tree scripts, outline, macros and pins, and a new B0 with its spare
-islands. Its clock figures are given in section 5.1. Every other figure
-below belongs to the routed A0 layout of release 1.2 (run 58) unless
-another run is named, and is not measured again for 1.4. The block gates
-most of its clocks (specification, section 2.4) and builds its
-``clk_core`` tree around the gates, with inverter stages above the taps
-(section 8.1). B0 differs from A0 only as section 10 gives. Release 1.4
-has no B1 (section 11).
+Release 1.4 (A0 in run 70, B0 and B1 in run 71) is built from the RTL as
+mended for the design review's findings G1 to G4, with a new A0 layout
+from the same floorplan, tree scripts, outline, macros and pins, a new B0
+with its spare islands, and a new B1 on that B0. Its clock figures are
+given in section 5.1. Every other figure below belongs to the routed A0
+layout of release 1.2 (run 58) unless another run is named, and is not
+measured again for 1.4. The block gates most of its clocks
+(specification, section 2.4) and builds its ``clk_core`` tree around the
+gates, with inverter stages above the taps (section 8.1). B0 differs from
+A0 only as section 10 gives, and B1 from B0 as section 11 gives.
 
 The main figures of the block are given in the following table.
 
@@ -481,16 +481,12 @@ File                          Content
 ------------
 
 B1 is a metal-only stepping of B0 that adds the store-full flag and the
-stepping code (specification, sections 6.5 and 9.6). It is part of
-release 1.3, signed off in run 67 from commit 9c7f1d8 (SIGNOFF OPEN on
-the die area alone, which it keeps from A0's outline), and is built on
-that release's B0 and RTL. Release 1.4 has no B1: its ECO reuses the
-ingress's admission test that B0 already computes, and the netlist of the
-mended RTL holds no net set of five or fewer in that cone with the test's
-function (run 70). The rest of this section describes release 1.3's B1. Its cells, their
-places, the fill, the pins, the outline, met4, via3, via4 and met5 equal
-B0's, so only the masks from mcon, with its li1 pads on the cell pins,
-to met3 are new. It keeps B0's
+stepping code (specification, sections 6.5 and 9.6). Release 1.4's B1 is
+built on that release's B0 and the mended RTL (run 71; its sign-off run had not finished when the release was declared).
+Release 1.3's B1 was signed off in run 67 from commit 9c7f1d8 (SIGNOFF
+OPEN on the die area alone). Its cells, their places, the fill, the pins,
+the outline, met4, via3, via4 and met5 equal B0's, so only the masks from
+mcon, with its li1 pads on the cell pins, to met3 are new. It keeps B0's
 constraints, and sections 2, 3, 4.1, 7 and 8 hold for it as for B0.
 
 The differences seen by the chip are given in the following table.
@@ -519,11 +515,14 @@ scan test of B1 needs.
 11.3 Spares Left
 ----------------
 
-B0 carries 132 islands of spare cells for later metal-only changes
-(specification, section 9.5), and B1 uses 42 cells of 9 islands near the
-register block and the ingress (``runs/b1_spares.png``, drawn by
-``make pictures-b1``). The spares left in B1 are given in the following
-table by region, the band being the logic west of the macros.
+Release 1.4's B0 carries 135 islands of spare cells for later
+metal-only changes (specification, section 9.5), and its B1 uses 46 cells
+and the flag's flop of 11 islands near the register block and the
+ingress, 24 of them as repeaters (run 71). The spares left are given in
+the following table by region, the band being the logic west of the
+macros, for release 1.3's B0 and B1 (132 islands, 42 cells of 9 islands
+used, ``runs/b1_spares.png``, drawn by ``make pictures-b1``); the table
+was not counted again for release 1.4.
 
 ==============  =======  =====  =====  =====  =====  =====  =====  =====  =====  ========
 Region          Islands  inv_2  nand2  nor2   a21oi  o21ai  xor2   mux2   buf_4  sdfrtp_1
@@ -537,7 +536,8 @@ Total           132      384    259    258    130    129    132    132    251   
 Every input of an unused spare is tied to its island's ``conb_1`` low
 output, the flip-flops are held in reset with their clocks tied, and the
 outputs are open. A spare is used by moving its pins from the tie net to
-the new nets. The nine islands that B1 uses are partly spent: 070 and 077
+the new nets. In release 1.3, the nine islands that B1 used are partly
+spent: 070 and 077
 gave 8 spares each, 081 gave 7, 075 gave 6, 072 and 085 gave 4, 122 gave
 3, and 074 and 093 gave 1.
 

@@ -17,7 +17,7 @@ yurt_dls,timed_endpoints,72693
 yurt_dls,wire_length_um,7.39656e+06
 yurt_dls_b0,bench_enqueue_mpps,26.042
 yurt_dls_b0,bench_release_mpps,26.046
-yurt_dls_b0,cell_area_um2,1.02101e+06
+yurt_dls_b0,cell_area_um2,1.02105e+06
 yurt_dls_b0,core_area_um2,6.12757e+06
 yurt_dls_b0,die_area_um2,6.23505e+06
 yurt_dls_b0,die_aspect_ratio,1.40047
@@ -26,10 +26,10 @@ yurt_dls_b0,exceptions,17
 yurt_dls_b0,hold_slack_ns,0.07074
 yurt_dls_b0,max_delays_ns,9.6
 yurt_dls_b0,period_ns,9.6
-yurt_dls_b0,power_mw,152.904
-yurt_dls_b0,setup_slack_ns,0.175923
+yurt_dls_b0,power_mw,152.903
+yurt_dls_b0,setup_slack_ns,0.179397
 yurt_dls_b0,synth_cells,88701
 yurt_dls_b0,timed_endpoints,72693
-yurt_dls_b0,wire_length_um,7.35185e+06
+yurt_dls_b0,wire_length_um,7.35171e+06
 yurt_dls_b1,bench_enqueue_mpps,26.042
 yurt_dls_b1,bench_release_mpps,26.046
