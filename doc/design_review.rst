@@ -1369,4 +1369,5 @@ rebuilt.
      - The branches are routed after the other changed nets. While those
        are routed, the anchor's wiring is held with the rest of its net
        (specification, section 9.6).
-     - B1 sign-off, DRC (run 71)
+     - the router's check of B1 (run 71); B1's sign-off DRC had not
+       run when the release was declared
