@@ -86,8 +86,29 @@ $(B0_DIR)/b0_spares.odb: $(B0_DIR)/stamps/spares.sha
 	    $(call run_layout,flow/b0_spares.tcl,$(B0_DIR)/b0_spares.log) || { rm -f $@; exit 1; }
 	@grep -E '^(islands|spare cells|share|spare area|worst reach|spares )' $(B0_DIR)/b0_spares.log
 
+# -----------------------------------------------------------------------------
+# Vias over cell cuts
+# -----------------------------------------------------------------------------
+
+# Router vias whose cut partly covers a cut inside a cell, which the cells'
+# LEF views do not show, are taken out where the met1 wiring of their net
+# already lands on the pin
+MCON_CHECK := $(PYTHON_EXE) flow/mcon_overlap.py --cell-gds $(CELL_GDS) --lef $(TECH_LEF) $(CELL_LEF)
+
+TRIM_INPUTS := $(B0_DIR)/b0_spares.odb flow/via_trim.tcl flow/mcon_overlap.py tools/tools.mk
+
+$(B0_DIR)/stamps/trim.sha: $(TRIM_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@cat $(TRIM_INPUTS) | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B0_DIR)/b0_trim.odb: $(B0_DIR)/stamps/trim.sha
+	INPUT_DB=$(B0_DIR)/b0_spares.odb OUTPUT_DB=$@ STAGE_DIR=$(B0_DIR) MCON_CHECK="$(MCON_CHECK)" \
+	    $(call run_layout,flow/via_trim.tcl,$(B0_DIR)/via_trim.log) || { rm -f $@; exit 1; }
+	@grep -E '^(mcon_overlap|via trim)' $(B0_DIR)/via_trim.log
+
 # The routed DEF and netlist, and the move count against the start
-$(B0_DEF): $(B0_DIR)/b0_spares.odb flow/final.tcl
+$(B0_DEF): $(B0_DIR)/b0_trim.odb flow/final.tcl
 	INPUT_DB=$< OUTPUT_DEF=$@ OUTPUT_NETLIST=$(B0_NETLIST) \
 	    $(call run_layout,flow/final.tcl,$(B0_DIR)/final_def.log) || { rm -f $@; exit 1; }
 	$(PYTHON) flow/b0_moves.py count --start $(B0_DIR)/start.def --final $@ \

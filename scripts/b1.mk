@@ -87,7 +87,7 @@ B1_MERGE       := $(B1_CONE_DIR)/b1_merge.sv
 B1_MERGE_PORTS := $(B1_CONE_DIR)/b1_merge_ports.txt
 B1_MERGED      := u_regs.read_data[1] u_regs.read_data[8] u_regs.read_data[12] u_regs.read_data[13] u_regs.read_data[15]
 
-$(B1_CONE_DIR)/b1_slack.txt: $(B0_DIR)/b0_spares.odb flow/b1_slack.tcl
+$(B1_CONE_DIR)/b1_slack.txt: $(B0_DIR)/b0_trim.odb flow/b1_slack.tcl
 	@mkdir -p $(B1_CONE_DIR)
 	THREADS=$(B1_THREADS) FUNC_SDC=$(B0_DIR)/$(TOP)_b0_func.sdc FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" \
 	    INPUT_DB=$< B0_DIR=$(B0_DIR) STAGE_DIR=$(B1_CONE_DIR) MERGE_REGISTERS="$(B1_MERGED)" \
@@ -113,7 +113,7 @@ B1_GDS     := $(B1_DIR)/$(TOP)_b1.gds
 B1_CHAINS  := $(B1_DIR)/b1_chains.txt
 B1_THREADS ?= 8
 
-B1_INPUTS := $(B0_DEF) $(B0_DIR)/b0_spares.odb $(B1_CONE) eco/b1_ports.txt $(B1_REUSED) $(B1_MERGE) $(STITCH_DIR)/stitch.log $(B0_SDC) \
+B1_INPUTS := $(B0_DEF) $(B0_DIR)/b0_trim.odb $(B1_CONE) eco/b1_ports.txt $(B1_REUSED) $(B1_MERGE) $(STITCH_DIR)/stitch.log $(B0_SDC) \
              flow/b1_map.py flow/b1_eco.tcl flow/b1_route.tcl flow/b1_splice.py flow/b1_final.tcl \
              flow/eco_reports.tcl flow/extraction.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk
 
@@ -133,14 +133,20 @@ $(B1_DIR)/b1.odb: $(B1_DIR)/stamps/eco.sha
 	$(PYTHON) flow/b1_map.py --def $(B0_DEF) --cone $(B1_CONE) --liberty $(SLOW_LIB) --ports eco/b1_ports.txt $(B1_REUSED_PORTS) $(B1_MERGE_PORTS) \
 	    --stitch-log $(STITCH_DIR)/stitch.log --flag-reader 'u_regs.read_data[1]' \
 	    --edits $(B1_DIR)/b1_edits.tcl --chains $(B1_CHAINS) --report $(B1_DIR)/b1_map.txt
-	$(B1_LAYOUT_ENV) INPUT_DB=$(B0_DIR)/b0_spares.odb $(call run_layout,flow/b1_eco.tcl,$(B1_DIR)/b1_eco.log) || { rm -f $@; exit 1; }
+	$(B1_LAYOUT_ENV) INPUT_DB=$(B0_DIR)/b0_trim.odb $(call run_layout,flow/b1_eco.tcl,$(B1_DIR)/b1_eco.log) || { rm -f $@; exit 1; }
 	$(B1_LAYOUT_ENV) $(call run_layout,flow/b1_route.tcl,$(B1_DIR)/b1_route.log) || { rm -f $@; exit 1; }
 	$(PYTHON) flow/b1_splice.py --patched $(B1_DIR)/b1_patched.def --routed $(B1_DIR)/b1_routed_nets.def $(B1_DIR)/b1_routed_branches.def $(B1_DIR)/b1_routed_settled.def \
 	    --edits $(B1_DIR)/b1_edits.tcl --released $(B1_DIR)/b1_released.txt --output $(B1_DIR)/b1_spliced.def
 	$(B1_LAYOUT_ENV) $(call run_layout,flow/b1_final.tcl,$(B1_DIR)/b1_final.log) || { rm -f $@; exit 1; }
 	@grep -E '^(b1 |b1_kit)' $(B1_DIR)/b1_*.log
 
-$(B1_DEF): $(B1_DIR)/b1.odb flow/final.tcl
+# Vias over cell cuts, as in B0
+$(B1_DIR)/b1_trim.odb: $(B1_DIR)/b1.odb flow/via_trim.tcl flow/mcon_overlap.py
+	INPUT_DB=$< OUTPUT_DB=$@ STAGE_DIR=$(B1_DIR) MCON_CHECK="$(MCON_CHECK)" \
+	    $(call run_layout,flow/via_trim.tcl,$(B1_DIR)/via_trim.log) || { rm -f $@; exit 1; }
+	@grep -E '^(mcon_overlap|via trim)' $(B1_DIR)/via_trim.log
+
+$(B1_DEF): $(B1_DIR)/b1_trim.odb flow/final.tcl
 	INPUT_DB=$< OUTPUT_DEF=$@ OUTPUT_NETLIST=$(B1_NETLIST) \
 	    $(call run_layout,flow/final.tcl,$(B1_DIR)/final_def.log) || { rm -f $@; exit 1; }
 

@@ -20,14 +20,14 @@ VIEWS_A0_FUNC_SDC  ?= $(FUNC_SDC)
 VIEWS_A0_SHIFT_SDC ?= $(SHIFT_SDC)
 VIEWS_A0_DIR       ?= $(BUILD)/views/a0
 
-VIEWS_B0_DB        ?= $(BUILD)/b0/b0_spares.odb
+VIEWS_B0_DB        ?= $(BUILD)/b0/b0_trim.odb
 VIEWS_B0_GDS       ?= $(BUILD)/b0/$(TOP)_b0.gds
 VIEWS_B0_FUNC_SDC  ?= $(BUILD)/b0/$(TOP)_b0_func.sdc
 VIEWS_B0_SHIFT_SDC ?= $(BUILD)/b0/$(TOP)_b0_shift.sdc
 VIEWS_B0_DIR       ?= $(BUILD)/views/b0
 
 # B1 keeps B0's constraints
-VIEWS_B1_DB        ?= $(BUILD)/b1/b1.odb
+VIEWS_B1_DB        ?= $(BUILD)/b1/b1_trim.odb
 VIEWS_B1_GDS       ?= $(BUILD)/b1/$(TOP)_b1.gds
 VIEWS_B1_DIR       ?= $(BUILD)/views/b1
 
