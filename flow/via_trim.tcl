@@ -1,12 +1,14 @@
 # =============================================================================
-# via_trim.tcl   Router vias that merge with a cell's mcon, removed
+# via_trim.tcl   Router vias that merge with a cell's mcon, made met1
 # =============================================================================
 
-# A via that the router drops on a met1 pin can land beside a cut inside the
-# cell and form one mcon of 0.295 um (ct.1_b). Where the via's met1 end is
-# also reached by a met1 wire of its net and lies on a met1 pin of that net,
-# the via joins nothing and is taken out of the net's wiring. Any other case
-# stops the stage, since the cause then needs another route.
+# The router drops an L1M1 via on a met1 pin to fill a notch of its net's
+# met1, and the via's cut can land beside a cut inside the cell and form one
+# mcon of 0.295 um (ct.1_b). Where the via's met1 end is also reached by a
+# met1 wire of its net and lies on a met1 pin of that net, the via joins
+# nothing below met1, and it is replaced by a met1 patch of its own met1
+# shape. Any other case stops the stage, since the cause then needs another
+# route.
 
 read_db $::env(INPUT_DB)
 set block   [ord::get_db_block]
@@ -182,6 +184,7 @@ proc on_met1_pin {net x y} {
 # Vias
 # -----------------------------------------------------------------------------
 
+set met1  [[[ord::get_db] getTech] findLayer met1]
 set found [find_overlaps trim_start]
 set trimmed 0
 foreach line $found {
@@ -238,15 +241,27 @@ foreach line $found {
         error "via $via_name at ($x, $y) of $net_name lies on no met1 pin of its net"
     }
 
-    set kept [lreplace $records $index [expr {$index + 2}]]
+    set via [lindex $records [expr {$index + 2}] 2]
+    set patch {}
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met1"} {
+            set patch [list rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$patch eq ""} {
+        error "via $via_name has no met1 shape"
+    }
+    set path [lreplace [lindex $records $index] 1 1 $met1]
+    set point [lindex $records [expr {$index + 1}]]
+    set kept [lreplace $records $index [expr {$index + 2}] $path $point $patch]
     encode_wire [$net getWire] $kept
     if {[wire_shapes [decode_wire [$net getWire]]] ne [wire_shapes $kept]} {
         error "wiring of $net_name changed beyond the via at ($x, $y)"
     }
-    puts "via trim: $via_name at ($x, $y) of $net_name on $cell_name removed"
+    puts "via trim: $via_name at ($x, $y) of $net_name on $cell_name made a met1 patch"
     incr trimmed
 }
-puts "via trim: [llength $found] vias over a cell's mcon, $trimmed removed"
+puts "via trim: [llength $found] vias over a cell's mcon, $trimmed made met1 patches"
 
 set left [find_overlaps trim_end]
 if {[llength $left] > 0} {
