@@ -1369,5 +1369,20 @@ rebuilt.
      - The branches are routed after the other changed nets. While those
        are routed, the anchor's wiring is held with the rest of its net
        (specification, section 9.6).
-     - the router's check of B1 (run 71); B1's sign-off DRC had not
-       run when the release was declared
+     - the router's check of B1 (run 71), B1 sign-off, drc (run 72)
+   * - P6
+     - B0's sign-off DRC found two markers of rule ct.1_b (an mcon
+       longer than 0.17 um) at one place (run 71). The slew round of the
+       spare stage routed ``net4786`` again, and the router dropped an
+       L1M1 via on the met1 ``SET_B`` pin of an ``sdfstp_1``, 0.125 um
+       beside a cut inside the cell, which the cell's LEF view does not
+       show, so the router's check was clean.
+     - high
+     - A step after the spare stage, and after B1's ECO, lists every
+       routed mcon via that partly covers a cut of the cell below it,
+       from the cells' GDS, and replaces it by a met1 patch of its own
+       met1 shape where its net's met1 wiring already lands on that pin.
+       The via filled a notch of the net's met1, which its removal alone
+       opened (met1 spacing, run 72). Any other case stops the build
+       (specification, section 9.5).
+     - B0 and B1 sign-off, drc (run 72)

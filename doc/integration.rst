@@ -13,7 +13,7 @@ The chip holds two instances of ``yurt_dls``, one for each direction of the
 emulated WAN, and each stands beside the buffer manager with its west edge
 facing it. Both instances are the same hard block: one flat level in
 sky130hd with 12 SRAM macros, closed at 104.17 MHz at ss, 1.60 V, 100 C.
-Release 1.4 (A0 in run 70, B0 and B1 in run 71) is built from the RTL as
+Release 1.4 (A0 in run 70, B0 and B1 in run 72) is built from the RTL as
 mended for the design review's findings G1 to G4, with a new A0 layout
 from the same floorplan, tree scripts, outline, macros and pins, a new B0
 with its spare islands, and a new B1 on that B0. Its clock figures are
@@ -482,7 +482,7 @@ File                          Content
 
 B1 is a metal-only stepping of B0 that adds the store-full flag and the
 stepping code (specification, sections 6.5 and 9.6). Release 1.4's B1 is
-built on that release's B0 and the mended RTL (run 71; its sign-off run had not finished when the release was declared).
+built on that release's B0 and the mended RTL (run 72).
 Release 1.3's B1 was signed off in run 67 from commit 9c7f1d8 (SIGNOFF
 OPEN on the die area alone). Its cells, their places, the fill, the pins,
 the outline, met4, via3, via4 and met5 equal B0's, so only the masks from
@@ -518,11 +518,11 @@ scan test of B1 needs.
 Release 1.4's B0 carries 135 islands of spare cells for later
 metal-only changes (specification, section 9.5), and its B1 uses 46 cells
 and the flag's flop of 11 islands near the register block and the
-ingress, 24 of them as repeaters (run 71). The spares left are given in
-the following table by region, the band being the logic west of the
-macros, for release 1.3's B0 and B1 (132 islands, 42 cells of 9 islands
-used, ``runs/b1_spares.png``, drawn by ``make pictures-b1``); the table
-was not counted again for release 1.4.
+ingress, 24 of them as repeaters (run 72, drawn in ``runs/b1_spares.png``
+by ``make pictures-b1``). The spares left are given in the following
+table by region, the band being the logic west of the macros, for
+release 1.3's B0 and B1 (132 islands, 42 cells of 9 islands used); the
+table was not counted again for release 1.4.
 
 ==============  =======  =====  =====  =====  =====  =====  =====  =====  =====  ========
 Region          Islands  inv_2  nand2  nor2   a21oi  o21ai  xor2   mux2   buf_4  sdfrtp_1

@@ -1289,6 +1289,17 @@ nets of the changed cells again, up to two rounds. The spares are not
 counted as hold buffers. ``make b0-checks`` checks the spare count
 and mix of each island, its ties and the reach of every register.
 
+The router sees the cells through their LEF views, which carry no mcon,
+and it can fill a notch of a net's met1 at a met1 pin with an L1M1 via.
+Such a via beside a cut inside the cell joins that cut into one mcon
+longer than 0.17 um, against rule ct.1_b. A last step of ``make b0``,
+run again after B1's ECO, lists every routed mcon via that partly covers
+a cut of the cell below it, read from the cells' GDS. Where the via's
+net already reaches that met1 pin in met1, the via is replaced by a met1
+patch of its own met1 shape, so the notch stays filled. Any other case
+stops the build. B0 had one such via, left by the slew round's routing
+(run 72).
+
 9.6 B1
 ------
 
