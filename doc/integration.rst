@@ -13,7 +13,7 @@ The chip holds two instances of ``yurt_dls``, one for each direction of the
 emulated WAN, and each stands beside the buffer manager with its west edge
 facing it. Both instances are the same hard block: one flat level in
 sky130hd with 12 SRAM macros, closed at 104.17 MHz at ss, 1.60 V, 100 C.
-Release 1.4 (A0 in run 70, B0 and B1 in run 72) is built from the RTL as
+Release 1.4 (A0 laid out in run 70, every level signed off in run 72) is built from the RTL as
 mended for the design review's findings G1 to G4, with a new A0 layout
 from the same floorplan, tree scripts, outline, macros and pins, a new B0
 with its spare islands, and a new B1 on that B0. Its clock figures are

@@ -100,6 +100,20 @@ A sign-off step is marked FAIL on any verdict but ``SIGNOFF PASS``.
 4 Verdicts
 ==========
 
+A0's whole sign-off run, on the same DEF as run 70's and after the clock
+latency row had joined the pending list, ended ``SIGNOFF OPEN`` with 29
+checks passed and the same figures as run 70 (setup +0.126 ns, hold
++0.083 ns, clock latency 3.053 ns, clock power 31.36 mW, power
+152.97 mW, DRC and LVS clean, planted faults 20 of 20).
+
+::
+
+    OPEN  goals        5 of 8 items passed, 0 s
+            fail die_area_um2: 6.235e+06 (at most 5.3e+06) [open: ...]
+            fail clock_latency_ns: 3.0531 (at most 3) [open: ...]
+            fail clock_power_mw: 31.358 (at most 28) [open: ...]
+    SIGNOFF OPEN yurt_dls (not signed off): 29 passed; open: goals
+
 B0 (DEF MD5 b82b96c9) ended ``SIGNOFF FAIL`` with 28 checks passed. DRC
 found no marker and failed only on the pending row of ct.1_b, which was
 then taken out of ``signoff/pending`` with B1's, so that the die area
