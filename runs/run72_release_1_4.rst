@@ -67,7 +67,7 @@ following step lists are those of the second B0 and of B1.
 
 ::
 
-    signoff-b0             FAIL   3368 s
+    signoff-b0             FAIL   3368 s   (repeated: OPEN, 3068 s)
     b0-hold-buffers        pass      6 s
     b0-hold-buffers-fails  pass     11 s
     b0-spares              pass     12 s
@@ -116,9 +116,10 @@ checks passed and the same figures as run 70 (setup +0.126 ns, hold
 
 B0 (DEF MD5 b82b96c9) ended ``SIGNOFF FAIL`` with 28 checks passed. DRC
 found no marker and failed only on the pending row of ct.1_b, which was
-then taken out of ``signoff/pending`` with B1's, so that the die area
-alone is open. The whole run was not repeated for that change of the
-list.
+then taken out of ``signoff/pending`` with B1's, and B0's whole run was
+repeated on the same layout after A0's. It ended ``SIGNOFF OPEN`` on the
+die area alone, with 29 checks passed, DRC 3 of 3 items and the same
+figures.
 
 ::
 
@@ -166,7 +167,5 @@ failing case, and the views of B0 and B1 agree.
 5 Not Run or Open
 =================
 
-- B0's whole sign-off run was not repeated after its pending row was
-  taken out.
 - ``signoff run --release`` and a clean clone's rebuild of the three
   levels were not run.
