@@ -65,7 +65,7 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 63,88676,global route,,,,-19.838,-1028.390,89464,adjusted capacity; 71.5% used; 10185 against the real tracks; 1945 x 2723 um; with u_link moved: 131367,not run,,61.8,run63_frame.rst,frame: a logic region framed by rotated macros with the small macros as islands; demand 5% below release 1.2's (utilization from release 1.2's cell area)
 64,88676,sign-off checks (B0),,,,+0.630,0.000,,B0 repair round and spare step; 1902 nets routed again around the islands,0,979304,,run64_spare_islands.rst,"132 spare islands in B0 (1,980 cells, 1.97%, worst reach 149.8 um); setup +0.630 ns, hold +0.055 ns at 60 ps, data slew 0.916 ns on the kit's extraction; 4 cells moved"
 65,88676,detailed route (B1),,,,+0.630,0.000,,B1 ECO: 66 nets routed in full on met1 to met3; 40 held nets let go; 5 branches on nets with met4,0,979304,,run65_b1_eco.rst,"B1 metal-only ECO: 41 spares and the flag's flop in 9 islands with 14 repeaters; B0's compare and decodes reused; terms merged at gate inputs with 4.5 ns of slack; hold +0.055 ns at 60 ps, data slew 0.925 ns, no router or antenna violation"
-66,88676,sign-off (B0 and B1),,,,+0.629,0.000,,B0 with spares and B1 signed off from the working tree,0,979304,,run66_b0_b1_signoff.rst,"B0: SIGNOFF OPEN on the die area alone (30 passed); B1: SIGNOFF OPEN on the die area alone (29 passed), frozen against B0 with no change in base layers, pins, outline, clock tree, met4, via3, via4 or met5; B1's own eqcheck proof ends with no answer in 3,000 s (pending)"
+66,88676,sign-off (B0 and B1),,,,+0.629,0.000,,B0 with spares and B1 signed off from the working tree,0,979304,,run66_b0_b1_signoff.rst,"B0: SIGNOFF OPEN on the die area alone (30 passed); B1: SIGNOFF OPEN on the die area alone (29 passed), frozen against B0 with no change in base layers, pins, outline, clock tree, met4, via3, via4 or met5; B1's own equivalence proof ends with no answer in 3,000 s (pending)"
 67,88676,"sign-off (A0, B0 and B1)",,,,+0.612,0.000,,not measured in this run,0,1006508,38.8,run67_release_1_3.rst,"release 1.3 from a clean clone of 9c7f1d8 beside the locked files (lock passes), 12,622 s: A0 SIGNOFF OPEN on die area and clock power 30.94 mW (DEF equal to run 58's); B0 with 132 spare islands SIGNOFF OPEN on die area alone, setup +0.629 ns, hold +0.056 ns at 60 ps (DEF equal to run 64's); B1 SIGNOFF OPEN on die area alone, frozen against B0 with no change (DEF equal to run 65's); B1's own equivalence proof in two steps passes in 25 s"
 68,88713,detailed route,+0.280,,,-0.757,-9.572,,placed = after the tree; routed figures from the flow's report,0,,,run68_mended_rtl.rst,first layout of the mended RTL (G1 to G4): setup missed after routing on the cursor hold from the offset adder (-0.757 ns at a cursor gate) and on the in-flight slot decoded in every tile (-0.61 to -0.68 ns); stopped after routing
 69,88713,hold ECO (A0),,,,+0.126,0.000,,route checks after the last ECO,0,,,run69_mended_layout.rst,"enqueue paths off the tiles' critical paths; last ECO repairs slew, setup and hold in up to three rounds (55/7/1 cells added, 26/2/6 resized); setup +0.126 ns, hold +0.084 ns; function checks pass (mutants 26 of 30, 18 of 20; faults 20 of 20)"
