@@ -45,6 +45,13 @@ export REPAIR_OPTIONS := -case_ports
 export ROUTE_OPTIONS  := -keep_to_tracks
 export TREE_OPTIONS   := -max_skew 0.25 -may_skew 0 -useful_skew 0 -max_slew 0.22
 
+# The clk_core trunk's long nets keep to met3 and met4 (clock_routing.tcl):
+# the router's range for clock nets leaves out nets that reach a clock gate,
+# and without a range of their own a feed of 2.3 mm ran 1.1 mm on met1, its
+# hubs' inputs coming to 0.95 ns of slew at ss, and a channel line routed
+# again by the balance ran 1.2 of its 1.6 mm on met1 and met2 (run 73)
+export CLOCK_ROUTING  := tools/clock_routing.tcl
+
 # The detailed router stops with its violations left, and the stage goes on
 # to fill and save, once the file stop_route appears in the stage folder
 export DETAIL_ROUTE_OPTIONS = -droute_stop_file $(DETAIL_DIR)/stop_route
