@@ -160,7 +160,7 @@ $(ROUTE_DIR)/routed.odb: $(STAMP_DIR)/route.sha
 
 # The clock trees start from the stitched placement and are not yet part of
 # ci-flow; the SRAMs have a typical view only, which both corners read
-$(eval $(call content_stamp,clock_tree,$(STITCH_DIR)/placed.odb flow/clock_tree.tcl flow/clock_trunk.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)))
+$(eval $(call content_stamp,clock_tree,$(STITCH_DIR)/placed.odb flow/clock_tree.tcl flow/clock_trunk.tcl tools/clock_routing.tcl flow/setup.tcl flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)))
 
 $(TREE_DIR)/clock_tree.odb: $(STAMP_DIR)/clock_tree.sha
 	@mkdir -p $(TREE_DIR)

@@ -963,13 +963,17 @@ Port   ``clkinv_8``                1      under the port, driving the three
                                           trunk inverters beside it
 Trunk  ``clkinv_16``               3      north and south each drive a trunk of
                                           about 1,450 um to the hub, east the
-                                          channel feeds
+                                          four northern channel feeds
 Spine  ``clkinv_16``               12     three a side at the hub, each driving
                                           every third band line; one feed for
-                                          each channel group on the east trunk
+                                          each channel group, the two
+                                          southernmost at the hub on the north
+                                          and south trunks
 Line   ``clkinv_8``                about  one for each six taps and gates, at the
-                                   52     middle of its loads; a channel line of
-                                          more than three loads is cut in two
+                                   52     middle of its loads in the band and
+                                          at the west end of them in a channel;
+                                          a channel line of more than three
+                                          loads is cut in two
 Tap    ``clkbuf_16``, gates        about  60 band taps of about 72 registers,
                                    280    channel taps, the 212 gates and one
                                           tap for the free SRAM pin
@@ -1001,6 +1005,19 @@ feed. Every line driver is a ``clkinv_8``, whose input loads its spine or
 feed half as much as a ``clkinv_16``'s: with ``clkinv_16`` channel drivers
 two of their inputs came to 0.74 and 0.75 ns of slew at ss (run 57).
 
+A channel line's driver stands at the west end of its loads, the end that
+faces its feed, so that the feed's wire stops at the first load of each
+half. At the middle of its loads, the far half of the southernmost
+channel line left its feed 2.6 mm of wire, and the inputs of its drivers
+came to 0.77 ns of slew at ss against the 0.75 ns limit (run 70). One east
+trunk for all six feeds carried 1.8 mm of wire and six ``clkinv_16``
+inputs, and its slew came to 0.74 to 0.75 ns at the far feeds (runs 70
+and 73), so the feeds of the two southernmost channels, which stand at the
+hub's height where the north and south trunks end, hang one on each of
+those trunks. The port's inverter keeps its three loads: a fourth trunk
+inverter or a buffer beside them slowed its edge, and the band came up to
+0.1 ns later (run 73).
+
 Copies of the gates of more than 40 registers (each link tile's cursor
 and occupancy gates, of 70 and 64), each sharing its gate's clock, enable
 and test enable and driving half of the group, were tried and taken out:
@@ -1025,27 +1042,50 @@ over the limit (run 57); between the two the worst pin grows by about
 ps of the limit. The 0.75 ns limit and the 0.50 ns aim on tree pins bind
 the stages above the leaves, not the leaves.
 
-The trunk, spine and line nets are routed on met3 and met4 with a rule of
-twice the width and twice the spacing, which halves their resistance.
+The trunk, spine and line nets have a rule of twice the width and twice
+the spacing on met3 and met4, which halves their resistance there. The
+router's own layer range for clock nets leaves out every net that reaches a
+clock gate, so each long net of the trunk, the roots, trunks, spines,
+channel feeds and channel lines, is held to met3 and met4 by a layer range
+of its own, which the database keeps for every later route. Without it a
+feed of 2.3 mm ran 1.1 mm on met1 and its loads came to 0.95 ns of slew
+at ss, and a channel line that the balance routed again ran 1.2 of its
+1.6 mm on met1 and met2 and came 0.2 ns later (run 73). The band lines,
+of up to 0.8 mm, keep the router's choice: held to met3 and met4 with the
+wide rule, their larger capacitance made the band's taps 0.1 ns later
+(run 73).
 
 The skew that remains is balanced by ECO on the routed design. Each round
 reads the arrival at every ``clk_core`` register and SRAM clock pin from
-the kit's extraction at the slow corner. A tap or gate whose sinks come
-early by 0.03 to 0.25 ns against the 95th percentile of all sinks takes
-the weakest cell of its kind (``clkbuf_8`` to ``_2``, ``sdlclkp_2`` or
-``_1``) that does not carry it past that reference, as the timer measures
-it, and one early by more takes a ``clkbuf_16`` behind it. The reference
-is the 95th percentile, not the latest sink, so that a few late sinks do
-not send every other branch a step later; the 98th percentile raised the
-mean insertion by 0.11 ns (run 57), more than the clock latency goal left.
-The 85th percentile met the goal on the mended RTL (2.972 ns, run 71),
-but B0's ECO did not converge on that A0, so the 95th stays.
-A resized cell adds no cell to the tree.
+the kit's extraction at the slow corner. A tap or gate is to come up until
+the mean of its sinks stands 0.30 ns under the 95th percentile of all
+sinks (the window), or its earliest sink stands 0.50 ns under the latest
+sink of all (the floor), whichever asks more, but never so far that its
+latest sink passes that reference. One that is to come up by 0.03 to
+0.25 ns takes the weakest cell of its kind (``clkbuf_8`` to ``_2``,
+``sdlclkp_2`` or ``_1``) that does not carry it past its target, as the
+timer measures it, and one that is to come up by more, or by 0.10 ns or
+more while under the floor, takes ``clkbuf_16`` cells behind it, up to
+four in a chain in one round, each measured before the next. The
+reference is the 95th percentile, not the latest sink, so that a few late
+sinks do not send every other branch a step later; the 98th percentile
+raised the mean insertion by 0.11 ns (run 57).
+
+The window sets the mean insertion and the floor the spread. At a window
+of 0.12 ns every branch came up to within about 0.3 ns of the reference,
+and the mean insertion was 3.053 ns (run 70); at 0.30 ns the free
+registers stay further under the gated ones. Without the floor, ten
+stages of a single SRAM clock pin stayed up to 0.3 ns under the rest,
+since a weaker gate or tap there adds only a few tens of picoseconds, and
+the sinks spread over 0.65 ns; one buffer a round left one such pin 0.9 ns
+early after the last round (run 73). A resized cell adds no cell to the
+tree.
 
 The figures of the built tree are given in the README and the run records.
 The sinks' spread after balance stays above the 0.25 ns of section 8: the
-SRAM capture registers of the channel lines and the groups of about 30
-registers that take a second level of leaves form its late tail.
+gated groups of 64 and 70 registers, which take a root and a level of
+leaves behind the gate, and the SRAM capture registers of the channel
+lines form its late tail.
 
 8.2 Parasitics
 --------------

@@ -21,9 +21,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The arrivals come from the kit's extraction of the round's layout at the
 # slow corner, which is sign-off's own.
 set skew_target  0.22
-set window       0.12
+set window       0.30
 set least_delay  0.25
 set least_resize 0.03
+set longest_chain 4
+set skew_floor   0.50
+set least_floor  0.10
 set reference_share 0.95
 
 # Weaker cells of each stage, strongest first. Taking one of them slows a
@@ -142,6 +145,7 @@ proc report_arrivals {label leaves} {
 read_spef -corner slow $::env(BALANCE_SPEF)
 set leaves [leaf_arrivals]
 lassign [report_arrivals "round $::env(BALANCE_ROUND)" $leaves] latest skew
+set highest $latest
 
 # Early branches are brought up to the 95th percentile of the sinks, not to
 # the latest one, so that a few late sinks do not send every other branch
@@ -152,6 +156,21 @@ set latest  [lindex $ordered [expr {int($reference_share * ([llength $ordered] -
 puts [format "balance reference %.3f ns" $latest]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# The delay that a stage of these sink arrivals takes: its mean up to the
+# window below the reference, and its earliest sink up to the skew floor
+# below the latest sink of all, but its latest sink not past the reference.
+# The window sets the mean insertion, and the floor the skew. A stage under
+# the floor takes a buffer from 0.10 ns of delay on, since the weaker cells
+# of a gate or tap that drives one SRAM clock pin add only a few tens of
+# picoseconds: at a window of 0.30 ns, ten such stages stayed up to 0.3 ns
+# under the rest after their resizing, and the spread came to 0.65 ns
+# (run 73).
+proc stage_delay {times} {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set want [expr {max($::latest - $::window - $mean, $::highest - $::skew_floor - [tcl::mathfunc::min {*}$times])}]
+    return [expr {min($want, $::latest - [tcl::mathfunc::max {*}$times])}]
+}
 
 set inserted 0
 if {$skew > $skew_target && $::env(BALANCE_INSERT)} {
@@ -182,7 +201,7 @@ if {$skew > $skew_target && $::env(BALANCE_INSERT)} {
         }
         set times [lmap pin $pins {get_property $pin arrival_max_rise}]
         set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set delay [expr {min($latest - $window - $mean, $latest - [tcl::mathfunc::max {*}$times])}]
+        set delay [stage_delay $times]
         if {$delay < $least_resize || $delay >= $least_delay} {
             continue
         }
@@ -216,8 +235,9 @@ if {$skew > $skew_target && $::env(BALANCE_INSERT)} {
     }
     dict for {tap times} $tap_times {
         set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set delay [expr {min($latest - $window - $mean, $latest - [tcl::mathfunc::max {*}$times])}]
-        if {$tap eq "-" || $delay < $least_delay} {
+        set delay [stage_delay $times]
+        set below [expr {[tcl::mathfunc::min {*}$times] < $highest - $skew_floor}]
+        if {$tap eq "-" || ($delay < $least_delay && !($below && $delay >= $least_floor))} {
             continue
         }
         set inst [$block findInst $tap]
@@ -225,13 +245,25 @@ if {$skew > $skew_target && $::env(BALANCE_INSERT)} {
         if {$output eq "NULL"} {
             set output [$inst findITerm GCLK]
         }
-        set net [$output getNet]
+        set name [[$output getNet] getName]
         lassign [$inst getLocation] x y
-        lappend changed [$net getName] ${prefix}_net_$inserted
-        insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
-        incr inserted
+
+        # A stage that is early by several buffers' delay takes a chain of
+        # them in one round, each measured by the timer on a sample of its
+        # pins: one buffer a round left a single SRAM clock pin 0.8 ns
+        # early after the last round (run 73)
+        set sample [lrange [expr {[dict exists $pins_of $tap] ? [dict get $pins_of $tap] : {}}] 0 7]
+        set before [expr {[llength $sample] ? [mean_arrival $sample] : 0.0}]
+        for {set count 0} {$count < $longest_chain} {incr count} {
+            lappend changed $name ${prefix}_net_$inserted
+            insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+            incr inserted
+            if {![llength $sample] || $delay - ([mean_arrival $sample] - $before) < $least_delay} {
+                break
+            }
+        }
     }
     detailed_placement
 

@@ -79,6 +79,9 @@ repair_timing -hold -hold_margin 0.02
 detailed_placement
 check_placement
 
+# The trunk's nets keep to the layers of their rule in every later route
+source $::env(CLOCK_ROUTING)
+
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------

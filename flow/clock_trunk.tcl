@@ -426,12 +426,33 @@ foreach side {north south} offset {-4.0 4.0} {
 }
 
 # A band driver stands at the hub's x, level with its loads. A channel
-# driver stands at the middle of its loads and is fed by an inverter on the
-# east trunk, level with the channel where it lies north of the hub, which
-# gives the channels the band's number of stages. Every line driver is a
+# driver stands level with its loads at the west end of them, the end that
+# faces its feed, and is fed by an inverter on the east trunk, level with
+# the channel where it lies north of the hub, which gives the channels the
+# band's number of stages. At the middle of its loads, the far half of the
+# southernmost channel line left its feed 2.6 mm of wire, whose loads' slew
+# at ss came to 0.77 ns (run 70); at the west end the feed's wire stops at
+# the first load of each half, and the line drivers take the rest. Every line driver is a
 # clkinv_8, whose input loads the spine or feed half as much as a
 # clkinv_16's: with clkinv_16 channel drivers the inputs of two of them
 # came to 0.74 and 0.75 ns of slew at ss, at the 0.75 ns limit (run 57).
+# The two southernmost channel lines have their feeds at the hub's height,
+# where the north and south trunks end, and each takes one of them, so
+# that the east trunk ends at the next channel up and carries four feeds.
+# With all six feeds the east trunk carried 1.8 mm of wire and six
+# clkinv_16 inputs, and its slew at ss came to 0.74 to 0.77 ns at the far
+# feeds (runs 70 and 73). The port's inverter keeps its three loads: a
+# fourth trunk inverter or a buffer beside them slowed its edge and brought
+# the band up to 0.1 ns later, and the southern half of the feeds on the
+# south trunk, 0.2 ns later (run 73).
+set feed_lines [lsort -real -index 1 [lsort -unique -index 0 [dict values $feed_of]]]
+set trunk_of_line [dict create]
+set count 0
+foreach entry $feed_lines {
+    dict set trunk_of_line [lindex $entry 0] [expr {$count < 2 ? [lindex {north south} $count] : "east"}]
+    incr count
+}
+
 set tree_nets {}
 set index 0
 dict for {key members} $drivers {
@@ -439,7 +460,7 @@ dict for {key members} $drivers {
     set x $hub_x
     set y [mean [lmap tap $members {lindex $tap 1}]]
     if {$side eq "east"} {
-        set x [mean [lmap tap $members {lindex $tap 0}]]
+        set x [tcl::mathfunc::min {*}[lmap tap $members {lindex $tap 0}]]
     }
     set hub [new_buffer clock_hub_$key $x $y $::light]
     if {[dict exists $spine_nets $side]} {
@@ -451,7 +472,7 @@ dict for {key members} $drivers {
         if {![info exists feed_nets($line)]} {
             set feed_y [expr {min($root_y, max($hub_y, $line_y))}]
             set feed [new_buffer clock_hub_${line}_feed $hub_x $feed_y $::inverter]
-            [$feed findITerm A] connect $trunk($side)
+            [$feed findITerm A] connect $trunk([dict get $trunk_of_line $line])
             set feed_nets($line) [new_clock_net clknet_hub_${line}_feed]
             [$feed findITerm Y] connect $feed_nets($line)
             lappend trunk_nets $feed_nets($line)
@@ -490,11 +511,16 @@ dict for {key members} $drivers {
 
 global_connect
 
-# The trunk keeps its cells and gets double width and spacing on met3 and
-# met4, which halves its resistance and most of its coupling
+# The trunk keeps its cells, and its long nets get double width and
+# spacing on met3 and met4, which halves their resistance and most of their
+# coupling. The band lines, of up to 0.8 mm, keep the plain rule: their
+# drivers see mostly capacitance, and held to met3 and met4 with the wide
+# rule they made the band's taps 0.1 ns later (run 73).
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    if {![string match clknet_hub_band_* [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
     set_dont_touch [get_nets [$net getName]]
 }
 foreach inst [$block getInsts] {

@@ -90,9 +90,10 @@ $(B0_DIR)/b0_spares.odb: $(B0_DIR)/stamps/spares.sha
 # Vias over cell cuts
 # -----------------------------------------------------------------------------
 
-# Router vias whose cut partly covers a cut inside a cell, which the cells'
-# LEF views do not show, are taken out where the met1 wiring of their net
-# already lands on the pin
+# A router via whose cut partly covers a cut inside a cell, which the cells'
+# LEF views do not show, is replaced by a met1 patch of the via's own met1
+# shape where the met1 wiring of its net already lands on the pin; any other
+# such via stops the build
 MCON_CHECK := $(PYTHON_EXE) flow/mcon_overlap.py --cell-gds $(CELL_GDS) --lef $(TECH_LEF) $(CELL_LEF)
 
 TRIM_INPUTS := $(B0_DIR)/b0_spares.odb flow/via_trim.tcl flow/mcon_overlap.py tools/tools.mk
