@@ -54,6 +54,7 @@ TREE_DIR    := $(FLOW_BUILD)/clock_tree
 DETAIL_DIR  := $(FLOW_BUILD)/detail_route
 BALANCE_DIR := $(FLOW_BUILD)/balance
 HOLD_DIR    := $(FLOW_BUILD)/hold
+LEAF_DIR    := $(FLOW_BUILD)/leaves
 FINAL_DIR   := $(FLOW_BUILD)/final
 EQUIV_DIR   := $(FLOW_BUILD)/equivalence
 EARLY_LOG   := $(FLOW_BUILD)/early.log
@@ -64,7 +65,7 @@ export KIT_RULES   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130
 export VIEW_LEFS   = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 export MACRO_LEF   = $(MACRO_LEFS)
 
-.PHONY: all synth floorplan scan place stitch route clock-tree detail-route balance hold final pictures early equivalence check signoff \
+.PHONY: all synth floorplan scan place stitch route clock-tree detail-route balance hold leaves final pictures early equivalence check signoff \
         check-floorplan check-floorplan-fails check-gds-fails power-sources tool-check ci ci-flow clean-flow concept FORCE
 
 all: route pictures check
@@ -254,12 +255,40 @@ $(HOLD_DIR)/final.odb: $(STAMP_DIR)/hold.sha
 	mv $(HOLD_DIR)/slow.spef $(HOLD_DIR)/repaired.spef
 	mv $(HOLD_DIR)/repaired.odb $@
 
+# Clock leaf nets whose register or SRAM clock pins exceed 0.235 ns of slew
+# at ss, which maps to the 150 ps limit at tt, are routed again on the
+# layers of the leaf hook; the result is extracted at the slow corner and
+# checked again, and the stage fails on any pin left over
+LEAF_SLEW := 0.235
+
+$(eval $(call content_stamp,leaves,$(HOLD_DIR)/final.odb flow/leaf_slew.tcl tools/leaf_routing.tcl flow/final.tcl flow/extraction.tcl flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC)))
+
+$(LEAF_DIR)/final.odb: $(STAMP_DIR)/leaves.sha
+	@rm -rf $(LEAF_DIR)
+	@mkdir -p $(LEAF_DIR)
+	cp $(HOLD_DIR)/route_drc.rpt $(LEAF_DIR)/route_drc.rpt
+	FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$(HOLD_DIR)/final.odb LEAF_SPEF=$(HOLD_DIR)/repaired.spef \
+	    LEAF_SLEW=$(LEAF_SLEW) LEAF_ROUTING=tools/leaf_routing.tcl OUTPUT_DB=$(LEAF_DIR)/routed.odb STAGE_DIR=$(LEAF_DIR) \
+	    $(call run_layout,flow/leaf_slew.tcl,$(LEAF_DIR)/leaf_slew.log)
+	@grep '^leaf nets' $(LEAF_DIR)/leaf_slew.log
+	INPUT_DB=$(LEAF_DIR)/routed.odb OUTPUT_DEF=$(LEAF_DIR)/$(TOP).def OUTPUT_NETLIST=$(LEAF_DIR)/$(TOP).v \
+	    $(call run_layout,flow/final.tcl,$(LEAF_DIR)/final_def.log)
+	VIEW_DEF=$(LEAF_DIR)/$(TOP).def VIEW_DIR=$(LEAF_DIR) EXTRACT_CORNERS=slow \
+	    openroad -no_splash -no_init -exit flow/extraction.tcl >$(LEAF_DIR)/extraction.log 2>&1 \
+	    || { tail $(LEAF_DIR)/extraction.log; echo "extraction of the leaf stage failed"; exit 1; }
+	mv $(LEAF_DIR)/slow.spef $(LEAF_DIR)/repaired.spef
+	FAST_LIBERTY="$(FAST_LIB) $(MACRO_LIBS)" INPUT_DB=$(LEAF_DIR)/routed.odb LEAF_SPEF=$(LEAF_DIR)/repaired.spef \
+	    LEAF_SLEW=$(LEAF_SLEW) LEAF_CHECK=1 STAGE_DIR=$(LEAF_DIR) \
+	    $(call run_layout,flow/leaf_slew.tcl,$(LEAF_DIR)/leaf_check.log) || { grep -E '^(leaf|FAIL)' $(LEAF_DIR)/leaf_check.log; exit 1; }
+	@grep '^leaf nets' $(LEAF_DIR)/leaf_check.log
+	mv $(LEAF_DIR)/routed.odb $@
+
 # The routed DEF and its stream with the kit's cell and SRAM layouts, which
 # signoff reads
 CELL_GDS  := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS := $(SRAMS:%=$(KIT)/sky130_sram_macros/gds/%.gds)
 
-$(FINAL_DIR)/$(TOP).def: $(HOLD_DIR)/final.odb flow/final.tcl
+$(FINAL_DIR)/$(TOP).def: $(LEAF_DIR)/final.odb flow/final.tcl
 	@mkdir -p $(FINAL_DIR)
 	INPUT_DB=$< OUTPUT_DEF=$@ OUTPUT_NETLIST=$(FINAL_DIR)/$(TOP).v \
 	    $(call run_layout,flow/final.tcl,$(FINAL_DIR)/final_def.log) || { rm -f $@; exit 1; }
@@ -297,6 +326,7 @@ clock-tree: $(TREE_DIR)/clock_tree.odb
 detail-route: $(DETAIL_DIR)/final.odb
 balance:   $(BALANCE_DIR)/final.odb
 hold:      $(HOLD_DIR)/final.odb
+leaves:    $(LEAF_DIR)/final.odb
 
 # -----------------------------------------------------------------------------
 # Pictures

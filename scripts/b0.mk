@@ -3,7 +3,7 @@
 # =============================================================================
 
 # A0's routed database and its DEF; B0 keeps the A0 flow as it is
-B0_START     ?= $(HOLD_DIR)/final.odb
+B0_START     ?= $(LEAF_DIR)/final.odb
 B0_START_DEF ?= $(FINAL_DIR)/$(TOP).def
 B0_DIR       ?= $(BUILD)/b0
 B0_THREADS   ?= 4

@@ -2,8 +2,8 @@
 # route_checks.mk   Checks of the routed design and their fault cases
 # =============================================================================
 
-ROUTE_DB        ?= $(HOLD_DIR)/final.odb
-ROUTE_SPEF      ?= $(HOLD_DIR)/repaired.spef
+ROUTE_DB        ?= $(LEAF_DIR)/final.odb
+ROUTE_SPEF      ?= $(LEAF_DIR)/repaired.spef
 ROUTER_DRC      ?= $(dir $(ROUTE_DB))route_drc.rpt
 REPORT_DIR      ?= $(FLOW_BUILD)/route_checks
 ROUTE_FAULT_DIR ?= $(REPORT_DIR)/faults

@@ -14,7 +14,7 @@ VIEWS_A0_PARASITICS ?= $(BUILD)/signoff/full/parasitics
 VIEWS_B0_PARASITICS ?= $(BUILD)/signoff/b0/parasitics
 VIEWS_B1_PARASITICS ?= $(BUILD)/signoff/b1/parasitics
 
-VIEWS_A0_DB        ?= $(HOLD_DIR)/final.odb
+VIEWS_A0_DB        ?= $(LEAF_DIR)/final.odb
 VIEWS_A0_GDS       ?= $(FINAL_DIR)/$(TOP).gds
 VIEWS_A0_FUNC_SDC  ?= $(FUNC_SDC)
 VIEWS_A0_SHIFT_SDC ?= $(SHIFT_SDC)
