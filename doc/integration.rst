@@ -13,11 +13,16 @@ The chip holds two instances of ``yurt_dls``, one for each direction of the
 emulated WAN, and each stands beside the buffer manager with its west edge
 facing it. Both instances are the same hard block: one flat level in
 sky130hd with 12 SRAM macros, closed at 104.17 MHz at ss, 1.60 V, 100 C.
-Release 1.4 (A0 laid out in run 70, every level signed off in run 72) is built from the RTL as
-mended for the design review's findings G1 to G4, with a new A0 layout
-from the same floorplan, tree scripts, outline, macros and pins, a new B0
-with its spare islands, and a new B1 on that B0. Its clock figures are
-given in section 5.1. Every other figure below belongs to the routed A0
+Release 1.4 is built from the RTL as mended for the design review's
+findings G1 to G4. Its A0 was laid out in run 73 from the same floorplan,
+outline, macros and pins, with a ``clk_core`` tree rebuilt for the mended
+netlist (specification, section 8.1), and its whole sign-off run ended
+SIGNOFF OPEN on the die area, clock power and clock latency goals, which
+stand in the block's pending list. Its B0, with the spare islands, and
+its B1 on that B0 are run 72's, built on run 70's A0, and each ended
+SIGNOFF OPEN on the die area alone; they were not built again on run 73's
+A0. No level is signed off. The clock figures of run 73's A0 are given
+in section 5.1. Every other figure below belongs to the routed A0
 layout of release 1.2 (run 58) unless another run is named, and is not
 measured again for 1.4. The block gates most of its clocks
 (specification, section 2.4) and builds its ``clk_core`` tree around the
@@ -213,7 +218,7 @@ inside the block.
 The insertion delay from the clock pin to the sinks at each corner is given
 in the following table. The figures are late arrivals, with the 5% late
 derate, timed with sign-off's own parasitics of the A0 layout of release
-1.4 (run 70; maximum RC at ss, nominal at tt, minimum at ff), which the
+1.4 (run 73; maximum RC at ss, nominal at tt, minimum at ff), which the
 SPEF views carry (``make clock-checks``). Both modes give the same
 figures, because the shift mode opens every gate and changes no cell on a
 clock path.
@@ -221,26 +226,26 @@ clock path.
 ==============  ==========  ========  ==========  ==========  ==========  ==========
 Corner          Clock       RC        Sinks       Mean (ns)   Earliest    Latest
 ==============  ==========  ========  ==========  ==========  ==========  ==========
-ss_100C_1v60    clk_core    max       12,999      3.206       2.934       3.718
-ss_100C_1v60    clk_cfg     max       88          0.901       0.897       0.904
-tt_025C_1v80    clk_core    nom       12,999      1.816       1.695       2.157
-tt_025C_1v80    clk_cfg     nom       88          0.512       0.509       0.514
-ff_n40C_1v95    clk_core    min       12,999      1.236       1.160       1.462
-ff_n40C_1v95    clk_cfg     min       88          0.347       0.344       0.349
+ss_100C_1v60    clk_core    max       12,999      3.200       2.998       3.502
+ss_100C_1v60    clk_cfg     max       88          0.897       0.892       0.899
+tt_025C_1v80    clk_core    nom       12,999      1.799       1.693       2.013
+tt_025C_1v80    clk_cfg     nom       88          0.509       0.505       0.510
+ff_n40C_1v95    clk_core    min       12,999      1.219       1.142       1.371
+ff_n40C_1v95    clk_cfg     min       88          0.345       0.342       0.346
 ==============  ==========  ========  ==========  ==========  ==========  ==========
 
-Sign-off gives the mean ``clk_core`` arrival without derate as 3.053 ns at
-ss, 1.730 ns at tt and 1.177 ns at ff (run 70), against 2.950, 1.666 and
-1.133 ns in release 1.2 (run 58). The chip's tree thus absorbs 1.88 ns
+Sign-off gives the mean ``clk_core`` arrival without derate as 3.048 ns at
+ss, 1.713 ns at tt and 1.161 ns at ff (run 73), against 2.950, 1.666 and
+1.133 ns in release 1.2 (run 58). The chip's tree thus absorbs 1.89 ns
 between the corners on each port path, where it absorbed 1.82 ns in 1.2.
 The figures include the ``buf_2`` that the constraints place at each input
 as the chip's driver. The chip's own driver replaces it.
 
-The ``clk_core`` sinks spread over 0.784 ns at ss, 0.462 ns at tt and
-0.302 ns at ff in release 1.4 (0.572, 0.373 and 0.273 ns in 1.2), against
-the 0.25 ns target at ss, which stands in the block's pending list. The earliest sink is a register of the ``u_next_1``
-read port outside the gates and the latest are read capture registers of
-a bucket macro.
+The ``clk_core`` sinks spread over 0.504 ns at ss, 0.320 ns at tt and
+0.229 ns at ff in release 1.4 (0.572, 0.373 and 0.273 ns in 1.2), against
+the 0.25 ns target at ss, which stands in the block's pending list. The
+earliest sink at ss is a register of the scrub address, and the latest
+are read capture registers of the profile macro in the channels.
 
 5.2 Extraction
 --------------
@@ -551,13 +556,15 @@ The following points are not covered by the figures above, or stand open.
   DRC and LVS the macros are black boxes. Their power is the kit's
   Liberty energy per clock edge, which the gates now take on 3% to 47% of
   the cycles, plus the 5 mW a macro that sign-off adds: an estimate too.
-- The ``clk_core`` sinks spread over 0.784 ns at ss against the 0.25 ns
-  target, and the tree's worst pins, four inputs of the east clock hubs,
-  have up to 0.769 ns of slew at ss against the 0.75 ns limit (section
-  5.1; run 70). Both stand open in the block's pending list, as does the
-  mean ``clk_core`` arrival of 3.053 ns at ss against the 3.0 ns goal. The layout tool's own extractor still reads
-  the long clock nets with about half of sign-off's coupling, so the flow
-  does not use it after routing (section 5.2); why it does was not traced.
+- The ``clk_core`` sinks spread over 0.504 ns at ss against the 0.25 ns
+  target, and the tree's worst pin, the input of a channel line driver,
+  has 0.648 ns of slew at ss, under the 0.75 ns limit and over the
+  0.50 ns aim (section 5.1; run 73). The spread and the aim stand open in
+  the block's pending list, as do the mean ``clk_core`` arrival of
+  3.048 ns at ss against the 3.0 ns goal and the clock power of 31.31 mW
+  against 28.0 mW. The layout tool's own extractor still reads the long
+  clock nets with about half of sign-off's coupling, so the flow does not
+  use it after routing (section 5.2); why it does was not traced.
 - Only the shift mode is timed for test. Capture with ``scan_en`` low in
   test mode, and the timing of ``scan_en`` and ``test_mode`` changes, are
   not.

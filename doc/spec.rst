@@ -1042,18 +1042,16 @@ over the limit (run 57); between the two the worst pin grows by about
 ps of the limit. The 0.75 ns limit and the 0.50 ns aim on tree pins bind
 the stages above the leaves, not the leaves.
 
-The trunk, spine and line nets have a rule of twice the width and twice
-the spacing on met3 and met4, which halves their resistance there. The
-router's own layer range for clock nets leaves out every net that reaches a
-clock gate, so each long net of the trunk, the roots, trunks, spines,
-channel feeds and channel lines, is held to met3 and met4 by a layer range
-of its own, which the database keeps for every later route. Without it a
-feed of 2.3 mm ran 1.1 mm on met1 and its loads came to 0.95 ns of slew
-at ss, and a channel line that the balance routed again ran 1.2 of its
-1.6 mm on met1 and met2 and came 0.2 ns later (run 73). The band lines,
-of up to 0.8 mm, keep the router's choice: held to met3 and met4 with the
-wide rule, their larger capacitance made the band's taps 0.1 ns later
-(run 73).
+The roots, trunks, spines, channel feeds and channel lines, of 1 to
+2.6 mm, have a rule of twice the width and twice the spacing on met3 and
+met4, which halves their resistance there, and each is held to met3 and
+met4 by a layer range of its own, which the database keeps for every later
+route. Without it a feed of 2.3 mm ran 1.1 mm on met1 and its loads came
+to 0.95 ns of slew at ss, and a channel line that the balance routed again
+ran 1.2 of its 1.6 mm on met1 and met2 and came 0.2 ns later (run 73). The
+band lines, of up to 0.8 mm, have the plain rule and the router's choice
+of layers: their drivers see mostly capacitance, and held to met3 and met4
+with the wide rule they made the band's taps 0.1 ns later (run 73).
 
 The skew that remains is balanced by ECO on the routed design. Each round
 reads the arrival at every ``clk_core`` register and SRAM clock pin from
@@ -1080,6 +1078,14 @@ since a weaker gate or tap there adds only a few tens of picoseconds, and
 the sinks spread over 0.65 ns; one buffer a round left one such pin 0.9 ns
 early after the last round (run 73). A resized cell adds no cell to the
 tree.
+
+After the last ECO on the balanced layout, a leaf stage reads the kit's
+extraction at ss and routes again, on met1 and met2, every clock leaf net
+with a register or SRAM clock pin over 0.235 ns of slew, which maps to
+the 150 ps limit at tt; the stage extracts its result and fails if any pin
+is still over. The leaves are aimed at 0.22 ns, but one leaf of 28
+registers that the router laid on met3 and met4 came to 0.243 ns at ss
+and 154 ps at tt; on met1 and met2 it came to 0.233 ns (run 73).
 
 The figures of the built tree are given in the README and the run records.
 The sinks' spread after balance stays above the 0.25 ns of section 8: the

@@ -72,3 +72,4 @@ run,cells_synthesized,stage_reached,placed_wns_ns,placed_tns_ns,placed_hold_ns,r
 70,88701,sign-off (A0 and B0),,,,+0.126,0.000,23407,"placed design, make pictures",0,1002954,40.4,run70_release_1_4.rst,"release 1.4 in the working copy, steps in parts side by side: A0 SIGNOFF FAIL on the clock latency goal (3.053 ns; now pending) besides die area and clock power 31.36 mW; B0 setup +0.176 ns, hold +0.071 ns at 60 ps after 4 ECO rounds, SIGNOFF FAIL on 2 slew pins at 1.346 ns (now pending); B1 not built: its reuse step finds no admission test in the new netlist"
 71,88701,"sign-off (B0 and B1), trial of the balance",,,,+0.179,0.000,,,2,1065162,40.4,run71_release_1_4.rst,"B0 from run 70's ECO with the spare stage's slew round: setup +0.179 ns, hold +0.071 ns at 60 ps, worst data slew 0.896 ns, SIGNOFF FAIL on 2 DRC markers of rule ct.1_b (now pending) besides the die area; B1 rebuilt (46 spares and the flag in 11 islands, router check clean), its sign-off run not finished in the session; balance to the 85th percentile met the clock latency goal on A0 (2.972 ns) but left B0's ECO at -0.595 ns and was taken back"
 72,88701,"sign-off (A0, B0 and B1), via step",,,,+0.179,0.000,,,0,1021054,,run72_release_1_4.rst,"router via beside a cut inside an sdfstp_1 (ct.1_b) traced and replaced by a met1 patch in a new step after the spare stage and B1's ECO; taking the via out alone opened a met1 notch (m1.2); B0 DRC clean, SIGNOFF FAIL only on the stale pending row, which was taken out, and on a repeated run SIGNOFF OPEN on the die area alone; B1 SIGNOFF OPEN on the die area alone, 29 checks passed, DRC and LVS clean; A0 on run 70's layout SIGNOFF OPEN on die area, clock power and clock latency"
+73,88701,"sign-off (A0), tree rebuilt",,,,+0.055,0.000,,,0,1006673,40.5,run73_clock_tree.rst,"clk_core tree rebuilt for the mended netlist: channel line drivers at the feed's end, the two far feeds on the north and south trunks, long trunk nets held to met3 and met4, balance window 0.30 ns with a skew floor and buffer chains, and a leaf stage after a tt clock-pin slew miss (154.28 ps); 25 trees tried at the tree stage and 11 routed; A0 SIGNOFF OPEN on die area, clock latency 3.048 ns and clock power 31.31 mW; own clock check: worst tree pin 0.648 ns, none over 0.75 ns, skew 0.504 ns, 97 balance buffers; B0 and B1 not built again on it"

@@ -1,20 +1,20 @@
 name,figure,value
 yurt_dls,bench_enqueue_mpps,26.042
 yurt_dls,bench_release_mpps,26.046
-yurt_dls,cell_area_um2,1.00295e+06
+yurt_dls,cell_area_um2,1.00667e+06
 yurt_dls,core_area_um2,6.12757e+06
 yurt_dls,die_area_um2,6.23505e+06
 yurt_dls,die_aspect_ratio,1.40047
 yurt_dls,excepted_endpoints,19142
 yurt_dls,exceptions,17
-yurt_dls,hold_slack_ns,0.082544
+yurt_dls,hold_slack_ns,0.091946
 yurt_dls,max_delays_ns,9.6
 yurt_dls,period_ns,9.6
-yurt_dls,power_mw,152.971
-yurt_dls,setup_slack_ns,0.126278
+yurt_dls,power_mw,153.239
+yurt_dls,setup_slack_ns,0.055184
 yurt_dls,synth_cells,88701
 yurt_dls,timed_endpoints,72693
-yurt_dls,wire_length_um,7.39656e+06
+yurt_dls,wire_length_um,7.555e+06
 yurt_dls_b0,bench_enqueue_mpps,26.042
 yurt_dls_b0,bench_release_mpps,26.046
 yurt_dls_b0,cell_area_um2,1.02105e+06
