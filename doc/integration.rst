@@ -21,7 +21,8 @@ SIGNOFF OPEN on the die area, clock power and clock latency goals, which
 stand in the block's pending list. Its B0, with the spare islands, and
 its B1 on that B0 are run 72's, built on run 70's A0, and each ended
 SIGNOFF OPEN on the die area alone; they were not built again on run 73's
-A0. No level is signed off. The clock figures of run 73's A0 are given
+A0, whose B0 spare stage stops on a placement check (run 73). No level is
+signed off. The clock figures of run 73's A0 are given
 in section 5.1. Every other figure below belongs to the routed A0
 layout of release 1.2 (run 58) unless another run is named, and is not
 measured again for 1.4. The block gates most of its clocks

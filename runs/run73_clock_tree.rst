@@ -231,9 +231,25 @@ is the same. ``make clock-checks`` fails on its own targets alone: the
 9 Not Run
 =========
 
-- B0 and B1 on run 73's A0: B0's ECO was started from it, and B1's ECO,
-  both whole sign-off runs, their own checks and views were not run. The
-  signed-off B0 and B1 of release 1.4 remain run 72's, on run 70's A0.
+- B0 and B1 on run 73's A0. ``make b0`` from it (at four threads, beside
+  A0's sign-off run) converged in five ECO rounds, read by the kit's
+  extraction as follows, but its spare stage stopped on the placement
+  check after placing 142 islands of 2,130 cells and routing 3,109 nets
+  again: ``[WARNING DPL-0011] Padding check failed (1)`` and ``[ERROR
+  DPL-0033] detailed placement checks failed during check placement``.
+  The cause was not traced. B1's ECO, both whole sign-off runs, their own
+  checks and views were not run, and the signed-off B0 and B1 of release
+  1.4 remain run 72's, on run 70's A0.
+
+::
+
+    start kit  setup 0.054 ns, hold 0.066 ns at 60 ps, data slew 1.326 ns, 97 limit violations
+    round 1    setup -1.672 ns, hold 0.072 ns at 60 ps, data slew 2.596 ns, 56 limit violations
+    round 2    setup -0.202 ns, hold 0.072 ns at 60 ps, data slew 1.709 ns, 22 limit violations
+    round 3    setup 0.105 ns, hold 0.072 ns at 60 ps, data slew 1.341 ns, 5 limit violations
+    round 4    setup 0.107 ns, hold 0.072 ns at 60 ps, data slew 1.450 ns, 2 limit violations
+    round 5    setup 0.107 ns, hold 0.072 ns at 60 ps, data slew 0.899 ns, 0 limit violations
+
 - A balance to a lower reference share on this tree, and any trunk that
   brings the band's taps earlier than run 70's.
 - ``.ci/run`` on these commits, ``signoff run --release`` and a clean
